@@ -1,0 +1,794 @@
+Interface specification
+=======================
+
+``a818_xcvr`` is the link block of the cockpit display controller. It holds ``LANES`` (4) ARINC 818 lanes. Each lane has a
+video transmitter, which takes AXI4-Stream pixels and sends Fibre Channel frames as 40-bit 8b/10b words to an outside
+SerDes, and a video receiver, which aligns and decodes the SerDes words, checks the frames and gives pixels to the video
+compositor with regenerated video timing. A request/acknowledge register port configures the lanes and reads their status.
+This document gives everything that can be seen at the ports and registers. The implementation is described in the design
+specification.
+
+Ports
+-----
+
+Per-lane signals are packed with lane 0 in the low bits. Every input port is registered before any logic, and every output
+comes straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 125 MHz (130 MHz in the second revision)
+   * - ``link_clk``
+     - in
+     - 1
+     -
+     - SerDes word clock, 106.25 MHz, asynchronous to the others
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - housekeeping clock, 50 MHz, asynchronous to the others
+   * - ``rst_core_n``, ``rst_link_n``, ``rst_reg_n``
+     - in
+     - 1 each
+     - asynchronous
+     - active-low domain resets
+   * - ``s_pix_tvalid``, ``s_pix_tready``
+     - in, out
+     - LANES
+     - core_clk
+     - pixel input handshake
+   * - ``s_pix_tdata``
+     - in
+     - 48 x LANES
+     - core_clk
+     - two pixels per beat
+   * - ``s_pix_tuser``, ``s_pix_tlast``
+     - in
+     - LANES
+     - core_clk
+     - start of video frame, end of line
+   * - ``m_pix_tvalid``, ``m_pix_tready``
+     - out, in
+     - LANES
+     - core_clk
+     - pixel output handshake
+   * - ``m_pix_tdata``
+     - out
+     - 48 x LANES
+     - core_clk
+     - two pixels per beat
+   * - ``m_pix_tuser``, ``m_pix_tlast``
+     - out
+     - LANES
+     - core_clk
+     - first beat of a video frame, last beat of a line
+   * - ``m_pix_hsync``, ``m_pix_vsync``, ``m_pix_de``
+     - out
+     - LANES
+     - core_clk
+     - regenerated video timing, active high
+   * - ``ser_tx_data``
+     - out
+     - 40 x LANES
+     - link_clk
+     - four 10-bit characters per word to the SerDes
+   * - ``ser_rx_data``
+     - in
+     - 40 x LANES
+     - link_clk
+     - four 10-bit characters per word from the SerDes
+   * - ``csr_req``, ``csr_we``
+     - in
+     - 1 each
+     - reg_clk
+     - register request, write select
+   * - ``csr_addr``
+     - in
+     - 12
+     - reg_clk
+     - byte address
+   * - ``csr_wdata``, ``csr_rdata``
+     - in, out
+     - 32 each
+     - reg_clk
+     - write and read data
+   * - ``csr_ack``
+     - out
+     - 1
+     - reg_clk
+     - acknowledge
+   * - ``csr_irq``
+     - out
+     - 1
+     - reg_clk
+     - interrupt, a level
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - scan clock
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - scan clock
+     - 16 scan chains
+
+Pixel formats
+-------------
+
+A beat carries two pixels. Pixel 0 (the earlier pixel on the display line) is in ``tdata[23:0]`` of the lane's 48 bits
+and pixel 1 in ``tdata[47:24]``. Each pixel uses the low bits of its 24-bit half, and unused bits are ignored at the input
+and driven to 0 at the output. The format code is the ``FORMAT`` field of ``TX_FORMAT`` and ``RX_FORMAT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - format
+     - pixel bits
+     - payload bytes per beat, in order
+   * - 0
+     - RGB888
+     - R [23:16], G [15:8], B [7:0]
+     - R0 G0 B0 R1 G1 B1
+   * - 1
+     - YCbCr 4:2:2
+     - C [15:8], Y [7:0]; C is Cb for pixel 0 and Cr for pixel 1
+     - Cb Y0 Cr Y1
+   * - 2
+     - mono 8
+     - Y [7:0]
+     - Y0 Y1
+   * - 3
+     - mono 12
+     - Y [11:0]
+     - Y0[11:4], {Y0[3:0], Y1[11:8]}, Y1[7:0]
+
+A line of P pixels has L = P x (3, 2, 1 or 1.5) payload bytes, and occupies W = ceil(L / 8) payload words of 64 bits. The
+last word of a line is padded with zero bytes. P must be even, at least 2, and give W of at most 768 words. Payload bytes
+are numbered in transmission order, and byte j of a payload word is bits [63 - 8j : 56 - 8j].
+
+Pixel input
+-----------
+
+``s_pix_*`` is an AXI4-Stream slave. A beat transfers in a core_clk cycle in which ``s_pix_tvalid`` and ``s_pix_tready``
+are both 1 at the port. ``s_pix_tuser`` marks the first beat of a video frame, and ``s_pix_tlast`` the last beat of a line.
+The line length is set by ``TX_PIXELS``, not by ``s_pix_tlast``.
+
+- While TX is disabled or the core domain is in reset, ``s_pix_tready`` is 0.
+- After TX is enabled, beats are accepted and discarded until the first beat with ``s_pix_tuser``, which starts a frame.
+- A line ends at ``s_pix_tlast`` or after P/2 beats, whichever comes first. A line that ends early at ``s_pix_tlast`` is
+  padded with zero bytes to its W words and counted in ``TX_SHORT_LINES``. When P/2 beats have arrived without
+  ``s_pix_tlast``, the line is closed, the beats up to and including the next ``s_pix_tlast`` are accepted and discarded,
+  and the line is counted in ``TX_LONG_LINES``.
+- A beat with ``s_pix_tuser`` in the middle of a line closes that line as short, counts it, and starts a new frame with
+  itself as the first beat.
+- ``s_pix_tready`` is 0 while the TX line buffer has no room for the next word and while the lane's TX clock tree is
+  stopped. The first beat after an idle period is therefore offered at least two cycles before it is accepted, and it is
+  never lost.
+
+Link words
+----------
+
+A link word is four 8b/10b characters, sent in one link_clk cycle. Character k (k = 0 is sent first) is
+``ser_*_data[10k+9 : 10k]`` within the lane's 40 bits, with bit ``10k`` the code bit a (sent first) and bit ``10k+9``
+the code bit j. The encoding is the 8b/10b code of IEEE 802.3 clause 36 (Widmer and Franaszek), with running disparity
+carried from character to character and word to word. Each character encodes one byte of a 32-bit word, most significant
+byte first: character k carries word bits [31 - 8k : 24 - 8k]. Two payload bytes numbered j and j+4 in a 64-bit word are
+therefore sent in the first and the second link word of that payload word, high half first.
+
+Ordered sets begin with K28.5 and are written below in transmission order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ordered set
+     - characters
+     - use
+   * - IDLE
+     - K28.5 D21.4 D21.5 D21.5
+     - fill between frames
+   * - SOFi3
+     - K28.5 D21.5 D22.2 D22.2
+     - start of a container header frame
+   * - SOFn3
+     - K28.5 D21.5 D22.1 D22.1
+     - start of a line frame
+   * - EOFn
+     - K28.5 D21.4 D21.6 D21.6, or K28.5 D21.5 D21.6 D21.6
+     - end of a frame within a container
+   * - EOFt
+     - K28.5 D21.4 D21.3 D21.3, or K28.5 D21.5 D21.3 D21.3
+     - end of the last frame of a container
+   * - EOFa
+     - K28.5 D21.4 D21.4 D21.4, or K28.5 D21.5 D21.4 D21.4
+     - end of an aborted frame
+
+The first form of an EOF is sent when the running disparity before its K28.5 is negative, and the second when it is
+positive, so that the disparity is negative after every EOF. IDLE and SOF are therefore always sent from negative
+disparity, and IDLE is the same 40 bits in every cycle. The receiver accepts both forms of every EOF.
+
+Frames
+------
+
+A frame is SOF, six header words, the payload, one CRC word and EOF. At least six IDLE words separate two frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 31:24
+     - bits 23:16
+     - bits 15:8
+     - bits 7:0
+   * - 0
+     - R_CTL
+     - D_ID
+     -
+     -
+   * - 1
+     - CS_CTL
+     - S_ID
+     -
+     -
+   * - 2
+     - TYPE
+     - F_CTL
+     -
+     -
+   * - 3
+     - SEQ_ID
+     - DF_CTL
+     - SEQ_CNT
+     -
+   * - 4
+     - OX_ID
+     -
+     - RX_ID
+     -
+   * - 5
+     - parameter
+     -
+     -
+     -
+
+R_CTL, D_ID, CS_CTL, S_ID, TYPE, DF_CTL, OX_ID and RX_ID come from the lane's registers. F_CTL is 0x380000 in the last
+frame of a container (first of sequence cleared, last of sequence and end of sequence set) and 0x300000 otherwise. SEQ_ID
+is the container count modulo 256. SEQ_CNT is the frame's number within its container, 0 for the container header frame.
+The parameter word of a line frame is the line number in bits [31:16] and the byte offset of the frame's payload within
+its line in bits [15:0]; it is 0 in the container header frame.
+
+The CRC word is the CRC-32 of Fibre Channel (polynomial 0x04C11DB7, preset to all ones, bit-reflected, and complemented)
+over the header and payload bytes in transmission order. Its value equals ``zlib.crc32`` of those bytes, and it is sent
+as a word, most significant byte first.
+
+Container header
+~~~~~~~~~~~~~~~~
+
+Each video frame is one container. Its first frame starts with SOFi3 and carries the container header (object 0) as a
+22-word payload. Line frames start with SOFn3 and carry video (object 2). The last line frame of a container ends with
+EOFt, every other frame with EOFn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+   * - 0
+     - container count, 32 bits, 0 for the first container after TX is enabled
+   * - 1
+     - bits [31:16] active lines (``TX_LINES``), bits [15:0] active pixels per line (``TX_PIXELS``)
+   * - 2
+     - bits [31:16] payload bytes per line (L), bits [1:0] format code
+   * - 3
+     - bits [15:0] payload bytes per frame (``TX_FRAME_BYTES``)
+   * - 4 to 21
+     - 0
+
+Line frames
+~~~~~~~~~~~
+
+A line of L bytes is sent as frames of ``TX_FRAME_BYTES`` payload bytes at offsets 0, F, 2F and so on, the last holding
+the rest of the line's W words (8 x W - offset bytes, with the zero padding of the last word). Lines are numbered from 0,
+the line that started with ``s_pix_tuser``. The framer starts a frame only when its whole payload is in the line buffer.
+With ``TX_LINE_PERIOD`` not 0, the first frame of a line, and the container header frame ahead of it, start no earlier
+than ``TX_LINE_PERIOD`` core_clk cycles after the first frame of the previous line. With 0, lines are sent as soon as they
+are complete.
+
+A 1920-pixel RGB888 line at F = 1920 is three frames of 489 words each, which with six IDLE words each take 1,485 link
+words, or 13.98 us. A 1080p60 line period is 14.81 us.
+
+Lines that arrive after ``TX_LINES`` lines of a frame and before the next ``s_pix_tuser`` are accepted and dropped
+without frames, so EOFt always closes the last line of a container.
+
+If the link side runs out of words inside a frame, the frame is closed with EOFa and counted in ``TX_ABORTS``. When TX is
+disabled, a frame in progress is closed with EOFa and the TX line buffer is emptied.
+
+Receiver
+--------
+
+Alignment and decoding
+~~~~~~~~~~~~~~~~~~~~~~
+
+The aligner searches the last 80 received bits for a K28.5 comma (0011111 or 1100000 in code bits a to g) that starts at
+one of 40 character positions. Synchronization is acquired after three words with a K28.5 at the same position in
+character 0, counted without a code error between them. Synchronization is lost after four words with a code or
+disparity error in a window of at most 16 words, and then searched for again. ``STATUS.RX_SYNC`` shows the state, and
+``SYNC_LOSSES`` counts each loss.
+
+Each character is decoded with its running disparity. A code that is not valid for either disparity counts in
+``CODE_ERRORS``, and a valid code of the wrong disparity in ``DISPARITY_ERRORS``. Only frames, from SOF to EOF, pass to
+the core domain. IDLE and every other ordered set between frames is dropped. An IDLE, an SOF, a loss of synchronization
+or RX disable inside a frame aborts that frame, and a word with a code or disparity error makes its frame bad.
+
+Frame checking
+~~~~~~~~~~~~~~
+
+A frame is good when it has no code error, its CRC is right, R_CTL, D_ID and TYPE equal ``RX_HDR_DID`` and
+``RX_HDR_TYPE``, its payload is 22 words (container header) or at most 2,112 bytes (line frame), and it ends with EOFn or
+EOFt. Any other frame is discarded and counted: in ``CRC_ERRORS`` for a CRC or code error, in ``RX_HEADER_ERRORS`` for a
+header or size mismatch, and not at all for an aborted frame. A discarded frame's payload is never shown.
+
+The receiver is in one of two states. Until a good container header has arrived it discards line frames. A good
+container header starts a container: its SEQ_ID becomes the container's, the line then expected is line 0 at offset 0,
+and the timing generator takes the container's arrival. A good line frame is handled by its SEQ_ID, line number N and
+offset O against the container's SEQ_ID, the expected line E and the expected offset X:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - SEQ_ID differs from the container's
+     - discarded, counted in ``RX_SEQUENCE_ERRORS``; the container ends (below) and the receiver waits for a container
+       header
+   * - N = E, O = X
+     - payload committed to its place in line N
+   * - N = E, O > X, or N > E, N < ``RX_LINES``
+     - payload committed to its place; every line from E up to the frame's own line that lost a frame is closed as bad,
+       and so is the frame's own line if O > 0 and its earlier frames were not committed
+   * - N < E, or N = E and O < X
+     - discarded, counted in ``RX_SEQUENCE_ERRORS``
+   * - N at or above ``RX_LINES``
+     - discarded, counted in ``RX_SEQUENCE_ERRORS``
+
+The header is checked before the payload arrives, and payload is written only for a frame of the container's SEQ_ID
+whose line and offset are at or ahead of the expectation, so a bad frame never lands on committed data. A line is closed
+when its last word has been committed, or when a later line's frame arrives. It is closed as good only if each of its
+frames was committed. A container ends at a container header, at a line frame of another SEQ_ID, or when no container
+header has arrived for two output frame periods, and every line of it not yet closed is then closed as bad, so each line
+of a container gets exactly one status, in order. Bad lines are counted in ``RX_BAD_LINES``, and their pixels are shown
+as zero. A line's payload becomes readable only after every frame of it has passed its CRC, so the output of line n
+starts at least one line period after line n began to arrive.
+
+Line buffer
+~~~~~~~~~~~
+
+Each direction holds 1,024 words of 64 bits. A received line occupies W consecutive words, lines follow each other
+around the buffer, and a line's words are freed as they are shown. A frame whose payload would overwrite a word that has
+not yet been shown is discarded, its line is closed as bad, and ``RX_OVERFLOWS`` counts it. An output line whose data has
+not arrived when it must start is shown as zero pixels and counted in ``RX_UNDERFLOWS``.
+
+Timing regeneration
+~~~~~~~~~~~~~~~~~~~
+
+The output raster is counted in beats (two pixels). A 32-bit phase accumulator adds the current increment in every
+core_clk cycle, and each carry out is a beat strobe, so the beat rate is increment / 2^32 times the core clock. At each
+strobe the horizontal count h runs from 0 to ``H_TOTAL`` - 1 and then advances the vertical count v from 0 to
+``V_TOTAL`` - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - is 1 for
+   * - ``m_pix_hsync``
+     - h < ``H_SYNC``
+   * - ``m_pix_vsync``
+     - v < ``V_SYNC``
+   * - ``m_pix_de``
+     - ``H_ACTIVE_START`` <= h < ``H_ACTIVE_END`` and ``V_ACTIVE_START`` <= v < ``V_ACTIVE_END``
+   * - ``m_pix_tvalid``
+     - the cycle of each strobe in which ``m_pix_de`` is 1
+   * - ``m_pix_tuser``
+     - that cycle for the first active beat of a frame
+   * - ``m_pix_tlast``
+     - that cycle for the last active beat of a line
+
+The sync and enable outputs change only in strobe cycles and hold between them. Active line v - ``V_ACTIVE_START``
+shows received line v - ``V_ACTIVE_START`` of the current container. Active beats beyond ``RX_PIXELS`` / 2 in a line,
+and active lines at or above ``RX_LINES``, show zero pixels. A beat that is not accepted (``m_pix_tready`` 0 in
+its cycle) is dropped and counted in ``OUT_DROPS``, and the timing goes on unchanged, so the compositor must keep
+``m_pix_tready`` at 1.
+
+At each container arrival the raster position p = v x ``H_TOTAL`` + h is compared with ``LOCK_OFFSET``. The error
+e = p - ``LOCK_OFFSET`` is wrapped into a signed value between minus and plus half the frame. If the lane is not locked
+and e is outside plus or minus ``LOCK_WINDOW``, the raster is set to ``LOCK_OFFSET``, the loop's integrator is cleared,
+the increment returns to ``NCO_NOMINAL``, and the lane is locked from the next container. Otherwise the integrator adds e, and the increment becomes
+``NCO_NOMINAL`` - e x 2^``KP_SHIFT`` - integrator x 2^``KI_SHIFT``, limited to the range of 32-bit unsigned numbers.
+``LOCK_WINDOW`` must exceed the loop's settling error, or the lane jumps again every few containers.
+``STATUS.RX_LOCKED`` is 1 while the error of the last container was within the window and a container arrived within the
+last two output frame periods. The raster and its outputs run while RX is enabled and a container arrived within the last
+two output frame periods. Otherwise the outputs are 0.
+
+Registers
+---------
+
+The register port is a four-phase handshake on reg_clk. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and, for
+a write, ``csr_wdata`` stable. The block raises ``csr_ack`` when the access is done, with ``csr_rdata`` valid for a read,
+and holds it while ``csr_req`` is 1. The host then lowers ``csr_req``, and the block lowers ``csr_ack`` and ``csr_rdata``
+(to 0). The host keeps its signals stable from raising ``csr_req`` until it sees ``csr_ack``. Registers are 32 bits wide
+at byte addresses that are multiples of 4; ``csr_addr[1:0]`` is ignored. An address with no register reads as 0, and a
+write to it is ignored. Bits that the tables do not name read as 0.
+
+The global registers are at 0x000, and lane k's registers at 0x200 x (k + 1) plus the offsets below. An access to a lane
+window above ``LANES`` reads as 0.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x08180100
+     - block identifier and version
+   * - 0x004
+     - ``LANE_COUNT``
+     - RO
+     - LANES
+     - number of lanes in bits [2:0]
+   * - 0x008
+     - ``IRQ_LANES``
+     - RO
+     - 0
+     - bit k is 1 while lane k requests an interrupt
+   * - 0x00C
+     - ``SCRATCH``
+     - RW
+     - 0
+     - 32 bits for the host's own use
+
+Lane configuration
+~~~~~~~~~~~~~~~~~~
+
+Configuration registers are written in any order and take effect together on a commit, a write of any value to
+``COMMIT``. The commit copies every configuration register into the core and link domains. The transmitter takes the new
+values at its next frame start (a beat with ``s_pix_tuser`` at the packer, and the next container header at the framer),
+the receiver at the next good container header, and either at once while it is disabled in its current or its new
+values. Until then the lane works with its previous configuration, and ``COMMIT`` reads as 1. A commit while another is
+pending is carried out after it. Reads of configuration registers return the written value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``TX_EN``, [1] ``RX_EN``
+   * - 0x004
+     - ``COMMIT``
+     - W, RO
+     - 0
+     - write: commit; read [0]: a commit is pending
+   * - 0x008
+     - ``TX_FORMAT``
+     - RW
+     - 0
+     - [1:0] ``FORMAT``
+   * - 0x00C
+     - ``TX_PIXELS``
+     - RW
+     - 1920
+     - [12:0] active pixels per line P
+   * - 0x010
+     - ``TX_LINES``
+     - RW
+     - 1080
+     - [11:0] active lines per frame
+   * - 0x014
+     - ``TX_FRAME_BYTES``
+     - RW
+     - 1920
+     - [11:0] payload bytes per line frame F, a multiple of 8 from 8 to 2112
+   * - 0x018
+     - ``TX_LINE_PERIOD``
+     - RW
+     - 0
+     - [15:0] least core_clk cycles between line starts, 0 = unpaced
+   * - 0x01C
+     - ``TX_HDR_DID``
+     - RW
+     - 0x44000000
+     - [31:24] R_CTL, [23:0] D_ID
+   * - 0x020
+     - ``TX_HDR_SID``
+     - RW
+     - 0
+     - [31:24] CS_CTL, [23:0] S_ID
+   * - 0x024
+     - ``TX_HDR_TYPE``
+     - RW
+     - 0x61000000
+     - [31:24] TYPE, [7:0] DF_CTL
+   * - 0x028
+     - ``TX_HDR_XID``
+     - RW
+     - 0x0000FFFF
+     - [31:16] OX_ID, [15:0] RX_ID
+   * - 0x040
+     - ``RX_FORMAT``
+     - RW
+     - 0
+     - [1:0] ``FORMAT``
+   * - 0x044
+     - ``RX_PIXELS``
+     - RW
+     - 1920
+     - [12:0] active pixels per line
+   * - 0x048
+     - ``RX_LINES``
+     - RW
+     - 1080
+     - [11:0] active lines per frame
+   * - 0x04C
+     - ``RX_HDR_DID``
+     - RW
+     - 0x44000000
+     - [31:24] expected R_CTL, [23:0] expected D_ID
+   * - 0x050
+     - ``RX_HDR_TYPE``
+     - RW
+     - 0x61000000
+     - [31:24] expected TYPE
+   * - 0x060
+     - ``H_TOTAL``
+     - RW
+     - 1100
+     - [12:0] beats per line
+   * - 0x064
+     - ``H_SYNC``
+     - RW
+     - 22
+     - [12:0] beats of horizontal sync
+   * - 0x068
+     - ``H_ACTIVE``
+     - RW
+     - 0x04200060
+     - [28:16] ``H_ACTIVE_END``, [12:0] ``H_ACTIVE_START``
+   * - 0x06C
+     - ``V_TOTAL``
+     - RW
+     - 1125
+     - [11:0] lines per frame
+   * - 0x070
+     - ``V_SYNC``
+     - RW
+     - 5
+     - [11:0] lines of vertical sync
+   * - 0x074
+     - ``V_ACTIVE``
+     - RW
+     - 0x04610029
+     - [27:16] ``V_ACTIVE_END``, [11:0] ``V_ACTIVE_START``
+   * - 0x078
+     - ``NCO_NOMINAL``
+     - RW
+     - 0x9810624E
+     - nominal increment (74.25 million beats per second at 125 MHz)
+   * - 0x07C
+     - ``LOOP``
+     - RW
+     - 0x0040070A
+     - [4:0] ``KP_SHIFT``, [12:8] ``KI_SHIFT``, [31:16] ``LOCK_WINDOW`` in beats
+   * - 0x080
+     - ``LOCK_OFFSET``
+     - RW
+     - 43875
+     - [23:0] raster position at which a container should arrive
+
+The reset values give 1080p60 RGB888 in both directions. ``LOCK_OFFSET`` places the first active output line about
+16.5 us after its container's arrival, which is after the line's third frame (13.98 us) and before the transmitter
+overwrites the line's words (about 20 us).
+
+Lane status and interrupts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x100
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``RX_SYNC``, [1] ``RX_LOCKED``, [2] ``TX_ACTIVE`` (a container header was sent since TX was last enabled)
+   * - 0x104
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - one enable per event bit of ``IRQ_STATUS``
+   * - 0x108
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] sync lost, [1] lock lost, [2] CRC error, [3] RX overflow, [4] RX underflow, [5] output beat dropped,
+       [6] TX line length error, [7] TX abort, [8] RX header or sequence error
+
+Each ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 to it. An event in the same reg_clk cycle as the
+clearing write leaves the bit set. Lane k's interrupt request, bit k of ``IRQ_LANES``, is the OR of ``IRQ_STATUS`` and
+``IRQ_ENABLE``'s common bits, and ``csr_irq`` is the OR of all lanes' requests, one reg_clk cycle later.
+
+Counters
+~~~~~~~~
+
+Counters are 16 bits wide, read only, and stop at 0xFFFF. Each lives in the domain that counts, and returns to 0 only with
+that domain's reset. A read of a counter takes a snapshot of all counters of that domain in that lane at once, and the
+read returns the snapshot's value. The snapshot holds every event counted before it was taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - domain
+     - counts
+   * - 0x180
+     - ``CODE_ERRORS``
+     - link
+     - received characters with an invalid code
+   * - 0x184
+     - ``DISPARITY_ERRORS``
+     - link
+     - received characters of the wrong disparity
+   * - 0x188
+     - ``SYNC_LOSSES``
+     - link
+     - losses of word synchronization
+   * - 0x18C
+     - ``TX_ABORTS``
+     - link
+     - transmitted frames closed with EOFa
+   * - 0x1A0
+     - ``TX_FRAMES``
+     - core
+     - frames sent by the framer
+   * - 0x1A4
+     - ``TX_SHORT_LINES``
+     - core
+     - input lines ended early by ``s_pix_tlast`` or ``s_pix_tuser``
+   * - 0x1A8
+     - ``TX_LONG_LINES``
+     - core
+     - input lines longer than ``TX_PIXELS``
+   * - 0x1AC
+     - ``RX_FRAMES``
+     - core
+     - good frames received
+   * - 0x1B0
+     - ``CRC_ERRORS``
+     - core
+     - frames discarded for a CRC or code error
+   * - 0x1B4
+     - ``RX_HEADER_ERRORS``
+     - core
+     - frames discarded for their header or size
+   * - 0x1B8
+     - ``RX_SEQUENCE_ERRORS``
+     - core
+     - good frames discarded for their line or offset
+   * - 0x1BC
+     - ``RX_BAD_LINES``
+     - core
+     - lines closed as bad
+   * - 0x1C0
+     - ``RX_OVERFLOWS``
+     - core
+     - frames discarded for lack of line-buffer room
+   * - 0x1C4
+     - ``RX_UNDERFLOWS``
+     - core
+     - output lines started before their data
+   * - 0x1C8
+     - ``OUT_DROPS``
+     - core
+     - output beats not accepted
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released through a synchronizer in that domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_core_n``
+     - every core_clk register, the core side and the far side of each crossing between core_clk and another clock, and
+       the configuration copies in core_clk
+     - 100 ns
+   * - ``rst_link_n``
+     - every link_clk register, the link side and the far side of each crossing between link_clk and another clock, and
+       the configuration copies in link_clk
+     - 100 ns
+   * - ``rst_reg_n``
+     - every reg_clk register, the register side and the far side of each crossing between reg_clk and another clock
+     - 100 ns
+
+The minimum length is five cycles of reg_clk, the slowest clock that a bridge must reach, which covers the two-stage
+release synchronizers and the state synchronizers of every partner. The resets may be asserted in any order and overlap.
+
+- A reset of one domain alone leaves the other domains running. Their side of each shared FIFO or handshake holds its port
+  idle until both sides are out of reset: the framer waits, the link side sends IDLE, the receiver's link side drops
+  frames, and the register side waits for a snapshot or update that the reset cleared.
+- When the core or link domain leaves reset, its configuration copies hold reset values, so TX and RX are disabled there.
+  The register side then sends the last committed configuration again, which takes effect at once.
+- ``rst_reg_n`` returns every register to its reset value and sends that configuration to both domains at once, which
+  disables every lane. A frame in progress is closed with EOFa, and the line buffers are emptied.
+- While ``rst_reg_n`` is asserted ``csr_ack`` is 0 and no request is taken. A request raised during the reset, or in the
+  first cycle after it, is taken once the register side is out of reset.
+- A counter read whose snapshot is lost to a reset of the counting domain waits, and is taken again once that domain is
+  out of reset. It then returns 0 counts plus any counted since. ``csr_ack`` follows.
+- While ``rst_core_n`` is asserted ``s_pix_tready``, ``m_pix_*`` and the status it owns are 0. While ``rst_link_n`` is
+  asserted ``ser_tx_data`` is 0, and after it the link side sends IDLE.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - A configuration register is written while the lane uses it
+     - nothing changes in the lane until ``COMMIT``, and then at the next frame start as above
+   * - ``COMMIT`` is written while a commit is pending
+     - the second commit is carried out after the first, with the register values at the time it is carried out
+   * - A counter's snapshot is taken in the cycle of an increment
+     - the increment is in the snapshot if it was counted before the snapshot cycle, otherwise in the next snapshot
+   * - An event sets an ``IRQ_STATUS`` bit in the cycle of a write that clears it
+     - the bit stays set
+   * - The line buffer's writer and reader want the same bank in one cycle
+     - the read goes first, and the write waits one cycle in the bank's holding register; no word is lost and a read
+       never returns a word before it was written
+   * - A register access while the domain that holds its value is in reset
+     - configuration and global registers answer at once; a counter read waits as stated under Resets
+   * - A frame arrives while the receiver is disabled
+     - it is dropped in the link domain and never counted
+
+Scan
+----
+
+In scan shift the tester drives ``core_clk``, ``link_clk`` and ``reg_clk`` from one 25 MHz clock with ``test_mode`` and
+``scan_en`` at 1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every flop is on one of the 16 chains, which are
+balanced to within one flop. With ``test_mode`` at 1 the reset synchronizers pass the reset pins straight through, and the
+clock gates are open while ``scan_en`` is 1. In functional use ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is 0.

@@ -1,0 +1,187 @@
+Design specification
+====================
+
+``a818_xcvr`` holds four ARINC 818 lanes of the cockpit display controller in IHP SG13G2. Each lane is a full-duplex
+pair of a video transmitter and a video receiver. The transmitter takes AXI4-Stream pixels from the display engine and
+sends Fibre Channel frames as 40-bit 8b/10b words to an outside SerDes at 4.25 Gbaud. The receiver aligns and decodes the
+SerDes words, checks and parses the frames, and gives pixels to the video compositor with regenerated video timing. What
+is seen at the ports and registers is given in the interface specification. This document gives the implementation: the
+units, the budgets and margins, the memories, the clocks and resets, the floorplan, the clock trees and the power grid.
+
+The block is implemented flat as one level, ``a818_xcvr``. Its sizing parameter is ``LANES`` (4; 2 to 4 accepted), which
+sets the number of lanes and of SRAMs (four per lane).
+
+Lane pipeline
+-------------
+
+Every unit has one clock, except the FIFOs between clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``tx_pixel_in``
+     - core_clk
+     - AXI4-Stream input registers, TUSER and TLAST checks
+   * - ``tx_packer``
+     - core_clk
+     - RGB888, YCbCr 4:2:2, mono 8 and mono 12 into 64-bit payload words
+   * - ``line_buffer`` (TX)
+     - core_clk
+     - one line of payload in two interleaved banks
+   * - ``tx_framer``
+     - core_clk
+     - line pacing, container header frame, line frames, header, CRC-32, EOF
+   * - ``crc32_word``
+     - core_clk
+     - CRC-32 over one 32-bit word a cycle, in the framer and the deframer
+   * - ``tx_fifo``
+     - core to link
+     - framer words with their kind (data, SOF, EOF) to the encoder
+   * - ``tx_encoder``
+     - link_clk
+     - IDLE fill, four 8b/10b encoders with running disparity, EOF form by disparity, 40-bit output register
+   * - ``rx_aligner``
+     - link_clk
+     - K28.5 search over 80 bits, 40-bit word alignment, loss and regain of synchronization
+   * - ``rx_decoder``
+     - link_clk
+     - four 8b/10b decoders, code and disparity errors, ordered sets, frame delimiting
+   * - ``rx_fifo``
+     - link to core
+     - frame words only, from SOF to EOF
+   * - ``rx_deframer``
+     - core_clk
+     - CRC check, header and container header parse, sequence rules, payload into line slots
+   * - ``line_buffer`` (RX)
+     - core_clk
+     - one line of payload in two interleaved banks
+   * - ``rx_unpacker``
+     - core_clk
+     - 64-bit payload words into 48-bit beats of two pixels
+   * - ``rx_timing``
+     - core_clk
+     - pixel-strobe NCO, loop locked to container arrival, h and v counters
+   * - ``rx_pixel_out``
+     - core_clk
+     - AXI4-Stream output and sync outputs at fixed offsets from the timing generator
+   * - ``lane_csr``
+     - reg_clk
+     - the lane's registers, configuration crossings, counters and snapshots, status and interrupt events
+
+The top adds ``csr_bridge`` (the register port, lane select, global registers and the interrupt), the reset
+synchronizers and each lane's clock gates. SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_512x64``, ``clock_gate`` (sg13g2_slgcp_1), ``sync_bit`` and ``reset_sync``.
+
+Throughput
+~~~~~~~~~~
+
+The link carries 4.25 Gbaud, which is 106.25 million 40-bit words or 425 MB of data a second. Each framer and deframer
+handles one 32-bit word per core_clk cycle, 500 MB/s at 125 MHz, which is 18% above the link word rate. A 1920-pixel
+RGB888 line is 5,760 bytes, sent as three frames of 1,920 bytes. Each frame adds SOF, six header words, CRC and EOF, and
+at least six IDLE words follow it, so a frame takes 495 link words and a line 1,485, or 13.98 us. A 1080p60 line period
+is 14.81 us (1,125 lines at 60 Hz), so the link has 6% margin. Saturated, a lane carries 1,920 pixels every 13.98 us, or
+137 Mpixel/s, against the 129.6 Mpixel/s that 1080p60 needs.
+
+The framer paces each line's first frame by ``TX_LINE_PERIOD`` (design-review finding R2), so that the link carries the
+video's line rate whatever the display engine's bursts, and a receiver with one line of buffer can follow. At 125 MHz a
+1080p60 line is 1,851.9 core cycles, and ``TX_LINE_PERIOD`` = 1,851 keeps the link just ahead of the source.
+
+Read path
+~~~~~~~~~
+
+Two loops are one cycle by architecture: the unpacker's read pointer update and the CRC-32 state update. Both are kept
+free of any other logic in that cycle. A received line is read out in at most five core_clk cycles from its address to
+the pixel output: the address register at the SRAM pins, the SRAM read, the capture flops at the SRAM output pins, the
+bank select register, and the unpack and output register. The unpacker reads ahead through a small prefetch queue so
+that a beat is ready at each strobe.
+
+Receive timing
+~~~~~~~~~~~~~~
+
+A line is readable only once all its frames have passed their CRC (finding C4), which is 13.98 us after the line began to
+arrive at full rate. The transmitter's next line overwrites the oldest words of the 1,024-word buffer once it is 304 words
+ahead, which is about 20 us after the first line began. ``LOCK_OFFSET`` (43,875 beats for 1080p60) places the first
+active output line 16.5 us after its container header, inside that window with about 2.5 us of margin on each side.
+
+Memories
+--------
+
+Each lane direction holds one line in two interleaved RM_IHPSG13_1P_512x64_c2_bm_bist banks, even words in bank 0 and
+odd words in bank 1: 1,024 words of 64 bits against 720 for a 1920-pixel RGB888 line. Each bank is single-port. In one
+cycle one bank can be written while the other is read. When both want the same bank, the read wins and the write waits
+in that bank's own holding register, which is written in the next cycle that the bank is not read (finding R1).
+Sequential words alternate banks and no bank is read in two successive cycles, so each holding register empties the cycle
+after it blocks. Only whole words are written, so A_BM is tied to all ones. The BIST ports are tied inactive, and A_DLY
+is tied to 1 as the datasheet requires.
+
+The writer publishes a commit pointer and the buffer passes it on to the reader only once every word below it has
+landed in its bank, so a read never passes a write to the same address. The reader publishes a release pointer, and a
+write at or beyond release pointer plus 1,024 is refused, so a write never overwrites a word that the reader has not yet
+taken. Both pointers are 11 bits: a 10-bit word address and a wrap bit.
+
+The SRAM read is the tightest path. At the slow corner A_CLK to A_DOUT is 6.4 to 6.7 ns, or about 6.8 ns with the 5%
+derate, which leaves about 0.8 ns at 125 MHz and 0.5 ns at 130 MHz for wire, setup and skew. A_DOUT is therefore
+captured by flops placed at the pins with no logic in front of them, and the bank select follows in the next cycle. The
+SRAM clock pins are clocked early by a designed amount, about 0.5 ns, relative to the capture flops, which the input pins
+can afford (the address setup is negative, and A_WEN setup is 0.3 to 1.0 ns).
+
+The frame-sequence rules and the line buffer's two-bank pipeline are model-checked (the protocol models document).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``core_clk``
+     - 8.0 ns (7.692 ns after the ECO)
+     - chip clock generator, north edge
+     - pixel paths, packer, line buffers, framer, deframer, unpacker, timing
+   * - ``link_clk``
+     - 9.411 ns (106.25 MHz)
+     - SerDes, east edge, asynchronous
+     - SerDes buses, encoder, aligner, decoder
+   * - ``reg_clk``
+     - 20.0 ns (50 MHz)
+     - housekeeping, north edge, asynchronous
+     - register port, lane registers
+
+Setup uncertainty is 3% of the period and hold uncertainty 50 ps. Setup is signed off at the slow corner
+(slow_1p08V_125C, maximum RC, 5% OCV), and hold at the slow and fast corners. The RTL is pipelined for 7.69 ns because
+the ECO may not change it, and the base is implemented at 8.0 ns with 0.3 ns of setup margin on core_clk (finding R8).
+
+Each domain has its own active-low reset, asserted asynchronously and released through a ``reset_sync`` in that domain.
+The top holds nine synchronizers: one per domain, and one per side of each pair of domains (core and link, core and
+reg, link and reg), fed with the AND of both reset pins. A FIFO or handshake between two domains resets each side with
+its pair's synchronizer, so either domain's reset clears both sides, and no side can read a pointer that its partner has
+already cleared. The minimum reset length of 100 ns is five reg_clk cycles.
+
+In the ``shift`` mode the tester drives the three clocks from one 25 MHz scan clock, with ``test_mode`` and ``scan_en``
+at 1. Every flop is on one of 16 chains, balanced to within one flop. A lockup latch is placed where a chain passes from
+one clock tree to another, and no chain ends on a synchronizer's first stage.
+
+Clock gating
+~~~~~~~~~~~~
+
+The core_clk tree of each lane direction is gated at its root and runs only while that direction has work. Each gate's
+enable is a flop on the free-running branch: wake or busy of the path, a pending configuration update or counter
+snapshot, or a partner in reset (findings R4 and R5). The RX timing generator and the sync outputs run while the lane's
+video is enabled and a container arrived within the last two frame periods, so vertical blanking never stops them
+(finding R3). The TX encoder's link_clk tree is gated in idle and holds its output register, since an IDLE word is the
+same 40 bits in every cycle. IDLEs are dropped before the RX FIFO, so the core side of an idle receiver is gated. The
+register storage's reg_clk is gated except around an access and a queued commit, while the request register, the status
+synchronizers and the interrupt run on a free-running reg_clk branch.
+
+Constraints
+-----------
+
+The constraints are one SDC per mode, arranged by clock and interface. Port budgets count from the mean clock arrival at
+the registers (the sign-off procedure ``at_mean_arrival``). Every crossing between clocks is bounded by a maximum delay of
+7.5 ns that ignores clock latency, with hold removed, and the reset pins by the same bound. There is no other exception.
