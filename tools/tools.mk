@@ -1,0 +1,13 @@
+THREADS ?= 8
+
+SYNTHESIS = gatesyn
+SYNTHESIS_SCRIPT = tools/synth.tcl
+SYNTHESIZE = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
+
+LAYOUT = laypnr -exit -no_init -threads $(THREADS)
+
+VIEWER = openroad -no_init -no_splash -exit -threads $(THREADS)
+VIEWER_ENV = QT_QPA_PLATFORM=offscreen
+
+SIGNOFF_SDC_DIR := $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
+SIGNOFF_SDC_HELPER := $(SIGNOFF_SDC_DIR)/sdc.tcl
