@@ -1,0 +1,329 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+import tomllib
+from collections import defaultdict
+
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+NON_SCAN_FLOP = re.compile(r"^sg13g2_dfrbp")
+SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+LOCKUP = re.compile(r"^sg13g2_dllrq")
+BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def sections(text):
+    found = {}
+    for name in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        found[name] = match.group(1) if match else ""
+    return found
+
+
+def statements(body):
+    return [" ".join(item.split()) for item in body.split(" ;") if item.strip().startswith("-")]
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, condition, message):
+        print(("PASS " if condition else "FAIL ") + message)
+        if not condition:
+            self.failures.append(message)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="floorplan and scan targets on a placed DEF")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--stdcell-lef", required=True)
+    parser.add_argument("--macro-lef", required=True)
+    parser.add_argument("--area-report", required=True)
+    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--aspect-ratio", type=float, required=True)
+    parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--macro-halo", type=float, required=True)
+    parser.add_argument("--signal-layers", required=True)
+    parser.add_argument("--supply-top-layer", required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    limits = tomllib.load(open(args.limits, "rb"))
+    sizes = read_lef_sizes([args.stdcell_lef, args.macro_lef])
+    text = open(args.def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
+    rows = [(float(x) / units, float(y) / units, int(n), float(step) / units)
+            for x, y, n, step in re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\S+) 0", text, re.M)]
+    parts = sections(text)
+
+    # outline
+    ratio = die_height / die_width
+    report.check(abs(ratio - args.aspect_ratio) <= 0.005 * args.aspect_ratio,
+                 f"outline height/width {ratio:.4f} against {args.aspect_ratio}")
+    print(f"     die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height / 1e6:.3f} mm2")
+
+    # components
+    components = {}
+    for item in statements(parts["COMPONENTS"]):
+        match = re.match(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", item)
+        if match:
+            name, master, _, x, y, orientation = match.groups()
+            components[name] = (master, float(x) / units, float(y) / units, orientation)
+        else:
+            name, master = item.split()[1:3]
+            components[name] = (master, None, None, None)
+    unplaced = [name for name, value in components.items() if value[1] is None]
+    report.check(not unplaced, f"every instance placed ({len(unplaced)} not)")
+    unknown = sorted({value[0] for value in components.values() if value[0] not in sizes})
+    report.check(not unknown, f"every master has a LEF size (unknown: {' '.join(unknown[:5])})")
+
+    # utilization at the start
+    core_left = min(row[0] for row in rows)
+    core_bottom = min(row[1] for row in rows)
+    core_right = max(row[0] + row[2] * row[3] for row in rows)
+    core_top = max(row[1] for row in rows) + 3.78
+    macros = {name: value for name, value in components.items() if value[0] == SRAM}
+    macro_width, macro_height = sizes[SRAM]
+    halo = args.macro_halo
+    core_area = (core_right - core_left) * (core_top - core_bottom)
+    free_area = core_area - len(macros) * (macro_width + 2 * halo) * (macro_height + 2 * halo)
+    netlist_area = float(re.search(r"standard-cell area ([\d.]+)", open(args.area_report).read()).group(1))
+    start = netlist_area / free_area
+    report.check(abs(args.utilization - 0.62) < 1e-9, f"flow utilization setting {args.utilization} is the plan's 0.62")
+    report.check(abs(start - args.utilization) <= 0.005,
+                 f"synthesized cells fill {100 * start:.2f}% of the core less SRAMs and halos")
+    placed_area = sum(sizes[value[0]][0] * sizes[value[0]][1] for value in components.values()
+                      if value[0] in sizes and value[0] != SRAM and not value[0].startswith("sg13g2_fill"))
+    print(f"     placed cells fill {100 * placed_area / free_area:.2f}% of it after scan and repair")
+
+    # sram banks
+    banks = {}
+    for name, (master, x, y, orientation) in macros.items():
+        plain = name.replace("\\", "")
+        lane = re.search(r"u_lane\[(\d+)\]", plain)
+        bank = re.search(r".*\bu_(tx|rx)(?:_\w+)?\..*bank\[?(\d+)", plain)
+        report.check(lane is not None and bank is not None, f"SRAM {name} is a lane buffer bank")
+        if lane and bank:
+            banks[(int(lane.group(1)), bank.group(1), int(bank.group(2)))] = (x, y, orientation)
+    report.check(len(banks) == 4 * args.lanes, f"{len(banks)} SRAM banks for {args.lanes} lanes")
+    pair_bottom = {}
+    for lane in range(args.lanes):
+        for direction in ("rx", "tx"):
+            top = banks.get((lane, direction, 0))
+            bottom = banks.get((lane, direction, 1))
+            if not top or not bottom:
+                report.check(False, f"lane {lane} {direction} pair complete")
+                continue
+            label = f"lane {lane} {direction.upper()}"
+            report.check(top[2] == "N" and bottom[2] == "FS",
+                         f"{label} bank 0 in R0 and bank 1 in MX ({top[2]}, {bottom[2]})")
+            channel = top[1] - (bottom[1] + macro_height)
+            report.check(abs(top[0] - bottom[0]) < 0.01 and 60 <= channel <= 120,
+                         f"{label} bank 0 above bank 1, pins facing across a {channel:.1f} um channel")
+            middle = top[0] + macro_width / 2
+            west = middle < die_width / 2
+            report.check(west == (direction == "rx"),
+                         f"{label} pair in the {'west' if west else 'east'} half")
+            pair_bottom[(lane, direction)] = bottom[1]
+    for lane in range(args.lanes - 1):
+        for direction in ("rx", "tx"):
+            upper = pair_bottom.get((lane, direction))
+            lower = pair_bottom.get((lane + 1, direction))
+            if upper is None or lower is None:
+                continue
+            gap = upper - (banks[(lane + 1, direction, 0)][1] + macro_height)
+            if lane % 2 == 0:
+                report.check(gap > 200, f"lanes {lane} and {lane + 1} {direction.upper()} mirrored, strips side by side ({gap:.1f} um between pairs)")
+            else:
+                report.check(0 < gap < 100, f"lanes {lane} and {lane + 1} {direction.upper()} pairs back to back ({gap:.1f} um apart)")
+
+    # keep-outs
+    hard = []
+    soft = []
+    for item in statements(parts["BLOCKAGES"]):
+        match = re.search(r"- PLACEMENT (?:\+ PARTIAL (\S+) )?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", item)
+        if match:
+            box = [float(v) / units for v in match.groups()[1:]]
+            (soft if match.group(1) else hard).append(box)
+    for (lane, direction), bottom in sorted(pair_bottom.items()):
+        x = banks[(lane, direction, 0)][0]
+        channel_low = bottom + macro_height
+        channel_high = banks[(lane, direction, 0)][1]
+        blocked = any(box[0] < x + macro_width and box[2] > x and box[1] < channel_high - halo
+                      and box[3] > channel_low + halo for box in hard + soft)
+        report.check(not blocked, f"lane {lane} {direction.upper()} bank channel open to the capture flops")
+        edge = bottom + 2 * macro_height + channel_high - channel_low if lane % 2 == 0 else bottom
+        keepout = any(box[0] <= x and box[2] >= x + macro_width and box[1] <= edge + 1 and box[3] >= edge - 1
+                      for box in hard)
+        report.check(keepout, f"lane {lane} {direction.upper()} outer edge has a keep-out")
+    inside = 0
+    for name, (master, x, y, orientation) in components.items():
+        if master == SRAM or x is None or master not in sizes:
+            continue
+        width, height = sizes[master]
+        for mx, my, _ in banks.values():
+            if x + width > mx - halo + 0.01 and x < mx + macro_width + halo - 0.01 \
+                    and y + height > my - halo + 0.01 and y < my + macro_height + halo - 0.01:
+                inside += 1
+                break
+        else:
+            for box in hard:
+                if x + width > box[0] + 0.01 and x < box[2] - 0.01 and y + height > box[1] + 0.01 and y < box[3] - 0.01:
+                    inside += 1
+                    break
+    report.check(inside == 0, f"no standard cell in an SRAM halo or keep-out ({inside})")
+
+    # pins by interface
+    band = (core_top - core_bottom) / args.lanes
+    widths = defaultdict(int)
+    pins = {}
+    for item in statements(parts["PINS"]):
+        name = item.split()[1]
+        if "+ SPECIAL" in item:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", item)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \)", item)
+        if not layer or not place:
+            report.check(False, f"pin {name} is placed")
+            continue
+        pins[name] = (layer.group(1), float(place.group(1)) / units, float(place.group(2)) / units)
+        bus = re.match(r"(.*)\[(\d+)\]$", name)
+        if bus:
+            widths[bus.group(1)] += 1
+    misplaced = []
+    for name, (layer, x, y) in pins.items():
+        edge = min((x - die[0], "west"), (die[2] - x, "east"), (y - die[1], "south"), (die[3] - y, "north"))[1]
+        bus = re.match(r"(.*)\[(\d+)\]$", name)
+        base, index = (bus.group(1), int(bus.group(2))) if bus else (name, 0)
+        if base.startswith(("s_pix_", "m_pix_")):
+            wanted = "west"
+        elif base.startswith("ser_") or base == "link_clk":
+            wanted = "east"
+        elif base.startswith("scan_") or base == "test_mode":
+            wanted = "south"
+        else:
+            wanted = "north"
+        if edge != wanted:
+            misplaced.append(f"{name} on the {edge}")
+            continue
+        if base.startswith(("s_pix_", "m_pix_", "ser_")):
+            lane = index * args.lanes // widths[base]
+            top = core_top - lane * band
+            if not top - band <= y <= top:
+                misplaced.append(f"{name} outside the band of lane {lane}")
+    report.check(not misplaced, f"pins on their interface's edge and lane band ({', '.join(misplaced[:4])})")
+    middle = [("core_clk", "x", die_width / 2), ("link_clk", "y", die_height / 2)]
+    for name, axis, value in middle:
+        if name in pins:
+            position = pins[name][1] if axis == "x" else pins[name][2]
+            report.check(abs(position - value) < 5, f"{name} at the middle of its edge ({position:.1f} um)")
+
+    # layers
+    top_signal = limits["routing"]["top_layer"]
+    top_supply = limits["routing"]["top_supply_layer"]
+    lowest, highest = args.signal_layers.split("-")
+    report.check(LAYER_ORDER.index(highest) <= LAYER_ORDER.index(top_signal),
+                 f"flow signal layers {args.signal_layers} end at or under {top_signal}")
+    report.check(args.supply_top_layer == top_supply, f"flow supply top layer {args.supply_top_layer} is {top_supply}")
+    over = [name for name, (layer, _, _) in pins.items() if LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_signal)]
+    report.check(not over, f"no signal pin above {top_signal} ({len(over)})")
+    signal_layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", parts["NETS"]))
+    report.check(all(LAYER_ORDER.index(layer) <= LAYER_ORDER.index(top_signal) for layer in signal_layers),
+                 f"signal wiring on {' '.join(sorted(signal_layers)) or 'no layer yet'}")
+    supply_layers = set(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", parts["SPECIALNETS"]))
+    supply_layers |= set(re.findall(r"\+ LAYER (\S+)", parts["PINS"]))
+    report.check(all(LAYER_ORDER.index(layer) <= LAYER_ORDER.index(top_supply) for layer in supply_layers),
+                 f"supply wiring and pins on {' '.join(sorted(supply_layers))}")
+    report.check("TopMetal2" not in text and "TopVia2" not in text, "nothing drawn on TopMetal2")
+
+    # scan chains
+    plain = [name for name, value in components.items() if NON_SCAN_FLOP.match(value[0])]
+    report.check(not plain, f"every flop is a scan flop ({len(plain)} not)")
+    net_of = {}
+    members = defaultdict(list)
+    for item in statements(parts["NETS"]):
+        name = item.split()[1]
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", item):
+            net_of[(instance, pin)] = name
+            members[name].append((instance, pin))
+    scan_flops = {name for name, value in components.items() if SCAN_FLOP.match(value[0])}
+    chains = sorted(int(m) for m in re.findall(r"^scan_in\[(\d+)\]$", "\n".join(pins), re.M))
+    # repair buffers may stand between a scan output and the next scan input
+    def scan_loads(start, out_pin):
+        found = []
+        reaches_out = False
+        pending = [start]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in members[net]:
+                if instance == "PIN":
+                    reaches_out = reaches_out or pin == out_pin
+                    continue
+                master = components.get(instance, ("",))[0]
+                if (pin == "SCD" and instance in scan_flops) or (pin == "D" and LOCKUP.match(master)):
+                    found.append(instance)
+                elif pin == "A" and BUFFER.match(master):
+                    pending.append(net_of.get((instance, "X")) or net_of.get((instance, "Y")))
+        return found, reaches_out
+
+    visited = set()
+    lengths = []
+    for chain in chains:
+        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        out_pin = f"scan_out[{chain}]"
+        length = 0
+        ends = False
+        last = ""
+        while net is not None:
+            loads, reaches_out = scan_loads(net, out_pin)
+            if reaches_out:
+                ends = not loads
+                break
+            if len(loads) != 1 or loads[0] in visited:
+                break
+            instance = loads[0]
+            visited.add(instance)
+            if instance in scan_flops:
+                length += 1
+                last = instance
+            net = net_of.get((instance, "Q"))
+        report.check(ends, f"chain {chain} runs from scan_in[{chain}] to {out_pin} ({length} flops)")
+        report.check("stage1" not in last, f"chain {chain} ends on no synchronizer's first stage ({last})")
+        lengths.append(length)
+    report.check(len(chains) == 16, f"{len(chains)} scan chains")
+    if lengths:
+        report.check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
+    missing = len(scan_flops - visited)
+    report.check(missing == 0, f"every scan flop on a chain ({missing} not)")
+
+    if report.failures:
+        print(f"floorplan check: {len(report.failures)} failures")
+        sys.exit(1)
+    print("floorplan check: all passed")
+
+
+if __name__ == "__main__":
+    main()
