@@ -516,7 +516,7 @@ module rx_deframer
         if (check_complete) begin
           second_valid <= frame_ahead;
           if (frame_ahead) begin
-            second_status <= '{frame_line[11:0], frame_line[11:0], !(word_offset != '0), next_base,
+            second_status <= '{frame_line[11:0], frame_line[11:0], word_offset == '0, next_base,
                                next_base + line_words[10:0], current_container};
           end else begin
             push <= 1'b1;
@@ -536,7 +536,6 @@ module rx_deframer
       end
     end
   end
-
 
   // status queue to the reader
   // A full queue loses the status, which is counted as an overflow; the reader

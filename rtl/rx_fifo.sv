@@ -41,6 +41,7 @@ module rx_fifo
   logic        not_empty;
   logic        load;
 
+  // read pointer into the link domain
   for (genvar i = 0; i < 5; i++) begin : g_read_sync
     sync_bit u_sync (
       .clk      (link_clk),
@@ -98,7 +99,7 @@ module rx_fifo
     end
   end
 
-  // read side
+  // write pointer into the core domain
   for (genvar i = 0; i < 5; i++) begin : g_write_sync
     sync_bit u_sync (
       .clk      (core_clk),
@@ -112,6 +113,8 @@ module rx_fifo
   assign load = not_empty && (!read_valid || read_ready);
   assign read_pointer_next = read_pointer + 5'd1;
 
+  // An entry crosses as held data: it was written before its write pointer left
+  // the link domain, and it stays until the read pointer has come back.
   always_ff @(posedge core_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_pointer <= '0;

@@ -343,7 +343,7 @@ module rx_timing
     end
   end
 
-  assign in_window = (error <= $signed({10'd0, lock_window})) & (error >= -$signed({10'd0, lock_window}));
+  assign in_window = (error <= signed'({10'd0, lock_window})) & (error >= -signed'({10'd0, lock_window}));
   assign raster_set = (loop_state == LOOP_INTEGRATE) & set_pending;
   assign set_h_end = set_h == h_last;
   assign set_v_end = set_v == v_last;
@@ -412,21 +412,21 @@ module rx_timing
           end
         end
         LOOP_ERROR: begin
-          error <= $signed({1'b0, arrival_position}) - $signed({2'b00, lock_offset});
+          error <= signed'({1'b0, arrival_position}) - signed'({2'b00, lock_offset});
           set_h <= lock_h + {7'd0, strobes_since} + {12'd0, strobe};
           set_position <= {1'b0, lock_offset} + {19'd0, strobes_since} + {24'd0, strobe};
           loop_state <= LOOP_COMPARE;
         end
         LOOP_COMPARE: begin
-          error_high <= error >= $signed({1'b0, half_frame});
-          error_low <= error < -$signed({1'b0, half_frame});
+          error_high <= error >= signed'({1'b0, half_frame});
+          error_low <= error < -signed'({1'b0, half_frame});
           set_h_over <= set_h > h_last;
           set_position_over <= set_position >= frame_size;
           loop_state <= LOOP_WRAP;
         end
         LOOP_WRAP: begin
           if (error_high | error_low) begin
-            error <= error + (error_high ? -$signed({1'b0, frame_size}) : $signed({1'b0, frame_size}));
+            error <= error + (error_high ? -signed'({1'b0, frame_size}) : signed'({1'b0, frame_size}));
           end
           set_h <= set_h - (set_h_over ? h_total : 13'd0);
           set_v <= set_h_over ? ((lock_v == v_last) ? 12'd0 : lock_v + 12'd1) : lock_v;
@@ -479,7 +479,7 @@ module rx_timing
         end
         // the sum builds up in the proportional term, which has room for it
         LOOP_PROPORTIONAL: begin
-          proportional_term <= $signed({4'd0, nco_nominal}) - proportional_term;
+          proportional_term <= signed'({4'd0, nco_nominal}) - proportional_term;
           loop_state <= LOOP_INTEGRAL;
         end
         LOOP_INTEGRAL: begin
