@@ -323,13 +323,15 @@ Alignment and decoding
 The aligner searches the last 80 received bits for a K28.5 comma (0011111 or 1100000 in code bits a to g) that starts at
 one of 40 character positions. Synchronization is acquired after three words with a K28.5 at the same position in
 character 0, counted without a code error between them. Synchronization is lost after four words with a code or
-disparity error in a window of at most 16 words, and then searched for again. ``STATUS.RX_SYNC`` shows the state, and
+disparity error in a window of at most 16 words, and then searched for again. A word with a K28.5 in character 1, 2 or
+3 counts as such a word too, so that a slip by whole characters also loses synchronization. ``STATUS.RX_SYNC`` shows the state, and
 ``SYNC_LOSSES`` counts each loss.
 
 Each character is decoded with its running disparity. A code that is not valid for either disparity counts in
 ``CODE_ERRORS``, and a valid code of the wrong disparity in ``DISPARITY_ERRORS``. Only frames, from SOF to EOF, pass to
 the core domain. IDLE and every other ordered set between frames is dropped. An IDLE, an SOF, a loss of synchronization
-or RX disable inside a frame aborts that frame, and a word with a code or disparity error makes its frame bad.
+or RX disable inside a frame aborts that frame, and the frame that such an SOF starts is dropped too. A word with a code
+or disparity error, or with an ordered set or K character other than a delimiter, makes its frame bad.
 
 Frame checking
 ~~~~~~~~~~~~~~
@@ -366,8 +368,8 @@ The header is checked before the payload arrives, and payload is written only fo
 whose line and offset are at or ahead of the expectation, so a bad frame never lands on committed data. A line is closed
 when its last word has been committed, or when a later line's frame arrives. It is closed as good only if each of its
 frames was committed. A container ends at a container header, at a line frame of another SEQ_ID, or when no container
-header has arrived for two output frame periods, and every line of it not yet closed is then closed as bad, so each line
-of a container gets exactly one status, in order. Bad lines are counted in ``RX_BAD_LINES``, and their pixels are shown
+header has arrived for two output frame periods and ``LOCK_WINDOW`` beats. The line in progress is then closed as bad,
+and lines of that container that never arrived are shown as zero pixels and counted in ``RX_UNDERFLOWS``. Bad lines are counted in ``RX_BAD_LINES``, and their pixels are shown
 as zero. A line's payload becomes readable only after every frame of it has passed its CRC, so the output of line n
 starts at least one line period after line n began to arrive.
 
@@ -418,8 +420,8 @@ the increment returns to ``NCO_NOMINAL``, and the lane is locked from the next c
 ``NCO_NOMINAL`` - e x 2^``KP_SHIFT`` - integrator x 2^``KI_SHIFT``, limited to the range of 32-bit unsigned numbers.
 ``LOCK_WINDOW`` must exceed the loop's settling error, or the lane jumps again every few containers.
 ``STATUS.RX_LOCKED`` is 1 while the error of the last container was within the window and a container arrived within the
-last two output frame periods. The raster and its outputs run while RX is enabled and a container arrived within the last
-two output frame periods. Otherwise the outputs are 0.
+last two output frame periods and ``LOCK_WINDOW`` beats. The raster and its outputs run while RX is enabled and a
+container arrived within that time. Otherwise the outputs are 0.
 
 Registers
 ---------
@@ -679,7 +681,7 @@ read returns the snapshot's value. The snapshot holds every event counted before
    * - 0x1A0
      - ``TX_FRAMES``
      - core
-     - frames sent by the framer
+     - frames sent whole by the framer (not those closed with EOFa)
    * - 0x1A4
      - ``TX_SHORT_LINES``
      - core

@@ -288,6 +288,11 @@ module rx_decoder
   assign code_error_count = 3'(decoded_code_error[0]) + 3'(decoded_code_error[1]) + 3'(decoded_code_error[2]) + 3'(decoded_code_error[3]);
   assign disparity_error_count = 3'(decoded_disparity_error[0]) + 3'(decoded_disparity_error[1]) + 3'(decoded_disparity_error[2]) + 3'(decoded_disparity_error[3]);
 
+  // a comma out of character 0 means the alignment slipped by whole characters
+  logic        misplaced_comma;
+
+  assign misplaced_comma = (decoded_special[1] && (decoded_data[23:16] == K28_5)) || (decoded_special[2] && (decoded_data[15:8] == K28_5)) || (decoded_special[3] && (decoded_data[7:0] == K28_5));
+
   logic [31:0] word_data;
   logic        word_error;
   logic        set_idle;
@@ -324,7 +329,7 @@ module rx_decoder
       set_eofa <= found_eofa;
       check_first <= decoded_first;
       check_comma <= decoded_special[0] && (decoded_data[31:24] == K28_5) && !decoded_code_error[0];
-      check_code_error <= |decoded_code_error;
+      check_code_error <= (|decoded_code_error) || misplaced_comma;
       check_disparity_error <= |decoded_disparity_error;
       rx_link_events.code_errors <= rx_sync ? code_error_count : 3'd0;
       rx_link_events.disparity_errors <= rx_sync ? disparity_error_count : 3'd0;
