@@ -222,6 +222,7 @@ module a818_lane
     .link_clk          (link_clk),
     .link_rst_n        (link_rst_n),
     .link_bridge_rst_n (core_link_link_rst_n),
+    .scan_en           (scan_en),
     .ser_rx_data       (ser_rx_data),
     .m_pix_tvalid      (m_pix_tvalid),
     .m_pix_tready      (m_pix_tready),

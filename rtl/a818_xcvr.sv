@@ -1,5 +1,5 @@
 module a818_xcvr #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                  core_clk,
   input  logic                  link_clk,

@@ -3,6 +3,7 @@ module rx_fifo
 (
   input  logic        link_clk,
   input  logic        link_rst_n,
+  input  logic        scan_en,
   input  logic        write_valid,
   input  logic [35:0] write_word,
   input  logic        core_clk,
@@ -93,7 +94,18 @@ module rx_fifo
     end
   end
 
-  always_ff @(posedge link_clk) begin
+  // The storage clock runs only in cycles that write an entry, since an idle link
+  // would otherwise clock all 576 storage flops in every link cycle.
+  logic storage_clk;
+
+  clock_gate u_storage_gate (
+    .clk       (link_clk),
+    .enable    (entry_write),
+    .scan_en   (scan_en),
+    .gated_clk (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     if (entry_write) begin
       entry[write_pointer[3:0]] <= entry_data;
     end

@@ -9,6 +9,7 @@ module rx_path
   input  logic            link_clk,
   input  logic            link_rst_n,
   input  logic            link_bridge_rst_n,
+  input  logic            scan_en,
   input  logic [39:0]     ser_rx_data,
   output logic            m_pix_tvalid,
   input  logic            m_pix_tready,
@@ -135,6 +136,7 @@ module rx_path
   rx_fifo u_fifo (
     .link_clk     (link_clk),
     .link_rst_n   (link_bridge_rst_n),
+    .scan_en      (scan_en),
     .write_valid  (link_write_valid),
     .write_word   (link_write_word),
     .core_clk     (core_clk),

@@ -327,7 +327,15 @@ module rx_timing
   end
 
   assign running = live;
-  assign locked = locked_flag & live;
+
+  // lock status leaves through a synchronizer, so it comes from one flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+    end else begin
+      locked <= locked_flag & live;
+    end
+  end
 
   // Loop update at a container arrival, spread over several cycles because it
   // runs once a frame. The raster place that a set gives follows the strobes
