@@ -21,7 +21,7 @@ read_rtl -top $::env(DESIGN_TOP) -parameter LANES=$::env(LANES) {*}$::env(RTL_FI
 set SETUP_MARGIN $::env(SETUP_MARGIN)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
-synthesize
+synthesize -stages $::env(SYNTH_REPORT_DIR)/stages
 report_results
 report_checks -path_count 5 > $::env(SYNTH_REPORT_DIR)/checks.rpt
 report_cell_usage -flat > $::env(SYNTH_REPORT_DIR)/cells.rpt

@@ -6,6 +6,9 @@ SYNTHESIZE = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
 
 LAYOUT = laypnr -exit -no_init -threads $(THREADS)
 
+# the router's own repair on extracted parasitics, sourced by flow/route.tcl
+ROUTED_REPAIR = tools/routed_repair.tcl
+
 VIEWER = openroad -no_init -no_splash -exit -threads $(THREADS)
 VIEWER_ENV = QT_QPA_PLATFORM=offscreen
 
