@@ -19,7 +19,8 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name link_clk -period $link_period [get_ports link_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup [expr {0.03 * $core_period + $::SETUP_MARGIN}] [get_clocks core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks link_clk]
+# 3% of 9.411 ns is 0.28233 ns, rounded up to the picosecond
+set_clock_uncertainty -setup 0.283 [get_clocks link_clk]
 set_clock_uncertainty -setup [expr {0.03 * $reg_period}] [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk link_clk reg_clk}]
 
@@ -27,7 +28,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks {core_clk link_clk reg_clk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# functional mode: scan off
+# functional use holds test_mode and scan_en low
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -65,6 +66,16 @@ set_input_delay {*}$register_port -max 10.0 $csr_inputs
 set_input_delay {*}$register_port -min 0.0 $csr_inputs
 set_output_delay {*}$register_port -max 10.0 $csr_outputs
 set_output_delay {*}$register_port -min 0.0 $csr_outputs
+
+# scan ports in functional use
+# The scan inputs reach only the scan inputs of flops, which scan_en deselects here, and scan_out is gated by test_mode.
+# They get the pixel budget of the west edge so that no port is left without a delay.
+set scan_ports_in [get_ports scan_in*]
+set scan_ports_out [get_ports scan_out*]
+set_input_delay {*}$pixel_in -max [expr {0.403 * $core_period}] $scan_ports_in
+set_input_delay {*}$pixel_in -min 0.0 $scan_ports_in
+set_output_delay {*}$pixel_in -max [expr {0.403 * $core_period}] $scan_ports_out
+set_output_delay {*}$pixel_in -min 0.0 $scan_ports_out
 
 # asynchronous resets
 # Each reset pin reaches only reset synchronizers, whose release is retimed. The bound keeps the pin's wire short; it is

@@ -14,7 +14,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# shift mode
+# the tester holds test_mode and scan_en high
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
