@@ -5,21 +5,24 @@ SHELL := bash
 include tools/tools.mk
 
 DESIGN := a818_xcvr
-LANES ?= 4
+LANES ?= 3
 BUILD_DIR := build/$(DESIGN)
 PYTHON ?= python3
 
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the kit's views as the flow platform holds them, which sign-off reads too
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SRAM_LEF := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+STDCELL_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 LIMITS := signoff/$(DESIGN).limits.toml
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/$(DESIGN).func.sdc
+SHIFT_SDC_FILE ?= constraints/$(DESIGN).shift.sdc
 
 # synthesis and repair aim core_clk 0.3 ns under its 8.0 ns sign-off period
 SETUP_MARGIN := 0.3
@@ -29,29 +32,52 @@ UTILIZATION := 0.62
 ASPECT_RATIO := 1.3
 CORE_MARGIN := 10
 MACRO_HALO := 10
+CHANNEL_HALO := 2
 BANK_CHANNEL := 90
 CENTRE_COLUMN := 120
-PAIR_EDGE_GAP := 20
 
 # placement and routing
 PLACE_DENSITY := 0.80
 SIGNAL_LAYERS := Metal2-Metal5
 SUPPLY_TOP_LAYER := TopMetal1
 
+# clock trees and timing repair behind them
+CLOCK_MAX_SKEW := 0.25
+CLOCK_TRUNK_LAYERS := Metal4-Metal5
+SRAM_CLOCK_EARLY := 0.5
+HOLD_MARGIN := 0.05
+HOLD_UNCERTAINTY := 0.05
+SRAM_HOLD_MARGIN := 0.05
+
+# routing
+# Repair on global routes keeps 0.4 ns on top of the 0.3 ns margin, and repair
+# on extracted wires 0.2 ns, for the wire load that sign-off adds.
+ROUTE_SETUP_MARGIN := 0.4
+ROUTED_SETUP_MARGIN := 0.2
+ROUTE_THREADS := 8
+
 export DESIGN LANES BUILD_DIR THREADS PLATFORM_DIR TECH_LEF STDCELL_LEF SRAM_LEF STDCELL_SLOW_LIB SRAM_SLOW_LIB
-export SDC_FILE SETUP_MARGIN UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO BANK_CHANNEL CENTRE_COLUMN
-export PAIR_EDGE_GAP PLACE_DENSITY SIGNAL_LAYERS SIGNOFF_SDC_DIR SIGNOFF_SDC_HELPER
+export STDCELL_FAST_LIB SRAM_FAST_LIB
+export SDC_FILE SETUP_MARGIN UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_HALO BANK_CHANNEL
+export CENTRE_COLUMN PLACE_DENSITY SIGNAL_LAYERS SIGNOFF_SDC_DIR SIGNOFF_SDC_HELPER
+export SHIFT_SDC_FILE CLOCK_MAX_SKEW CLOCK_TRUNK_LAYERS SRAM_CLOCK_EARLY HOLD_MARGIN
+export HOLD_UNCERTAINTY SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_THREADS ROUTED_REPAIR ROUTED_SETUP_MARGIN
 
 STAMP = $(PYTHON) scripts/stamp.py
 LIBRARIES := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
-FLOOR_SETTINGS := $(UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(BANK_CHANNEL) \
-  $(CENTRE_COLUMN) $(PAIR_EDGE_GAP) $(LANES)
+LAYOUT_LIBRARIES := $(LIBRARIES) $(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)
+FLOOR_SETTINGS := $(UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(CHANNEL_HALO) \
+  $(BANK_CHANNEL) $(CENTRE_COLUMN) $(LANES)
 
-.PHONY: synth floorplan place check-floorplan picture clean FORCE
+.PHONY: synth floorplan place cts global-route route gds check-floorplan clock-report power-sources picture clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+global-route: $(BUILD_DIR)/5_global_route.odb
+route: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 # stamps change only with the content of their inputs
 $(BUILD_DIR)/stamps/synth: FORCE
@@ -60,11 +86,26 @@ $(BUILD_DIR)/stamps/synth: FORCE
 
 $(BUILD_DIR)/stamps/floorplan: $(BUILD_DIR)/1_synth.v FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl \
-	  $(LIBRARIES) --values $(FLOOR_SETTINGS) $(SETUP_MARGIN)
+	  $(LAYOUT_LIBRARIES) --values $(FLOOR_SETTINGS) $(SETUP_MARGIN)
 
 $(BUILD_DIR)/stamps/place: $(BUILD_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan.tcl \
+	@$(STAMP) $@ --files $< $(SDC_FILE) flow/setup.tcl flow/reports.tcl flow/place.tcl flow/scan.tcl \
 	  --values $(PLACE_DENSITY) $(SIGNAL_LAYERS) $(SETUP_MARGIN)
+
+$(BUILD_DIR)/stamps/cts: $(BUILD_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl flow/cts.tcl \
+	  --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(SETUP_MARGIN) $(CLOCK_MAX_SKEW) $(SRAM_CLOCK_EARLY) $(HOLD_MARGIN) \
+	  $(HOLD_UNCERTAINTY) $(SRAM_HOLD_MARGIN)
+
+$(BUILD_DIR)/stamps/global_route: $(BUILD_DIR)/4_cts.odb FORCE
+	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl \
+	  flow/global_route.tcl --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+	  $(HOLD_UNCERTAINTY) $(SRAM_HOLD_MARGIN) $(ROUTE_SETUP_MARGIN)
+
+$(BUILD_DIR)/stamps/route: $(BUILD_DIR)/5_global_route.odb FORCE
+	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl \
+	  flow/route.tcl $(ROUTED_REPAIR) --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(ROUTE_THREADS) \
+	  $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/stamps/synth
 	@mkdir -p $(BUILD_DIR)/synth $(BUILD_DIR)/logs
@@ -81,17 +122,143 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/stamps/place
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/3_place.log
 
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/stamps/cts
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/4_cts.log
+
+$(BUILD_DIR)/5_global_route.odb: $(BUILD_DIR)/stamps/global_route
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/5_global_route.log
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/route
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/6_route.log
+
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --limits $(LIMITS) \
 	  --macro-lef $(SRAM_LEF) --utilization $(UTILIZATION) --aspect-ratio $(ASPECT_RATIO) \
 	  --lanes $(LANES) --signal-layers $(SIGNAL_LAYERS) --supply-top-layer $(SUPPLY_TOP_LAYER) \
-	  --stdcell-lef $(STDCELL_LEF) --area-report $(BUILD_DIR)/reports/2_floorplan_area.txt --macro-halo $(MACRO_HALO)
+	  --stdcell-lef $(STDCELL_LEF) --area-report $(BUILD_DIR)/reports/2_floorplan_area.txt --macro-halo $(MACRO_HALO) \
+	  --channel-halo $(CHANNEL_HALO) --bank-channel $(BANK_CHANNEL)
 
-picture: $(BUILD_DIR)/3_place.png
+# the picture shows the final layout once it exists, else the placement
+PICTURE_STAGE := $(if $(wildcard $(BUILD_DIR)/6_final.def),6_final,3_place)
+picture: $(BUILD_DIR)/$(PICTURE_STAGE).png
 
-$(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
-	$(VIEWER_ENV) $(VIEWER) flow/picture.tcl 2>&1 | tee $(BUILD_DIR)/logs/picture.log
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
+	PICTURE_STAGE=$* $(VIEWER_ENV) $(VIEWER) flow/picture.tcl 2>&1 | tee $(BUILD_DIR)/logs/picture.log
 	test -s $@
+
+# final layout as one GDS, with the cells' own layouts
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/def2gds.py
+	$(PYTHON) scripts/def2gds.py --def $(BUILD_DIR)/6_final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --map $(PLATFORM_DIR)/sg13g2.map --lef $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) --cell-gds $(GDS_CELLS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN) --out $@
+
+# clock insertion delay and pixel port skew on the final layout, at each corner
+INSERTION_LIMIT := 3.0
+PORT_SPREAD_LIMIT := 0.3
+clock-report: $(BUILD_DIR)/6_final.odb scripts/clock_report.tcl
+	@mkdir -p $(BUILD_DIR)/reports
+	CORNER=slow STDCELL_LIB=$(STDCELL_SLOW_LIB) SRAM_LIB=$(SRAM_SLOW_LIB) LAYOUT_DEF=$(BUILD_DIR)/6_final.def \
+	  INSERTION_LIMIT=$(INSERTION_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) WORK_DIR=$(BUILD_DIR)/reports \
+	  $(VIEWER) scripts/clock_report.tcl 2>&1 | tee $(BUILD_DIR)/reports/clock_report_slow.txt
+	CORNER=fast STDCELL_LIB=$(STDCELL_FAST_LIB) SRAM_LIB=$(SRAM_FAST_LIB) LAYOUT_DEF=$(BUILD_DIR)/6_final.def \
+	  INSERTION_LIMIT=$(INSERTION_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) WORK_DIR=$(BUILD_DIR)/reports \
+	  $(VIEWER) scripts/clock_report.tcl 2>&1 | tee $(BUILD_DIR)/reports/clock_report_fast.txt
+
+# IR feed points of the sign-off configuration
+power-sources: $(BUILD_DIR)/2_floorplan.odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(BUILD_DIR)/2_floorplan.def --out signoff/$(DESIGN).power.toml
+
+
+
+# project checks
+# They judge the final layout; CHECK_LAYOUT=$(BUILD_DIR)/3_place.def runs the netlist checks on the placement.
+CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_LAYOUT ?= $(BUILD_DIR)/6_final.def
+CHECK_GDS ?= $(BUILD_DIR)/6_final.gds
+KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_TYPICAL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYPICAL_LIB := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+SRAM_MODELS := $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+STDCELL_MODELS := $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+CELL_MODELS := tb/cells/sg13g2_slgcp_1.sv tb/cells/sg13g2_dllrq_1.sv
+BENCH_FILES := tb/tb_pkg.sv tb/tb_pixel_source.sv tb/tb_link_model.sv tb/tb_serdes_monitor.sv tb/tb_rx_checker.sv \
+  tb/a818_tb.sv
+RTL_IN_ORDER := $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+.PHONY: checks scan-shift reset-x gds-layers idle-power model test-model ci ci-layout signoff
+
+checks: scan-shift reset-x gds-layers idle-power clock-report
+
+$(CHECK_DIR)/$(DESIGN).v: $(CHECK_LAYOUT) scripts/write_netlist.tcl
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DEF=$< CHECK_NETLIST=$@ $(CHECK_LAYOUT_TOOL) scripts/write_netlist.tcl 2>&1 | tee $(CHECK_DIR)/write_netlist.log
+	test -s $@
+
+scan-shift: $(CHECK_DIR)/$(DESIGN).v
+	$(PYTHON) scripts/scan_shift.py --netlist $< --liberty $(STDCELL_TYPICAL_LIB) \
+	  --models $(CELL_MODELS) +define+FUNCTIONAL $(SRAM_MODELS) --build $(CHECK_DIR)/scan_shift \
+	  --threads $(CHECK_THREADS) 2>&1 | tee $(CHECK_DIR)/scan_shift.log
+
+reset-x:
+	@mkdir -p $(CHECK_DIR)
+	$(call four_state_run,$(RTL_IN_ORDER) $(SRAM_MODELS) tb/reset_x_tb.sv,$(STDCELL_MODELS),reset_x_tb,LANES=$(LANES)) \
+	  2>&1 | tee $(CHECK_DIR)/reset_x.log
+	grep -q '^XCHECK PASS' $(CHECK_DIR)/reset_x.log
+
+gds-layers:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(CHECK_GDS) --top $(DESIGN) \
+	  --layer-properties $(LAYER_PROPERTIES) 2>&1 | tee $(CHECK_DIR)/gds_layers.log
+
+idle-power: $(CHECK_DIR)/$(DESIGN).v
+	$(PYTHON) scripts/idle_power.py --netlist $< --def $(CHECK_LAYOUT) --bench $(BENCH_FILES) --bench-top a818_tb \
+	  --models $(CELL_MODELS) +define+FUNCTIONAL $(SRAM_MODELS) --harness scripts/saif_window.cpp \
+	  --liberty $(STDCELL_TYPICAL_LIB) $(SRAM_TYPICAL_LIB) --sdc $(SDC_FILE) \
+	  --rcx-rules $(PLATFORM_DIR)/IHP_rcx_patterns.rules --power-script scripts/idle_power.tcl \
+	  --openroad "$(CHECK_LAYOUT_TOOL)" --build $(CHECK_DIR)/idle_power --threads $(CHECK_THREADS) \
+	  2>&1 | tee $(CHECK_DIR)/idle_power.log
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+# sign-off
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff
+
+# CI: the bench, the flow through detailed routing, the early sign-off of the
+# placement, the floorplan check, sign-off's layout and timing checks against
+# the pending list, and the equivalence of the routed netlist
+ci: test-model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci_bench
+	$(MAKE) route gds
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/ci_early
+	$(MAKE) check-floorplan
+	$(MAKE) ci-layout
+	$(MAKE) equivalence
+
+ci-layout:
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,constrained,exceptions,sdc,slack \
+	  --out build/ci_layout
+
+# every level from a clean checkout to GDS, then the whole sign-off and the project's checks
+signoff: route gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	$(MAKE) checks equivalence
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include tools/checks.mk
+include tools/equivalence.mk

@@ -69,30 +69,48 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
 # lane bands and columns
-# Lanes are horizontal bands, lane 0 at the north. Each band holds the RX pair in
-# the west half and the TX pair in the east half, each pair two banks facing
-# each other across the bank channel. Lanes 0 and 1 (and 2 and 3) are mirrored
-# so that their lane strips lie side by side.
+# Lanes are horizontal bands, lane 0 at the north. Each band holds its TX pair
+# above its RX pair, each pair two banks facing each other across a bank
+# channel. The RX pair stands toward the west edge, next to the pixel output,
+# and the TX pair toward the east edge, next to the framer and encoder.
 set lanes $::env(LANES)
-set core_left $margin
-set core_bottom $margin
-set core_top [expr {$margin + $core_height}]
-set band_height [expr {$core_height / $lanes}]
-set channel $::env(BANK_CHANNEL)
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set band_height [expr {($core_top - $core_bottom) / $lanes}]
 set centre_column $::env(CENTRE_COLUMN)
-set edge_gap $::env(PAIR_EDGE_GAP)
 set side_strip [expr {($core_width - 2 * $macro_width - $centre_column) / 2.0}]
 if {$side_strip < 2 * $halo + 100} {
   error [format "west and east strips of %.1f um leave no room beside the SRAM pairs" $side_strip]
 }
-set pair_height [expr {2 * $macro_height + $channel}]
-if {$pair_height + $edge_gap + 2 * $halo + 100 > $band_height} {
-  error [format "a lane band of %.1f um can't hold a bank pair of %.1f um and its lane strip" $band_height $pair_height]
-}
 set rx_x [expr {$core_left + $side_strip}]
 set tx_x [expr {$rx_x + $macro_width + $centre_column}]
-puts [format "columns: west strip %.1f um, centre %.1f um, east strip %.1f um, bands %.1f um" \
-  $side_strip $centre_column $side_strip $band_height]
+puts [format "columns: west strip %.1f um, RX pairs, centre %.1f um, TX pairs, east strip %.1f um" \
+  $side_strip $centre_column $side_strip]
+
+# bank channels and the height of a band
+# The bank buses can leave a channel only along its two ends, since the banks
+# above and below it block Metal1 to Metal4 and nothing upright runs over
+# them, so every channel keeps the planned width. Where a band can't stack
+# both pairs and their halos, the TX pair still stands higher than the RX
+# pair and the two overlap in height, apart in x across the centre column.
+set channel $::env(BANK_CHANNEL)
+set channel_halo $::env(CHANNEL_HALO)
+set pair_height [expr {2 * $macro_height + $channel}]
+set stack [expr {2 * $pair_height + 4 * $halo}]
+set overlap [expr {max(0.0, $stack - $band_height)}]
+set channel_rows [expr {int(floor(($channel - 2 * $channel_halo) / $row_height))}]
+puts [format "bands: %.2f um; two pairs with %.1f um channels and their halos need %.2f um; pairs overlap by %.2f um" \
+  $band_height $channel $stack $overlap]
+puts [format "bank channels: %.2f um, %d rows between %.1f um halos" $channel $channel_rows $channel_halo]
+if {$overlap > 0 && $tx_x - $rx_x - $macro_width < 2 * $halo} {
+  error [format "a band of %.1f um can't hold both pairs, and they share columns" $band_height]
+}
+if {$pair_height + 2 * $halo > $band_height} {
+  error [format "a band of %.1f um can't hold a bank pair of %.1f um" $band_height $pair_height]
+}
 
 proc snap {value origin pitch} {
   expr {$origin + round(($value - $origin) / $pitch) * $pitch}
@@ -100,8 +118,11 @@ proc snap {value origin pitch} {
 
 # bank placement
 # Bank 0 sits on top in R0 with its pins at its bottom edge, bank 1 below it in
-# MX with its pins at its top edge, so both face the bank channel.
+# MX with its pins at its top edge, so both face the bank channel. The top row
+# of the channel ends just over one channel halo under bank 0, so that the
+# halo cuts no whole row.
 set placed 0
+set pairs {}
 foreach inst $macros {
   set name [string map {\\ {}} [$inst getName]]
   if {![regexp {u_lane\[(\d+)\]} $name -> lane]
@@ -110,49 +131,51 @@ foreach inst $macros {
   }
   set band_top [expr {$core_top - $lane * $band_height}]
   set band_bottom [expr {$band_top - $band_height}]
-  if {$lane % 2 == 0} {
-    set pair_bottom [expr {$band_top - $edge_gap - $pair_height}]
+  set clearance [expr {$channel_halo + 0.1}]
+  if {$direction eq "tx"} {
+    set limit [expr {$band_top - $halo - $macro_height - $clearance}]
+    set row_edge [expr {$core_bottom + floor(($limit - $core_bottom) / $row_height) * $row_height}]
   } else {
-    set pair_bottom [expr {$band_bottom + $edge_gap}]
+    set limit [expr {$band_bottom + $halo + $macro_height + $channel - $clearance}]
+    set row_edge [expr {$core_bottom + ceil(($limit - $core_bottom) / $row_height) * $row_height}]
   }
+  set channel_top [expr {$row_edge + $clearance}]
   if {$bank == 0} {
-    set y [expr {$pair_bottom + $macro_height + $channel}]
+    set y $channel_top
     set orientation R0
   } else {
-    set y $pair_bottom
+    set y [expr {$channel_top - $channel - $macro_height}]
     set orientation MX
   }
   set x [expr {$direction eq "rx" ? $rx_x : $tx_x}]
-  place_macro -macro_name [$inst getName] -orientation $orientation -exact \
-    -location [list [snap $x $core_left $site_width] [snap $y $core_bottom $row_height]]
+  set x [snap $x $core_left $site_width]
+  place_macro -macro_name [$inst getName] -orientation $orientation -exact -location [list $x $y]
   $inst setPlacementStatus FIRM
+  dict set pairs "$lane $direction" [list $x [expr {$channel_top - $channel - $macro_height}] \
+    [expr {$channel_top + $macro_height}]]
   incr placed
 }
 puts "placed $placed SRAMs"
 
 # halos and keep-outs
-# The gaps between a pair and the core edge or the next lane's pair carry
-# wires only. The bank channels stay open for the capture flops and bank
-# select, since the legalizer treats a density-limited blockage as a full one.
-cut_rows -halo_width_x $halo -halo_width_y $halo
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set band_top [expr {$core_top - $lane * $band_height}]
-  set band_bottom [expr {$band_top - $band_height}]
-  if {$lane % 2 == 0} {
-    set gap [list $band_top [expr {$band_top - $edge_gap}]]
-  } else {
-    set gap [list [expr {$band_bottom + $edge_gap}] $band_bottom]
-  }
-  foreach x [list $rx_x $tx_x] {
-    create_blockage -region [list [expr {$x - $halo}] [lindex $gap 1] \
-      [expr {$x + $macro_width + $halo}] [lindex $gap 0]]
-  }
+# Rows stop a full halo from the banks' outer edges and sides, and a small
+# halo from their pin edges, so that the capture flops sit at the pins. The
+# legalizer treats a density-limited blockage as a full one, so the channels
+# carry no blockage.
+cut_rows -halo_width_x $halo -halo_width_y $channel_halo
+dict for {key box} $pairs {
+  lassign $box x bottom top
+  set left [expr {$x - $halo}]
+  set right [expr {$x + $macro_width + $halo}]
+  create_blockage -region [list $left $top $right [expr {$top + $halo}]]
+  create_blockage -region [list $left [expr {$bottom - $halo}] $right $bottom]
 }
 
 # pins by interface
 # Each lane's pixel pins lie on the west edge and its SerDes pins on the east
-# edge, within the height of its band. Bits of a per-lane bus are split by lane
-# from the bus width.
+# edge, the TX pins in the upper half of its band beside the TX pair and the RX
+# pins in the lower half. Bits of a per-lane bus are split by lane from the bus
+# width.
 set widths {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^(.*)\[(\d+)\]$} [$bterm getName] -> base index]} {
@@ -173,7 +196,8 @@ foreach bterm [$block getBTerms] {
     s_pix_* - m_pix_* - ser_* {
       set lane [expr {$index * $lanes / [dict get $widths $base]}]
       set edge [expr {[string match ser_* $base] ? "right" : "left"}]
-      dict lappend lane_pins "$edge $lane" $name
+      set half [expr {[string match s_pix_* $base] || [string match ser_tx_* $base] ? "tx" : "rx"}]
+      dict lappend lane_pins "$edge $lane $half" $name
     }
     scan_* - test_mode {
       lappend south_pins $name
@@ -187,10 +211,10 @@ foreach bterm [$block getBTerms] {
 }
 set pin_margin 20.0
 dict for {key names} $lane_pins {
-  lassign $key edge lane
-  set top [expr {$margin + $core_height - $lane * $band_height - $pin_margin}]
-  set bottom [expr {$top - $band_height + 2 * $pin_margin}]
-  set_io_pin_constraint -pin_names $names -region $edge:$bottom-$top
+  lassign $key edge lane half
+  set top [expr {$core_top - $lane * $band_height - ($half eq "tx" ? 0 : $band_height / 2.0)}]
+  set bottom [expr {$top - $band_height / 2.0}]
+  set_io_pin_constraint -pin_names $names -region $edge:[expr {$bottom + $pin_margin}]-[expr {$top - $pin_margin}]
 }
 set middle [expr {$die_width / 2.0}]
 set_io_pin_constraint -pin_names $north_pins -region top:[expr {$middle - 400}]-[expr {$middle + 400}]

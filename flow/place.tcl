@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/reports.tcl
 source flow/scan.tcl
 
 read_db $build_dir/2_floorplan.odb
@@ -9,8 +10,14 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 stitch_scan_chains
 
+# a buffer at every port that switches, then design rules and setup against
+# the period less the margin
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 
@@ -22,11 +29,6 @@ check_power_grid -net VSS
 # timing against the sign-off constraints
 read_constraints 0.0
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/reports/3_place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/reports/3_place_hold.rpt
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_design_area
+report_stage_timing 3_place
 
 save_stage 3_place

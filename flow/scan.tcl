@@ -135,6 +135,8 @@ proc stitch_scan_chains {} {
 
   set lockup_master [$db findMaster sg13g2_dllrq_1]
   set tie_master [$db findMaster sg13g2_tiehi]
+  set gate_master [$db findMaster sg13g2_and2_1]
+  set test_mode_net [port_net $block test_mode]
   set start 0
   set lockups 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -181,11 +183,20 @@ proc stitch_scan_chains {} {
       set previous_inst $inst
     }
 
-    # the scan output leaves its tie-off for the last flop
+    # The scan output leaves its tie-off for the last flop, through an AND with
+    # test_mode, so that it stays 0 in functional use as the interface requires.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$bterm getNet]
     $bterm disconnect
-    $bterm connect $previous_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm X] connect $gated_net
+    $bterm connect $gated_net
+    lassign [$previous_inst getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     remove_dead_driver $old_net
     puts "scan: chain $chain has [llength $members] flops"
   }

@@ -5,8 +5,12 @@ set_thread_count $::env(THREADS)
 read_lef $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)
 read_lef $::env(SRAM_LEF)
-read_liberty $::env(STDCELL_SLOW_LIB)
-read_liberty $::env(SRAM_SLOW_LIB)
+# setup is repaired at the slow corner and hold at both
+define_corners slow fast
+read_liberty -corner slow $::env(STDCELL_SLOW_LIB)
+read_liberty -corner slow $::env(SRAM_SLOW_LIB)
+read_liberty -corner fast $::env(STDCELL_FAST_LIB)
+read_liberty -corner fast $::env(SRAM_FAST_LIB)
 
 # The flow repairs core_clk against its period less the setup margin, and
 # reports against the sign-off constraints with no margin.
@@ -23,3 +27,4 @@ proc save_stage {name} {
 
 # tie-offs, scan flops and clock gates stay as built; repair uses no scan or gating cells
 set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dll* sg13g2_dlh*}
+

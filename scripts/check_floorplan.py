@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 import tomllib
@@ -59,6 +60,8 @@ def main():
     parser.add_argument("--aspect-ratio", type=float, required=True)
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--macro-halo", type=float, required=True)
+    parser.add_argument("--channel-halo", type=float, required=True)
+    parser.add_argument("--bank-channel", type=float, required=True)
     parser.add_argument("--signal-layers", required=True)
     parser.add_argument("--supply-top-layer", required=True)
     args = parser.parse_args()
@@ -125,8 +128,17 @@ def main():
         if lane and bank:
             banks[(int(lane.group(1)), bank.group(1), int(bank.group(2)))] = (x, y, orientation)
     report.check(len(banks) == 4 * args.lanes, f"{len(banks)} SRAM banks for {args.lanes} lanes")
+
+    # each pair keeps the planned channel; pairs that can't stack in a band overlap in height, apart in x
+    band = (core_top - core_bottom) / args.lanes
+    row_height = 3.78
+    channel_wanted = args.bank_channel
+    stack = 4 * macro_height + 2 * channel_wanted + 4 * halo
+    print(f"     lane bands {band:.2f} um; two pairs with their halos need {stack:.2f} um")
     pair_bottom = {}
+    pair_top = {}
     for lane in range(args.lanes):
+        band_top = core_top - lane * band
         for direction in ("rx", "tx"):
             top = banks.get((lane, direction, 0))
             bottom = banks.get((lane, direction, 1))
@@ -137,24 +149,27 @@ def main():
             report.check(top[2] == "N" and bottom[2] == "FS",
                          f"{label} bank 0 in R0 and bank 1 in MX ({top[2]}, {bottom[2]})")
             channel = top[1] - (bottom[1] + macro_height)
-            report.check(abs(top[0] - bottom[0]) < 0.01 and 60 <= channel <= 120,
-                         f"{label} bank 0 above bank 1, pins facing across a {channel:.1f} um channel")
+            report.check(abs(top[0] - bottom[0]) < 0.01 and abs(channel - channel_wanted) < 0.01,
+                         f"{label} bank 0 above bank 1 at the same x, pins facing across a {channel:.2f} um channel")
+            rows_free = math.floor((channel - 2 * args.channel_halo) / row_height) * row_height * macro_width
+            capture = 2 * 64 * sizes["sg13g2_sdfrbpq_1"][0] * sizes["sg13g2_sdfrbpq_1"][1] / args.utilization
+            report.check(rows_free >= capture,
+                         f"{label} channel rows hold the capture flops ({rows_free:.0f} um2 for {capture:.0f})")
             middle = top[0] + macro_width / 2
             west = middle < die_width / 2
             report.check(west == (direction == "rx"),
                          f"{label} pair in the {'west' if west else 'east'} half")
+            inside = band_top - band + halo - 0.01 <= bottom[1] and top[1] + macro_height <= band_top - halo + 0.01
+            report.check(inside, f"{label} pair and its halos inside the band of lane {lane}")
             pair_bottom[(lane, direction)] = bottom[1]
-    for lane in range(args.lanes - 1):
-        for direction in ("rx", "tx"):
-            upper = pair_bottom.get((lane, direction))
-            lower = pair_bottom.get((lane + 1, direction))
-            if upper is None or lower is None:
-                continue
-            gap = upper - (banks[(lane + 1, direction, 0)][1] + macro_height)
-            if lane % 2 == 0:
-                report.check(gap > 200, f"lanes {lane} and {lane + 1} {direction.upper()} mirrored, strips side by side ({gap:.1f} um between pairs)")
-            else:
-                report.check(0 < gap < 100, f"lanes {lane} and {lane + 1} {direction.upper()} pairs back to back ({gap:.1f} um apart)")
+            pair_top[(lane, direction)] = top[1] + macro_height
+        if (lane, "tx") in pair_bottom and (lane, "rx") in pair_top:
+            higher = pair_bottom[(lane, "tx")] > pair_bottom[(lane, "rx")] and pair_top[(lane, "tx")] > pair_top[(lane, "rx")]
+            overlap = pair_top[(lane, "rx")] - pair_bottom[(lane, "tx")]
+            apart = banks[(lane, "tx", 0)][0] - (banks[(lane, "rx", 0)][0] + macro_width)
+            report.check(higher and (overlap <= 0 or apart >= 2 * halo),
+                         f"lane {lane} TX pair above its RX pair (overlap in height {max(overlap, 0):.1f} um, "
+                         f"{apart:.1f} um apart in x)")
 
     # keep-outs
     hard = []
@@ -171,18 +186,24 @@ def main():
         blocked = any(box[0] < x + macro_width and box[2] > x and box[1] < channel_high - halo
                       and box[3] > channel_low + halo for box in hard + soft)
         report.check(not blocked, f"lane {lane} {direction.upper()} bank channel open to the capture flops")
-        edge = bottom + 2 * macro_height + channel_high - channel_low if lane % 2 == 0 else bottom
-        keepout = any(box[0] <= x and box[2] >= x + macro_width and box[1] <= edge + 1 and box[3] >= edge - 1
-                      for box in hard)
-        report.check(keepout, f"lane {lane} {direction.upper()} outer edge has a keep-out")
+        for edge, side in ((pair_top[(lane, direction)], "top"), (bottom, "bottom")):
+            reach = (edge, edge + halo) if side == "top" else (edge - halo, edge)
+            keepout = any(box[0] <= x - halo + 0.01 and box[2] >= x + macro_width + halo - 0.01
+                          and box[1] <= reach[0] + 0.01 and box[3] >= reach[1] - 0.01 for box in hard)
+            report.check(keepout, f"lane {lane} {direction.upper()} {side} edge has a {halo:.0f} um keep-out")
+    # halos: full on the outer edges and sides, the channel halo on the pin edges
+    halo_boxes = []
+    for mx, my, orientation in banks.values():
+        below = args.channel_halo if orientation == "N" else halo
+        above = args.channel_halo if orientation == "FS" else halo
+        halo_boxes.append((mx - halo, my - below, mx + macro_width + halo, my + macro_height + above))
     inside = 0
     for name, (master, x, y, orientation) in components.items():
         if master == SRAM or x is None or master not in sizes:
             continue
         width, height = sizes[master]
-        for mx, my, _ in banks.values():
-            if x + width > mx - halo + 0.01 and x < mx + macro_width + halo - 0.01 \
-                    and y + height > my - halo + 0.01 and y < my + macro_height + halo - 0.01:
+        for box in halo_boxes:
+            if x + width > box[0] + 0.01 and x < box[2] - 0.01 and y + height > box[1] + 0.01 and y < box[3] - 0.01:
                 inside += 1
                 break
         else:
@@ -193,7 +214,6 @@ def main():
     report.check(inside == 0, f"no standard cell in an SRAM halo or keep-out ({inside})")
 
     # pins by interface
-    band = (core_top - core_bottom) / args.lanes
     widths = defaultdict(int)
     pins = {}
     for item in statements(parts["PINS"]):
@@ -227,10 +247,12 @@ def main():
             continue
         if base.startswith(("s_pix_", "m_pix_", "ser_")):
             lane = index * args.lanes // widths[base]
-            top = core_top - lane * band
-            if not top - band <= y <= top:
-                misplaced.append(f"{name} outside the band of lane {lane}")
-    report.check(not misplaced, f"pins on their interface's edge and lane band ({', '.join(misplaced[:4])})")
+            transmit = base.startswith(("s_pix_", "ser_tx_"))
+            top = core_top - lane * band - (0 if transmit else band / 2)
+            if not top - band / 2 <= y <= top:
+                half = "TX" if transmit else "RX"
+                misplaced.append(f"{name} outside the {half} half of the band of lane {lane}")
+    report.check(not misplaced, f"pins on their interface's edge and half of their lane band ({', '.join(misplaced[:4])})")
     middle = [("core_clk", "x", die_width / 2), ("link_clk", "y", die_height / 2)]
     for name, axis, value in middle:
         if name in pins:

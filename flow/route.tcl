@@ -1,0 +1,38 @@
+source flow/setup.tcl
+source flow/reports.tcl
+source flow/timing.tcl
+
+read_db $build_dir/5_global_route.odb
+set ::clock_tree_built 1
+set_mode func
+read_constraints 0.0
+read_shift_mode
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+
+# fill without decap, placed ahead of the router so that it routes around it
+# IHP's decap cells break rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -verbose 1
+
+# Repair on extracted wires, where the router offers it. Sign-off extracts the
+# slow corner with 12% more capacitance than these rules, so the repair keeps a
+# margin for that.
+if {$::env(ROUTED_REPAIR) ne ""} {
+  read_constraints $::env(SETUP_MARGIN)
+  read_shift_mode
+  source $::env(ROUTED_REPAIR)
+  read_constraints 0.0
+  read_shift_mode
+}
+check_antennas -report_file $build_dir/reports/6_route_antennas.rpt
+
+save_stage 6_final
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_stage_timing 6_final
+report_clock_arrivals 6_final
