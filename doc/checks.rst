@@ -1,0 +1,159 @@
+Project checks
+==============
+
+The sign-off command judges timing, layout, power, the bench and equivalence. Four targets of the specification lie
+outside it and are checked by the project's own scripts: scan shift through every chain, known control outputs after
+reset, no TopMetal2 in the block, and the idle power ratio. ``make checks`` runs all four. Each check writes one result
+line, exits non-zero on a miss, and also fails when it cannot run (a missing file, a line that it does not understand,
+a tool that stops, or a run that prints nothing to judge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - make target
+     - script
+     - result line
+   * - every flop on one of 16 chains, balanced within one flop, shifting in the ``shift`` mode
+     - ``scan-shift``
+     - ``scripts/scan_shift.py``
+     - ``SCAN_SHIFT chains 16 flops N length MIN..MAX PASS``
+   * - no unknown control output after reset
+     - ``reset-x``
+     - ``tb/reset_x_tb.sv``
+     - ``XCHECK PASS``
+   * - no TopMetal2 or TopVia2 in the block's GDS
+     - ``gds-layers``
+     - ``scripts/check_gds_layers.py``
+     - ``GDS_LAYERS a818_xcvr TopMetal2 0 TopVia2 0 TopMetal1 N PASS``
+   * - idle standard-cell power at most 15% of the workload's
+     - ``idle-power``
+     - ``scripts/idle_power.py``, ``scripts/idle_power.tcl``
+     - ``IDLE_RATIO R limit 0.15 PASS``
+
+The layout checks read the final layout, ``6_final.def`` and ``6_final.gds`` (``CHECK_LAYOUT`` and ``CHECK_GDS``
+name others, such as the placement while the flow is being built). A netlist is written from that DEF by
+``scripts/write_netlist.tcl``, so the checks see the scan chains as stitched, the clock tree and every buffer that
+repair added.
+
+Gate-level models
+-----------------
+
+The gate-level simulations build every standard cell from the typical Liberty of the kit. ``scripts/gate_netlist.py``
+reads each cell's function, flip-flop and latch groups and writes the netlist again with each cell as an expression or a
+register, which Verilator compiles in about four minutes. The same netlist built from cell instances had not finished
+after 11 minutes. The Liberty has no function for the clock gate, so ``tb/cells/sg13g2_slgcp_1.sv`` models it: the
+enable (``GATE`` or ``SCE``) passes while ``CLK`` is low and is held while it is high. The lockup latch
+``sg13g2_dllrq_1`` has a model of its own as well, ``tb/cells/sg13g2_dllrq_1.sv``, open while ``GATE_N`` is low and
+cleared by ``RESET_B``. Both stay instances in the rewritten netlist. The SRAMs use the kit's model with ``FUNCTIONAL``
+defined.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` traces each chain in the netlist from ``scan_in[i]`` through the scan input and output pins
+of the scan flops (as the Liberty test cells name them), the data pins of lockup latches, and any buffer or inverter
+between them, to ``scan_out[i]``. It fails on a chain that branches, loops, ends on another chain's output or reaches
+no output, on a flop that is on no chain, and on chains whose lengths differ by more than one flop.
+
+It then simulates the netlist in the ``shift`` mode of the design specification (Clocks, resets and modes). One 25 MHz
+clock drives ``core_clk``, ``link_clk`` and ``reg_clk``, ``test_mode`` and ``scan_en`` are 1, the resets are
+released, and every other input is 0. Flops start from random values. A random pattern of the longest chain's length
+plus 128 bits is shifted into every chain, and each ``scan_out[i]`` must show its pattern after exactly as many cycles
+as its chain has flops. A lockup latch adds no cycle, since it is open in the low phase of the launching clock. A
+chain that shows its pattern after another delay, or never, fails with the delay that was seen.
+
+::
+
+   make scan-shift
+
+Four-state reset
+----------------
+
+``tb/reset_x_tb.sv`` runs the RTL of ``a818_xcvr`` in the four-state simulator. It holds ``rst_core_n``,
+``rst_link_n`` and ``rst_reg_n`` low for 100 ns, the minimum length of the interface specification (Resets), with every
+input at 0 except the clocks at their functional periods. After the release it runs 6 us (about 750 core_clk cycles)
+and samples ``s_pix_tready``, ``m_pix_tvalid``, ``m_pix_tuser``, ``m_pix_tlast``, ``m_pix_hsync``, ``m_pix_vsync``,
+``m_pix_de``, ``ser_tx_data``, ``csr_ack`` and ``csr_irq`` at the falling edge of their clocks. Any bit that is X or Z
+fails the run with ``XCHECK FAIL`` and an error. The lane count follows ``LANES``.
+
+::
+
+   make reset-x
+
+TopMetal2 in the GDS
+--------------------
+
+TopMetal2 belongs to the top level, and the block's grid ends on TopMetal1 (design specification, Clock trees and power
+grid). ``scripts/check_gds_layers.py`` reads the layer numbers of TopMetal2, TopVia2 and TopMetal1 from the kit's
+KLayout layer properties, and counts the shapes on every datatype of those layers through the whole hierarchy of the
+top cell. Any shape on TopMetal2 or TopVia2 fails, and so does a layout with no TopMetal1 shape, which means that the
+file was not read as the block.
+
+::
+
+   make gds-layers
+
+Idle power ratio
+----------------
+
+The specification limits the idle standard-cell power to 15% of the sustained four-lane workload's. Both figures are
+found the way that sign-off finds power. The bench runs on the layout's netlist in Verilator, once with ``+test=idle``
+and once with ``+test=workload``. The activity of every net is counted over the window that the run prints, from
+``FIGURE idle_from_ns`` to ``FIGURE idle_to_ns`` in the idle run and from ``FIGURE power_from_ns`` to
+``FIGURE power_to_ns`` in the workload run. The timer then takes that activity for every cell pin, clock pins included,
+and reports power at the typical corner (typ_1p20V_25C) with the ports' drivers and loads from the functional SDC.
+No clock is defined there, so a gated or stopped clock draws only what the simulation shows. The SRAMs are left out of
+both figures.
+
+Each run is simulated twice. The first finds the window. In the second, ``scripts/saif_window.cpp`` (the simulation's
+main program) writes one activity file from time zero to the start of the window and another over the window. A new
+activity file counts a transition for every bit that is 1 at its opening, so the script takes that transition off with
+the value at the start of the window, which is the parity of the first file's count. The second run must print the
+same window as the first. A run that fails its own checks on the netlist fails this check too, and so does a result
+with fewer than 95% of the pins annotated.
+
+A routed layout is extracted with the platform's extraction rules. A placed one gets placement estimates, and the
+``parasitics`` line of the output says so.
+
+The bench drives four lanes, so the check needs a layout built with ``LANES`` = 4.
+
+::
+
+   make idle-power
+
+Failures seen
+-------------
+
+Each check was run once on a bad input and failed as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scan-shift``
+     - the netlist with ``scan_out[0]`` and ``scan_out[1]`` exchanged
+     - ``SCAN_SHIFT ERROR chain 0 ends at scan_out[1], not scan_out[0]``
+   * - ``scan-shift``
+     - the netlist with the scan enable of one flop of chain 7 tied low
+     - ``chain 7: FAIL pattern never seen, traced 2047 flops``
+   * - ``scan-shift``
+     - the netlist with the first flop of chain 0 taken off its chain
+     - ``FAIL 1 flops on no chain``
+   * - ``reset-x``
+     - the RTL with ``csr_irq`` left unconnected at the top
+     - ``XCHECK FAIL csr_irq[0] is x at 120.0 ns``, then ``XCHECK FAIL 299 unknown output bits in 1687 samples``
+   * - ``gds-layers``
+     - the placed layout with one TopMetal2 rectangle added
+     - ``FAIL 1 shapes on TopMetal2``
+   * - ``gds-layers``
+     - a layout with a Metal1 shape alone
+     - ``FAIL no shape on TopMetal1, so the file was not read as the block's layout``
+   * - ``idle-power``
+     - a netlist file that does not exist
+     - ``IDLE_RATIO ERROR [Errno 2] No such file or directory``
+   * - ``idle-power``
+     - the window's activity file cut off in the middle of a line
+     - ``IDLE_RATIO ERROR ... line 129227 not understood``

@@ -1,0 +1,5 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(STDCELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_def $::env(CHECK_DEF)
+write_verilog $::env(CHECK_NETLIST)
