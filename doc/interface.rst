@@ -1,12 +1,12 @@
 Interface specification
 =======================
 
-``a818_xcvr`` is the link block of the cockpit display controller. It holds ``LANES`` (4) ARINC 818 lanes. Each lane has a
-video transmitter, which takes AXI4-Stream pixels and sends Fibre Channel frames as 40-bit 8b/10b words to an outside
-SerDes, and a video receiver, which aligns and decodes the SerDes words, checks the frames and gives pixels to the video
-compositor with regenerated video timing. A request/acknowledge register port configures the lanes and reads their status.
-This document gives everything that can be seen at the ports and registers. The implementation is described in the design
-specification.
+``a818_xcvr`` is the link block of the cockpit display controller. It holds ``LANES`` (3, accepted 2 to 4) ARINC 818
+lanes. Each lane has a video transmitter, which takes AXI4-Stream pixels and sends Fibre Channel frames as 40-bit 8b/10b
+words to an outside SerDes, and a video receiver, which aligns and decodes the SerDes words, checks the frames and gives
+pixels to the video compositor with regenerated video timing. A request/acknowledge register port configures the lanes
+and reads their status. This document gives everything that can be seen at the ports and registers. The implementation
+is described in the design specification.
 
 Ports
 -----
@@ -301,8 +301,9 @@ Line frames
 A line of L bytes is sent as frames of ``TX_FRAME_BYTES`` payload bytes at offsets 0, F, 2F and so on, the last holding
 the rest of the line's W words (8 x W - offset bytes, with the zero padding of the last word). Lines are numbered from 0,
 the line that started with ``s_pix_tuser``. The framer starts a frame only when its whole payload is in the line buffer.
-With ``TX_LINE_PERIOD`` not 0, the first frame of a line, and the container header frame ahead of it, start no earlier
-than ``TX_LINE_PERIOD`` core_clk cycles after the first frame of the previous line. With 0, lines are sent as soon as they
+With ``TX_LINE_PERIOD`` not 0, the first frame of a line starts no earlier than ``TX_LINE_PERIOD`` core_clk cycles after
+the first frame of the previous line. For the first line of a container, its first frame in this rule is the container
+header frame that goes ahead of it. With 0, lines are sent as soon as they
 are complete.
 
 A 1920-pixel RGB888 line at F = 1920 is three frames of 489 words each, which with six IDLE words each take 1,485 link
