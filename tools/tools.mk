@@ -9,6 +9,9 @@ LAYOUT = laypnr -exit -no_init -threads $(THREADS)
 # the router's own repair on extracted parasitics, sourced by flow/route.tcl
 ROUTED_REPAIR = tools/routed_repair.tcl
 
+# the router's own settings, sourced by flow/place.tcl
+LAYOUT_SETTINGS = tools/layout_settings.tcl
+
 VIEWER = openroad -no_init -no_splash -exit -threads $(THREADS)
 VIEWER_ENV = QT_QPA_PLATFORM=offscreen
 
