@@ -4,6 +4,11 @@ source flow/scan.tcl
 
 read_db $build_dir/2_floorplan.odb
 read_constraints $::env(SETUP_MARGIN)
+
+# settings of the router's own, kept in the database for the later stages
+if {$::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -133,6 +133,23 @@ proc stitch_scan_chains {} {
   }]
   set total [llength $ordered]
 
+  # A lockup latch reads the last flop of a domain, so that flop must not be a
+  # synchronizer's first stage: swap it with an earlier flop of its domain.
+  for {set i 0} {$i < $total - 1} {incr i} {
+    lassign [lindex $ordered $i] domain inst
+    if {$domain eq [lindex $ordered [expr {$i + 1}] 0]} continue
+    if {![regexp {stage1} [$inst getName]]} continue
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      lassign [lindex $ordered $j] other_domain other_inst
+      if {$other_domain ne $domain} break
+      if {[regexp {stage1} [$other_inst getName]]} continue
+      set swapped [lindex $ordered $j]
+      lset ordered $j [lindex $ordered $i]
+      lset ordered $i $swapped
+      break
+    }
+  }
+
   set lockup_master [$db findMaster sg13g2_dllrq_1]
   set tie_master [$db findMaster sg13g2_tiehi]
   set gate_master [$db findMaster sg13g2_and2_1]

@@ -84,6 +84,10 @@ def cell_kinds(paths):
                     info["kind"] = "inverter"
                 else:
                     info["kind"] = "logic"
+            elif len(inputs) == 2 and len(outputs) == 1 and \
+                    pins[outputs[0]].get("function", "").replace(" ", "").replace("*", "&").strip("()") in \
+                    (f"{inputs[0]}&{inputs[1]}", f"{inputs[1]}&{inputs[0]}"):
+                info["kind"] = "and2"
             else:
                 info["kind"] = "logic"
             kinds[name] = info

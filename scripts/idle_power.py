@@ -42,7 +42,8 @@ def simulate(program, test, log_path, window=None, prefix=None, minutes=120):
     if run.returncode != 0:
         raise CheckError(f"the run {test} exited with {run.returncode}; see {log_path}")
     figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) (\S+)$", run.stdout, re.M)}
-    lines = run.stdout.strip().splitlines()
+    # the simulator's own closing lines start with '- '
+    lines = [line for line in run.stdout.strip().splitlines() if not line.startswith("- ")]
     passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in run.stdout
     return figures, passed
 

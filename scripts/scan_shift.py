@@ -39,6 +39,32 @@ def trace_chains(netlist, kinds, modelled):
         if left in ports:
             loads[right].append(("port", left))
     outputs_of = {instance: pins for _, instance, pins in instances}
+    driver_of = {}
+    for cell, instance, pins in instances:
+        info = kinds.get(cell, {"outputs": set()})
+        for pin in info["outputs"]:
+            for bit in pins.get(pin) or []:
+                driver_of[bit] = instance
+    for left, right in assigns:
+        driver_of.setdefault(left, ("alias", right))
+
+    # the port behind a net, through buffers, inverters and aliases, with the inversion on the way
+    def source_port(net, inverted=0, depth=0):
+        if ports.get(net) == "input":
+            return net, inverted
+        driver = driver_of.get(net)
+        if depth > 64 or driver is None:
+            return None, inverted
+        if isinstance(driver, tuple):
+            return source_port(driver[1], inverted, depth + 1)
+        info = kinds.get(cells[driver], {"kind": "macro"})
+        if info["kind"] not in ("buffer", "inverter"):
+            return None, inverted
+        pin = next(iter(info["inputs"]))
+        bits = outputs_of[driver].get(pin) or []
+        if len(bits) != 1:
+            return None, inverted
+        return source_port(alias.get(bits[0], bits[0]), inverted ^ (info["kind"] == "inverter"), depth + 1)
 
     def output_net(instance, pin):
         bits = outputs_of[instance].get(pin) or []
@@ -69,6 +95,13 @@ def trace_chains(netlist, kinds, modelled):
                 elif info["kind"] in ("buffer", "inverter") and depth < 64:
                     output = next(iter(info["outputs"]))
                     stack.append((output_net(instance, output), inverted ^ (info["kind"] == "inverter"), depth + 1))
+                elif info["kind"] == "and2" and depth < 64:
+                    # the gate at a scan output passes the chain while test_mode is 1
+                    other = next(p for p in info["inputs"] if p != pin)
+                    bits = outputs_of[instance].get(other) or []
+                    if len(bits) == 1 and source_port(alias.get(bits[0], bits[0])) == ("test_mode", 0):
+                        output = next(iter(info["outputs"]))
+                        stack.append((output_net(instance, output), inverted, depth + 1))
         return found
 
     scan_ins = sorted((bit for bit, direction in ports.items() if direction == "input" and bit.startswith("scan_in[")),

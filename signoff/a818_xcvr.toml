@@ -71,6 +71,12 @@ from = ["u_lane[*].u_lane.u_rx.u_fifo.entry", "u_lane[*].u_lane.u_tx.u_fifo.stor
 reason = "FIFO entries are written before their Gray write pointer crosses and read only after it has arrived"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_lane[*].u_lane.u_csr.rx_held"]
+to = ["u_lane[*].u_lane.u_csr.u_link_rx_enable_sync.stage1"]
+reason = "RX_EN reaches the link domain as a level through a sync_bit"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_lane[*].u_lane.u_csr.rx_held", "u_lane[*].u_lane.u_csr.tx_held", "u_lane[*].u_lane.u_csr.rx_force_held", "u_lane[*].u_lane.u_csr.tx_force_held"]
 reason = "held configuration, stable from before the update toggle is sent until its acknowledge returns"
@@ -80,3 +86,11 @@ scheme = "qualified"
 from = ["u_lane[*].u_lane.u_csr.link_snapshot", "u_lane[*].u_lane.u_csr.rx_snapshot", "u_lane[*].u_lane.u_csr.tx_snapshot"]
 to = ["u_bridge.csr_rdata"]
 reason = "counter snapshots, taken before the served toggle is returned and read only after it has arrived"
+
+# The scan ports have no function while scan_en and test_mode are 0. The functional constraints give them the west
+# edge's pixel budget so that no port is left without a delay; the specification's scan budget is that of the shift mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.3]
+output_pct = [0.0, 40.3]
