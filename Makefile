@@ -177,6 +177,22 @@ power-sources: $(BUILD_DIR)/2_floorplan.odb scripts/power_sources.py
 
 
 
+# hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, netlist, DEF, constraints and pin order
+VIEWS_DIR := $(BUILD_DIR)/views
+.PHONY: views
+
+views: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEWS_DIR)/$(DESIGN).func.sdc
+	cp $(SHIFT_SDC_FILE) $(VIEWS_DIR)/$(DESIGN).shift.sdc
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow VIEW_STDCELL_LIB=$(STDCELL_SLOW_LIB) VIEW_SRAM_LIB=$(SRAM_SLOW_LIB) \
+	  VIEW_SDC=$(VIEWS_DIR)/$(DESIGN).func.sdc $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_slow.log
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast VIEW_STDCELL_LIB=$(STDCELL_FAST_LIB) VIEW_SRAM_LIB=$(SRAM_FAST_LIB) \
+	  VIEW_SDC=$(VIEWS_DIR)/$(DESIGN).func.sdc $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_fast.log
+	$(PYTHON) scripts/pin_order.py --def $(VIEWS_DIR)/$(DESIGN).def > $(VIEWS_DIR)/$(DESIGN).pins.csv
+	test -s $(VIEWS_DIR)/$(DESIGN).lef -a -s $(VIEWS_DIR)/$(DESIGN)_slow.lib -a -s $(VIEWS_DIR)/$(DESIGN)_fast.lib
+
 # project checks
 # They judge the final layout; CHECK_LAYOUT=$(BUILD_DIR)/3_place.def runs the netlist checks on the placement.
 CHECK_DIR := $(BUILD_DIR)/checks
