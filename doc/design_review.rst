@@ -42,7 +42,7 @@ then stood. Bench runs are named by their plusargs in design.json.
      - serious
      - An ungated branch per root for port valid and ready registers, pointer and reset-state synchronizers, toggles
        and gate enables; ``s_pix_tready`` stays 0 until the tree runs.
-     - bench ``test=review`` (first beat after idle, every lane)
+     - bench ``test=idle`` (first beat of a frame after idle, every lane)
    * - R5
      - A gated reg_clk misses a loss of synchronization during idle, and a counter read during idle sends its snapshot
        request into a stopped tree.
@@ -63,7 +63,7 @@ then stood. Bench runs are named by their plusargs in design.json.
      - serious
      - The register side sends the whole configuration again when a partner leaves reset; ``rst_reg_n`` forces reset
        values into both copies.
-     - bench ``test=resets``, ``test=review``
+     - bench ``test=resets`` (configuration written, each reset alone, read-back against behaviour)
    * - R8
      - A base repaired against 8.0 ns leaves every core_clk path 0.299 ns short at 130 MHz, too many for a 3% ECO.
      - serious
@@ -86,7 +86,7 @@ then stood. Bench runs are named by their plusargs in design.json.
      - serious
      - The framer passes EOF through the TX FIFO as a kind; the encoder chooses D21.4 or D21.5 by its running
        disparity, also for EOFa; the decoder accepts both forms.
-     - bench ``test=formats`` (SerDes words against the reference model), ``test=link_errors`` (both EOF forms
+     - bench ``test=formats`` (SerDes words against the reference model), ``test=errors`` (both EOF forms
        received)
    * - C2
      - A reset of one domain asynchronously clears the far side of a FIFO while the other domain's logic samples it,
@@ -94,7 +94,7 @@ then stood. Bench runs are named by their plusargs in design.json.
      - serious
      - Not fixed yet: the far side is still cleared asynchronously. The fix is to isolate the crossing through the
        running domain's synchronizer before clearing its side, and to count that in the minimum reset length.
-     - open, listed in signoff/pending
+     - open, listed in signoff/pending; the bench's reset runs cannot show a metastable flop
    * - C3
      - A configuration written in separate accesses in the middle of a line changes the packer and the framer at
        different points, so lines are cut and shifted.
@@ -107,7 +107,7 @@ then stood. Bench runs are named by their plusargs in design.json.
      - serious
      - Payload and line status are released to the reader only after a good CRC; the output of a line starts at least
        one line period after it began to arrive (``LOCK_OFFSET``); bad lines show zero pixels.
-     - frame-sequence model; bench ``test=link_errors``
+     - frame-sequence model; bench ``test=errors``
    * - C5
      - A link or core reset during a counter read loses the snapshot handshake, and ``csr_ack`` never comes.
      - serious

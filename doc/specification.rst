@@ -179,6 +179,64 @@ same 40 bits in every cycle. IDLEs are dropped before the RX FIFO, so the core s
 register storage's reg_clk is gated except around an access and a queued commit, while the request register, the status
 synchronizers and the interrupt run on a free-running reg_clk branch.
 
+Floorplan
+---------
+
+The block is built with ``LANES = 3``. The first synthesis at four lanes gave 142,075 cells without buffers and ties,
+and three lanes give about 106,600, the lane count nearest the planned 110,000 (run record r01). The outline is a
+rectangle of height to width 1.3:1, sized so that the synthesized standard-cell area fills 62% of the core less the
+SRAMs and their 10 um halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - standard-cell area (run 10 netlist, without buffers and ties)
+     - 2,006,039 um2
+   * - SRAMs with halos, 12 x 804.48 x 211.34 um
+     - 2.040 mm2
+   * - core, 2.006 / 0.62 + 2.040
+     - 5.279 mm2
+   * - die
+     - 2032.16 x 2643.32 um (height to width 1.3007)
+   * - lane band
+     - 873.18 um
+   * - west strip, centre column, east strip
+     - 161.4, 120 and 161.4 um
+   * - bank channel
+     - 90 um (22 rows)
+
+The data flow of every lane runs west to east, so the lanes are horizontal bands, lane 0 at the north, with each lane's
+pixel pins on the west edge and its SerDes pins on the east edge at the height of its band. For fewer than four lanes
+each lane's TX pair stands above its RX pair. Four stacked banks with 90 um channels need 985.36 um, more than the
+873.18 um band, and channels narrowed to fit (33.90 um) overflowed in global routing, because the bank buses can leave a
+channel only along its two ends (run record r03). The RX pair therefore stands in the west half of its band, next to the
+pixel output, and the TX pair in the east half, next to the framer, 112 um higher than the RX pair and 120 um apart from
+it across the centre column, so that no column of the core is blocked by two pairs. The two banks of a pair face each
+other across their channel, bank 0 in R0 with its pins at the bottom and bank 1 in MX, so bit i of both banks lies at
+the same x and the capture flops and the bank select of each bit sit between them. Adjacent lanes are mirror images.
+Over the SRAMs only Metal5 carries signals, so vertical routing runs in the west strip, the centre column and the east
+strip. ``scripts/check_floorplan.py`` holds the placed design to these rules.
+
+Clock trees and power grid
+--------------------------
+
+core_clk enters at the middle of the north edge. Its trunk runs down the centre column on Metal4 and Metal5, with
+buffers about 800 um apart, to the root clock gates of each lane direction, which are placed and fixed in the centre
+column at the height of their pair. Leaves have at most 8 sinks, the fanout limit of the kit. The SRAM clock pins are
+hung higher on their branches, 0.34 to 0.52 ns ahead of their capture flops. link_clk enters at the middle of the east
+edge and runs along the east strip, and reg_clk enters on the north edge. The insertion delay of core_clk is at most
+3.0 ns at the slow corner, and the pixel-port registers are built to lie within 300 ps of their mean arrival
+(``make clock-report`` measures both on the final layout at each corner).
+
+The block grid uses Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps, with its pins on
+TopMetal1. TopMetal2 belongs to the top level and is never drawn in the block (``make gds-layers``). Each SRAM's VDD!,
+VDDARRAY! and VSS! pins run upright on Metal4 and are crossed by the Metal5 straps of a macro grid, with VDDARRAY! on
+VDD. The IR analysis feeds the grid where the top level's TopMetal2 straps cross the TopMetal1 straps, one strap per net
+every 100 um, at the points that ``scripts/power_sources.py`` writes into the sign-off configuration, and the static drop
+must be at most 2.5% on each rail.
+
 Constraints
 -----------
 
