@@ -153,6 +153,7 @@ proc stitch_scan_chains {} {
   set lockup_master [$db findMaster sg13g2_dllrq_1]
   set tie_master [$db findMaster sg13g2_tiehi]
   set gate_master [$db findMaster sg13g2_and2_1]
+  set buffer_master [$db findMaster sg13g2_buf_2]
   set test_mode_net [port_net $block test_mode]
   set start 0
   set lockups 0
@@ -161,13 +162,19 @@ proc stitch_scan_chains {} {
     set members [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # a synchronizer's first stage moves away from the end of the chain
+    # A synchronizer's first stage at the end of the chain swaps places with an
+    # earlier flop of its domain, so that the order of domains stays as it is.
     set last [expr {[llength $members] - 1}]
-    for {set i $last} {$i > 0} {incr i -1} {
-      if {![regexp {stage1} [[lindex $members $i 1] getName]]} break
-    }
-    if {$i != $last} {
-      set members [concat [lrange $members [expr {$i + 1}] end] [lrange $members 0 $i]]
+    if {[regexp {stage1} [[lindex $members $last 1] getName]]} {
+      for {set j [expr {$last - 1}]} {$j >= 0} {incr j -1} {
+        if {[lindex $members $j 0] ne [lindex $members $last 0]} break
+        if {![regexp {stage1} [[lindex $members $j 1] getName]]} {
+          set moved [lindex $members $j]
+          lset members $j [lindex $members $last]
+          lset members $last $moved
+          break
+        }
+      }
     }
 
     set previous_net [port_net $block "scan_in\[$chain\]"]
@@ -210,10 +217,16 @@ proc stitch_scan_chains {} {
     [$gate findITerm A] connect $previous_net
     [$gate findITerm B] connect $test_mode_net
     [$gate findITerm X] connect $gated_net
-    $bterm connect $gated_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm X] connect $port_net
+    $bterm connect $port_net
     lassign [$previous_inst getLocation] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
+    foreach cell [list $gate $buffer] {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
     remove_dead_driver $old_net
     puts "scan: chain $chain has [llength $members] flops"
   }
