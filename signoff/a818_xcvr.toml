@@ -2,10 +2,13 @@ include = ["signoff/a818_xcvr.limits.toml", "signoff/a818_xcvr.power.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/a818_xcvr"
+
 [files]
-synth = "build/a818_xcvr/1_synth.v"
-def = "build/a818_xcvr/6_final.def"
-gds = "build/a818_xcvr/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"

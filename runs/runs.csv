@@ -1,0 +1,12 @@
+run,date,lanes,stage reached,cells without buffers and ties,flow setup WNS ns,flow TNS ns,flow hold WNS ns,global route overflow,router violations,utilization pct,sign-off,record
+r01,2026-12-25,4,synthesis,142075,,,,,,,,r01_first_synthesis.rst
+r02,2026-12-25,4,placement,143331,+0.168,0,-0.673 (ideal clocks),,,75.8 (cells over core less SRAMs),,
+r03,2026-12-25,3,global route (failed),106869,+0.654 (placement),0,-0.658 (ideal clocks),yes: 3% of die up to 155%,,80.6,,r03_three_lane_floorplan.rst
+run 3,2026-12-25,3,detailed route,106869,+0.842,0,+0.031,none,0,83.0,"slack,electrical: setup +0.349; shift hold -0.355; 196 ports unbuffered",r04_first_route.rst
+run 4,2026-12-25,3,detailed route,106624,-0.111,-0.111,-0.032,none,0,83.5,"slack: setup -0.688",r05_signoff_gap.rst
+run 5,2026-12-25,3,detailed route,106624,+0.402,0,+0.036,none,0,84.0,"slack: setup -0.103 (1 endpoint); hold pass",r05_signoff_gap.rst
+run 6,2026-12-25,3,clock tree (stopped),106624,-0.492 (placement),-354.4,,,,82.2,,r05_signoff_gap.rst
+run 7,2026-12-25,3,detailed route,106624,+0.068,0,+0.047,none,0,83.9,"slack: setup -0.530; scan_en slew",r05_signoff_gap.rst
+run 10,2026-12-25,3,GDS,106529,+0.696,0,+0.093,none,0,83.7,"whole run stopped in drc: slack 42 of 42; crossings, port buffers, scan_in delay, IR feed point failed",r06_run10_signoff.rst
+run 12,2026-12-25,3,GDS,106529,+0.710,0,+0.103,none,0,83.8,"whole run: all passed but crossings (1 item), electrical (3 items) and drc (NW.b1, 4 markers); lvs 10 of 10; IR VDD 0.18%",r07_run12_signoff.rst
+run 13,2026-12-25,3,GDS,106529,+0.645,0,+0.053,none,0,83.4,"crossings 11 of 11, electrical 19 of 19, slack 42 of 42 (setup +0.095, hold +0.043); other checks not run",r07_run12_signoff.rst
