@@ -30,7 +30,7 @@ checks; run 13, which the flow at this commit builds, only by the sign-off check
 | pixel-port register spread | 300 ps built (500 ps sign-off) | 86 ps slow, 86 ps fast | `make clock-report`, run 12 |
 | clock tree, slew, skew at port registers | sign-off limits | met (clocks 16 of 16) | sign-off, run 12 |
 | crossings | every crossing listed and of its scheme | 1 of 11 failed in run 12; passed in run 13 | sign-off crossings, runs 12 and 13 |
-| idle standard-cell power over workload | at most 15% | 10.5% (17.19 / 164.38 mW) | `make idle-power`, run 10 |
+| idle standard-cell power over workload | at most 15% | 10.4% (16.88 over 162.73 mW) | `make idle-power`, run 12 |
 | placed timing, slow corner, 5% OCV, 3% uncertainty, scan and clock gates in | WNS within 5% of the period | +0.558 ns, TNS 0 (ideal clocks) | flow placement, run 13 |
 | outline | 1.3:1 rectangle at 62% start | 2032.16 x 2643.32 um (5.37 mm2), 62.1% | floorplan and sign-off placement, run 12 |
 | routing | Metal1 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met (routing 6 of 6); no TopMetal2 shape | sign-off routing, run 12; `make gds-layers`, run 12 |
