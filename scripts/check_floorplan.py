@@ -12,6 +12,7 @@ NON_SCAN_FLOP = re.compile(r"^sg13g2_dfrbp")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LOCKUP = re.compile(r"^sg13g2_dllrq")
 BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+TEST_MODE_GATE = re.compile(r"^sg13g2_and2")
 
 
 def read_lef_sizes(paths):
@@ -289,7 +290,26 @@ def main():
             members[name].append((instance, pin))
     scan_flops = {name for name, value in components.items() if SCAN_FLOP.match(value[0])}
     chains = sorted(int(m) for m in re.findall(r"^scan_in\[(\d+)\]$", "\n".join(pins), re.M))
-    # repair buffers may stand between a scan output and the next scan input
+    # repair buffers may stand between a scan output and the next scan input, and
+    # each scan output port is driven through an AND with test_mode
+    # (test_mode itself may be buffered on its way to the gates, through
+    # buffers or pairs of inverters; only nets of its own polarity count)
+    test_mode_nets = set()
+    pending_nets = [(net_of.get(("PIN", "test_mode")), True)]
+    seen_nets = set()
+    while pending_nets:
+        net, positive = pending_nets.pop()
+        if net is None or (net, positive) in seen_nets:
+            continue
+        seen_nets.add((net, positive))
+        if positive:
+            test_mode_nets.add(net)
+        for instance, pin in members[net]:
+            master = components.get(instance, ("",))[0]
+            if pin == "A" and BUFFER.match(master):
+                inverting = master.startswith("sg13g2_inv")
+                output = net_of.get((instance, "Y" if inverting else "X"))
+                pending_nets.append((output, positive != inverting))
     def scan_loads(start, out_pin):
         found = []
         reaches_out = False
@@ -309,6 +329,9 @@ def main():
                     found.append(instance)
                 elif pin == "A" and BUFFER.match(master):
                     pending.append(net_of.get((instance, "X")) or net_of.get((instance, "Y")))
+                elif (pin == "A" and TEST_MODE_GATE.match(master)
+                      and net_of.get((instance, "B")) in test_mode_nets):
+                    pending.append(net_of.get((instance, "X")))
         return found, reaches_out
 
     visited = set()
