@@ -78,8 +78,8 @@ set_output_delay {*}$pixel_in -max [expr {0.403 * $core_period}] $scan_ports_out
 set_output_delay {*}$pixel_in -min 0.0 $scan_ports_out
 
 # asynchronous resets
-# Each reset pin reaches only reset synchronizers, whose release is retimed. The bound keeps the pin's wire short; it is
-# the specification's longest bound on an asynchronous input.
+# Each reset pin reaches only the first stages of two-flop synchronizers, which retime its assertion and release. The
+# bound keeps the pin's wire short; it is the specification's longest bound on an asynchronous input.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n rst_reg_n}]
 

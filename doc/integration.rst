@@ -56,7 +56,7 @@ is timed with an sg13g2_buf_4 driver and a 30 fF load. The constraints are ``con
 ``constraints/a818_xcvr.shift.sdc``; their crossings and reset pins are bounded at 7.5 ns and need the same treatment at
 the top level.
 
-The three resets are asynchronous, active low, and each must be held for at least 100 ns. In scan shift the tester
+The three resets are asynchronous, active low, and each must be held for at least 120 ns while all three clocks run. In scan shift the tester
 drives all three clock pins from one 25 MHz clock with ``test_mode`` and ``scan_en`` at 1; the block's 16 chains are
 balanced to within one flop. ``scan_out`` is 0 while ``test_mode`` is 0.
 

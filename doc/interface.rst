@@ -727,7 +727,10 @@ read returns the snapshot's value. The snapshot holds every event counted before
 Resets
 ------
 
-Each domain has an active-low reset, asserted asynchronously and released through a synchronizer in that domain.
+Each domain has an active-low reset. Every clock runs while a reset is asserted: each reset pin is taken through two
+flops of its domain's clock, both when it is asserted and when it is released, so that no register of a running domain
+ever changes between two edges of its own clock. A domain's registers and ports take their reset values from the third
+edge of its clock after its reset pin falls, and leave them from the third edge after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -738,17 +741,37 @@ Each domain has an active-low reset, asserted asynchronously and released throug
    * - ``rst_core_n``
      - every core_clk register, the core side and the far side of each crossing between core_clk and another clock, and
        the configuration copies in core_clk
-     - 100 ns
+     - 120 ns
    * - ``rst_link_n``
      - every link_clk register, the link side and the far side of each crossing between link_clk and another clock, and
        the configuration copies in link_clk
-     - 100 ns
+     - 120 ns
    * - ``rst_reg_n``
      - every reg_clk register, the register side and the far side of each crossing between reg_clk and another clock
-     - 100 ns
+     - 120 ns
 
-The minimum length is five cycles of reg_clk, the slowest clock that a bridge must reach, which covers the two-stage
-release synchronizers and the state synchronizers of every partner. The resets may be asserted in any order and overlap.
+A crossing between two domains, a FIFO or a handshake, is reset in three steps on each side, driven by the AND of both
+domains' reset pins and timed by each side's own clock (the design review, case C2):
+
+1. Isolate: from the third or fourth edge after the AND falls, the side's outputs to its own domain are held idle (a
+   FIFO reads empty on its read side and full on its write side, a handshake is busy to its requester and has nothing
+   pending for its server, an event is neither sent nor delivered), and the values that it synchronizes from the
+   other side are no longer used.
+2. Clear: a fixed number of its own cycles later (10 in core_clk, 8 in link_clk, 1 in reg_clk), the side clears its
+   registers: pointers, toggles, synchronizers, and the register copies that the other side reads (held
+   configuration, counter snapshots). The delays are chosen so that the other side is always isolated before this
+   side's registers change: at the periods of the clock table, a side clears no sooner than 92 ns after the AND falls,
+   or 60 ns for the register side, and every side isolates within four cycles of its clock, 80 ns for reg_clk.
+3. Release: from the third edge after the AND rises, isolation and clear end together. Both sides have cleared by then
+   (the last clears within 113 ns of the AND falling), so each side meets only reset values or changes made by its
+   partner after its own release, which cross as single Gray or toggle steps.
+
+The held configuration is cleared by ``rst_reg_n`` one reg_clk cycle after the register side of the core crossing has
+isolated, for the same reason.
+
+The minimum length of 120 ns covers the clear of the slowest side (113 ns) and the two-stage synchronizers of every
+partner; a shorter pulse may leave a crossing with one side cleared and the other not. The resets may be asserted in
+any order and overlap.
 
 - A reset of one domain alone leaves the other domains running. Their side of each shared FIFO or handshake holds its port
   idle until both sides are out of reset: the framer waits, the link side sends IDLE, the receiver's link side drops
@@ -757,12 +780,13 @@ release synchronizers and the state synchronizers of every partner. The resets m
   The register side then sends the last committed configuration again, which takes effect at once.
 - ``rst_reg_n`` returns every register to its reset value and sends that configuration to both domains at once, which
   disables every lane. A frame in progress is closed with EOFa, and the line buffers are emptied.
-- While ``rst_reg_n`` is asserted ``csr_ack`` is 0 and no request is taken. A request raised during the reset, or in the
-  first cycle after it, is taken once the register side is out of reset.
+- From the third reg_clk edge after ``rst_reg_n`` falls until it is released, ``csr_ack`` is 0 and no request is taken. A
+  request raised during the reset, or in the first cycle after it, is taken once the register side is out of reset.
 - A counter read whose snapshot is lost to a reset of the counting domain waits, and is taken again once that domain is
   out of reset. It then returns 0 counts plus any counted since. ``csr_ack`` follows.
-- While ``rst_core_n`` is asserted ``s_pix_tready``, ``m_pix_*`` and the status it owns are 0. While ``rst_link_n`` is
-  asserted ``ser_tx_data`` is 0, and after it the link side sends IDLE.
+- From the third core_clk edge after ``rst_core_n`` falls until it is released, ``s_pix_tready``, ``m_pix_*`` and the
+  status it owns are 0. From the third link_clk edge after ``rst_link_n`` falls, ``ser_tx_data`` is 0, and after the
+  reset the link side sends IDLE.
 
 Requests that meet
 ------------------

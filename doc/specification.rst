@@ -157,11 +157,17 @@ Setup uncertainty is 3% of the period and hold uncertainty 50 ps. Setup is signe
 (slow_1p08V_125C, maximum RC, 5% OCV), and hold at the slow and fast corners. The RTL is pipelined for 7.69 ns because
 the ECO may not change it, and the base is implemented at 8.0 ns with 0.3 ns of setup margin on core_clk (finding R8).
 
-Each domain has its own active-low reset, asserted asynchronously and released through a ``reset_sync`` in that domain.
-The top holds nine synchronizers: one per domain, and one per side of each pair of domains (core and link, core and
-reg, link and reg), fed with the AND of both reset pins. A FIFO or handshake between two domains resets each side with
-its pair's synchronizer, so either domain's reset clears both sides, and no side can read a pointer that its partner has
-already cleared. The minimum reset length of 100 ns is five reg_clk cycles.
+Each domain has its own active-low reset, taken through a two-flop ``reset_sync`` in that domain both when it is
+asserted and when it is released, so that a reset never changes a register between two edges of its clock. The clocks
+run while a reset is asserted. A FIFO or handshake between two domains is reset on each side by a ``crossing_reset``,
+one per side of each pair of domains (core and link, core and reg, link and reg), fed with the AND of both reset pins.
+Each side first isolates, holding its outputs to its own domain idle and ignoring what it synchronizes from the other
+side, and clears its registers a fixed number of cycles later: 10 core_clk cycles (92 ns at the ECO's period), 8
+link_clk cycles (94 ns) or 1 reg_clk cycle (60 ns with the synchronizer). The other side isolates within four of its
+own cycles, at most 80 ns for reg_clk and 38 ns for link_clk, so no side ever samples a pointer, toggle or held word
+while its partner clears it (design review case C2). The held configuration is cleared by a four-stage
+``reset_sync`` of ``rst_reg_n`` for the same reason. The slowest side clears within 113 ns, so the minimum reset
+length is 120 ns, six reg_clk cycles.
 
 In the ``shift`` mode the tester drives the three clocks from one 25 MHz scan clock, with ``test_mode`` and ``scan_en``
 at 1. Every flop is on one of 16 chains, balanced to within one flop. A lockup latch is placed where a chain passes from

@@ -14,6 +14,13 @@ module a818_lane
   input  logic        core_reg_reg_rst_n,
   input  logic        link_reg_link_rst_n,
   input  logic        link_reg_reg_rst_n,
+  input  logic        reg_held_rst_n,
+  input  logic        core_link_core_isolate,
+  input  logic        core_link_link_isolate,
+  input  logic        core_reg_core_isolate,
+  input  logic        core_reg_reg_isolate,
+  input  logic        link_reg_link_isolate,
+  input  logic        link_reg_reg_isolate,
   input  logic        scan_en,
 
   input  logic        s_pix_tvalid,
@@ -76,21 +83,8 @@ module a818_lane
   logic            tx_link_gclk;
 
   // reset state of the partners
-  // A bridge reset asserts asynchronously, so its state is synchronized before it
-  // reaches a gate enable.
-  sync_bit u_core_bridges_ready (
-    .clk      (core_clk),
-    .rst_n    (core_rst_n),
-    .data_in  (core_link_core_rst_n && core_reg_core_rst_n),
-    .data_out (core_bridges_ready)
-  );
-
-  sync_bit u_link_bridge_ready (
-    .clk      (link_clk),
-    .rst_n    (link_rst_n),
-    .data_in  (core_link_link_rst_n),
-    .data_out (link_bridge_ready)
-  );
+  assign core_bridges_ready = !core_link_core_isolate && !core_reg_core_isolate;
+  assign link_bridge_ready = !core_link_link_isolate;
 
   // gate enables
   // Each enable is a flop on the free branch, so the gate passes the edge after the one
@@ -144,6 +138,9 @@ module a818_lane
     .reg_rst_n             (reg_rst_n),
     .core_reg_reg_rst_n    (core_reg_reg_rst_n),
     .link_reg_reg_rst_n    (link_reg_reg_rst_n),
+    .reg_held_rst_n        (reg_held_rst_n),
+    .core_reg_reg_isolate  (core_reg_reg_isolate),
+    .link_reg_reg_isolate  (link_reg_reg_isolate),
     .access_start          (access_start),
     .access_write          (access_write),
     .access_index          (access_index),
@@ -159,6 +156,7 @@ module a818_lane
     .rx_core_running       (rx_core_running),
     .core_rst_n            (core_rst_n),
     .core_reg_core_rst_n   (core_reg_core_rst_n),
+    .core_reg_core_isolate (core_reg_core_isolate),
     .tx_config             (tx_config),
     .tx_config_pending     (tx_config_pending),
     .tx_config_force       (tx_config_force),
@@ -176,6 +174,7 @@ module a818_lane
     .tx_link_running       (tx_link_running),
     .link_rst_n            (link_rst_n),
     .link_reg_link_rst_n   (link_reg_link_rst_n),
+    .link_reg_link_isolate (link_reg_link_isolate),
     .link_rx_enable        (link_rx_enable),
     .rx_link_events        (rx_link_events),
     .rx_sync               (rx_sync),
@@ -189,10 +188,12 @@ module a818_lane
     .core_running      (tx_core_running),
     .core_rst_n        (core_rst_n),
     .core_bridge_rst_n (core_link_core_rst_n),
+    .core_isolate      (core_link_core_isolate),
     .link_clk          (link_clk),
     .link_gclk         (tx_link_gclk),
     .link_rst_n        (link_rst_n),
     .link_bridge_rst_n (core_link_link_rst_n),
+    .link_isolate      (core_link_link_isolate),
     .s_pix_tvalid      (s_pix_tvalid),
     .s_pix_tready      (s_pix_tready),
     .s_pix_tdata       (s_pix_tdata),
@@ -219,9 +220,11 @@ module a818_lane
     .core_running      (rx_core_running),
     .core_rst_n        (core_rst_n),
     .core_bridge_rst_n (core_link_core_rst_n),
+    .core_isolate      (core_link_core_isolate),
     .link_clk          (link_clk),
     .link_rst_n        (link_rst_n),
     .link_bridge_rst_n (core_link_link_rst_n),
+    .link_isolate      (core_link_link_isolate),
     .scan_en           (scan_en),
     .ser_rx_data       (ser_rx_data),
     .m_pix_tvalid      (m_pix_tvalid),

@@ -1,9 +1,11 @@
 module event_sync (
   input  logic source_clk,
   input  logic source_rst_n,
+  input  logic source_isolate,
   input  logic source_event,
   input  logic dest_clk,
   input  logic dest_rst_n,
+  input  logic dest_isolate,
   output logic dest_event
 );
 
@@ -17,7 +19,7 @@ module event_sync (
   // source side
   // An event that arrives while the previous toggle is still unacknowledged is held
   // and sent after it, so that two events close together never cancel.
-  assign busy = event_toggle ^ seen_synced;
+  assign busy = source_isolate || (event_toggle ^ seen_synced);
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
@@ -54,6 +56,6 @@ module event_sync (
     end
   end
 
-  assign dest_event = toggle_synced ^ seen_toggle;
+  assign dest_event = !dest_isolate && (toggle_synced ^ seen_toggle);
 
 endmodule

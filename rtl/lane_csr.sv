@@ -6,6 +6,9 @@ module lane_csr
   input  logic              reg_rst_n,
   input  logic              core_reg_reg_rst_n,
   input  logic              link_reg_reg_rst_n,
+  input  logic              reg_held_rst_n,
+  input  logic              core_reg_reg_isolate,
+  input  logic              link_reg_reg_isolate,
   input  logic              access_start,
   input  logic              access_write,
   input  logic [6:0]        access_index,
@@ -22,6 +25,7 @@ module lane_csr
   input  logic              rx_core_running,
   input  logic              core_rst_n,
   input  logic              core_reg_core_rst_n,
+  input  logic              core_reg_core_isolate,
   output tx_config_t        tx_config,
   output logic              tx_config_pending,
   output logic              tx_config_force,
@@ -40,6 +44,7 @@ module lane_csr
   input  logic              tx_link_running,
   input  logic              link_rst_n,
   input  logic              link_reg_link_rst_n,
+  input  logic              link_reg_link_isolate,
   output logic              link_rx_enable,
   input  rx_link_events_t   rx_link_events,
   input  logic              rx_sync,
@@ -321,8 +326,8 @@ module lane_csr
     end
   end
 
-  always_ff @(posedge reg_gclk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  always_ff @(posedge reg_gclk or negedge reg_held_rst_n) begin
+    if (!reg_held_rst_n) begin
       tx_held <= TX_RESET;
       rx_held <= RX_RESET;
     end else if (commit_launch) begin
@@ -359,25 +364,29 @@ module lane_csr
   // The core domain reads the held copies only while pending is 1, and they change
   // only while no update is in flight.
   toggle_handshake u_tx_update (
-    .request_clk   (reg_clk),
-    .request_rst_n (core_reg_reg_rst_n),
-    .request       (tx_update_request),
-    .busy          (tx_update_busy),
-    .serve_clk     (core_clk),
-    .serve_rst_n   (core_reg_core_rst_n),
-    .pending       (tx_config_pending),
-    .done          (tx_config_taken)
+    .request_clk     (reg_clk),
+    .request_rst_n   (core_reg_reg_rst_n),
+    .request_isolate (core_reg_reg_isolate),
+    .request         (tx_update_request),
+    .busy            (tx_update_busy),
+    .serve_clk       (core_clk),
+    .serve_rst_n     (core_reg_core_rst_n),
+    .serve_isolate   (core_reg_core_isolate),
+    .pending         (tx_config_pending),
+    .done            (tx_config_taken)
   );
 
   toggle_handshake u_rx_update (
-    .request_clk   (reg_clk),
-    .request_rst_n (core_reg_reg_rst_n),
-    .request       (rx_update_request),
-    .busy          (rx_update_busy),
-    .serve_clk     (core_clk),
-    .serve_rst_n   (core_reg_core_rst_n),
-    .pending       (rx_config_pending),
-    .done          (rx_config_taken)
+    .request_clk     (reg_clk),
+    .request_rst_n   (core_reg_reg_rst_n),
+    .request_isolate (core_reg_reg_isolate),
+    .request         (rx_update_request),
+    .busy            (rx_update_busy),
+    .serve_clk       (core_clk),
+    .serve_rst_n     (core_reg_core_rst_n),
+    .serve_isolate   (core_reg_core_isolate),
+    .pending         (rx_config_pending),
+    .done            (rx_config_taken)
   );
 
   assign tx_config = tx_held;
@@ -453,16 +462,16 @@ module lane_csr
     end
   end
 
-  always_ff @(posedge tx_core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge tx_core_gclk or negedge core_reg_core_rst_n) begin
+    if (!core_reg_core_rst_n) begin
       tx_snapshot <= '0;
     end else if (core_take) begin
       tx_snapshot <= tx_count;
     end
   end
 
-  always_ff @(posedge rx_core_gclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge rx_core_gclk or negedge core_reg_core_rst_n) begin
+    if (!core_reg_core_rst_n) begin
       rx_snapshot <= '0;
     end else if (core_take) begin
       rx_snapshot <= rx_count;
@@ -472,21 +481,23 @@ module lane_csr
   assign core_snapshot = {rx_snapshot, tx_snapshot};
 
   toggle_handshake u_core_snapshot (
-    .request_clk   (reg_clk),
-    .request_rst_n (core_reg_reg_rst_n),
-    .request       (core_snapshot_request),
-    .busy          (core_snapshot_busy),
-    .serve_clk     (core_clk),
-    .serve_rst_n   (core_reg_core_rst_n),
-    .pending       (core_snapshot_pending),
-    .done          (core_take)
+    .request_clk     (reg_clk),
+    .request_rst_n   (core_reg_reg_rst_n),
+    .request_isolate (core_reg_reg_isolate),
+    .request         (core_snapshot_request),
+    .busy            (core_snapshot_busy),
+    .serve_clk       (core_clk),
+    .serve_rst_n     (core_reg_core_rst_n),
+    .serve_isolate   (core_reg_core_isolate),
+    .pending         (core_snapshot_pending),
+    .done            (core_take)
   );
 
   // link snapshot
   assign link_take = link_snapshot_pending;
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge link_clk or negedge link_reg_link_rst_n) begin
+    if (!link_reg_link_rst_n) begin
       link_snapshot <= '0;
     end else if (link_take) begin
       link_snapshot <= link_count;
@@ -494,14 +505,16 @@ module lane_csr
   end
 
   toggle_handshake u_link_snapshot (
-    .request_clk   (reg_clk),
-    .request_rst_n (link_reg_reg_rst_n),
-    .request       (link_snapshot_request),
-    .busy          (link_snapshot_busy),
-    .serve_clk     (link_clk),
-    .serve_rst_n   (link_reg_link_rst_n),
-    .pending       (link_snapshot_pending),
-    .done          (link_take)
+    .request_clk     (reg_clk),
+    .request_rst_n   (link_reg_reg_rst_n),
+    .request_isolate (link_reg_reg_isolate),
+    .request         (link_snapshot_request),
+    .busy            (link_snapshot_busy),
+    .serve_clk       (link_clk),
+    .serve_rst_n     (link_reg_link_rst_n),
+    .serve_isolate   (link_reg_link_isolate),
+    .pending         (link_snapshot_pending),
+    .done            (link_take)
   );
 
   // counter reads
@@ -588,21 +601,25 @@ module lane_csr
   for (genvar i = 0; i < 9; i++) begin : g_irq_event
     if (i == 0 || i == 7) begin : g_link
       event_sync u_event_sync (
-        .source_clk   (link_clk),
-        .source_rst_n (link_reg_link_rst_n),
-        .source_event (source_events[i]),
-        .dest_clk     (reg_clk),
-        .dest_rst_n   (link_reg_reg_rst_n),
-        .dest_event   (irq_events[i])
+        .source_clk     (link_clk),
+        .source_rst_n   (link_reg_link_rst_n),
+        .source_isolate (link_reg_link_isolate),
+        .source_event   (source_events[i]),
+        .dest_clk       (reg_clk),
+        .dest_rst_n     (link_reg_reg_rst_n),
+        .dest_isolate   (link_reg_reg_isolate),
+        .dest_event     (irq_events[i])
       );
     end else begin : g_core
       event_sync u_event_sync (
-        .source_clk   (core_clk),
-        .source_rst_n (core_reg_core_rst_n),
-        .source_event (source_events[i]),
-        .dest_clk     (reg_clk),
-        .dest_rst_n   (core_reg_reg_rst_n),
-        .dest_event   (irq_events[i])
+        .source_clk     (core_clk),
+        .source_rst_n   (core_reg_core_rst_n),
+        .source_isolate (core_reg_core_isolate),
+        .source_event   (source_events[i]),
+        .dest_clk       (reg_clk),
+        .dest_rst_n     (core_reg_reg_rst_n),
+        .dest_isolate   (core_reg_reg_isolate),
+        .dest_event     (irq_events[i])
       );
     end
   end

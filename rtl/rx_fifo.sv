@@ -3,6 +3,7 @@ module rx_fifo
 (
   input  logic        link_clk,
   input  logic        link_rst_n,
+  input  logic        link_isolate,
   input  logic        scan_en,
   input  logic        write_valid,
   input  logic [35:0] write_word,
@@ -10,6 +11,7 @@ module rx_fifo
   input  logic        core_gclk,
   input  logic        core_running,
   input  logic        core_rst_n,
+  input  logic        core_isolate,
   output logic        read_valid,
   input  logic        read_ready,
   output logic [35:0] read_word,
@@ -55,7 +57,7 @@ module rx_fifo
   assign write_kind = write_word[35:33];
   assign frame_start = (write_kind == RX_KIND_SOFI) || (write_kind == RX_KIND_SOFN);
   assign frame_end = (write_kind == RX_KIND_EOFN) || (write_kind == RX_KIND_EOFT) || (write_kind == RX_KIND_ABORT);
-  assign full = write_gray == {~read_gray_link[4:3], read_gray_link[2:0]};
+  assign full = link_isolate || write_gray == {~read_gray_link[4:3], read_gray_link[2:0]};
 
   // a frame cut by a full fifo owes an abort entry, written before anything else
   assign abort_write = abort_pending && !full;
@@ -121,7 +123,7 @@ module rx_fifo
     );
   end
 
-  assign not_empty = write_gray_core != read_gray;
+  assign not_empty = !core_isolate && write_gray_core != read_gray;
   assign load = not_empty && (!read_valid || read_ready);
   assign read_pointer_next = read_pointer + 5'd1;
 

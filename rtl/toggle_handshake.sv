@@ -1,10 +1,12 @@
 module toggle_handshake (
   input  logic request_clk,
   input  logic request_rst_n,
+  input  logic request_isolate,
   input  logic request,
   output logic busy,
   input  logic serve_clk,
   input  logic serve_rst_n,
+  input  logic serve_isolate,
   output logic pending,
   input  logic done
 );
@@ -30,7 +32,7 @@ module toggle_handshake (
     .data_out (served_synced)
   );
 
-  assign busy = request_toggle ^ served_synced;
+  assign busy = request_isolate || (request_toggle ^ served_synced);
 
   // serving side
   sync_bit u_request_sync (
@@ -40,7 +42,7 @@ module toggle_handshake (
     .data_out (request_synced)
   );
 
-  assign pending = request_synced ^ served_toggle;
+  assign pending = !serve_isolate && (request_synced ^ served_toggle);
 
   always_ff @(posedge serve_clk or negedge serve_rst_n) begin
     if (!serve_rst_n) begin

@@ -2,6 +2,7 @@ module tx_fifo (
   input  logic        core_clk,
   input  logic        core_gclk,
   input  logic        core_rst_n,
+  input  logic        core_isolate,
   input  logic        write_valid,
   input  logic [33:0] write_word,
   output logic        write_ready,
@@ -9,6 +10,7 @@ module tx_fifo (
   input  logic        link_clk,
   input  logic        link_gclk,
   input  logic        link_rst_n,
+  input  logic        link_isolate,
   output logic [4:0]  read_count,
   output logic [33:0] read_word,
   input  logic        read_pop,
@@ -28,6 +30,7 @@ module tx_fifo (
   logic [4:0]  write_binary_synced;
   logic [4:0]  used_next;
   logic        write_taken;
+  logic        has_space;
 
   function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
     logic [4:0] binary;
@@ -39,6 +42,7 @@ module tx_fifo (
   endfunction
 
   // write side
+  assign write_ready = has_space & !core_isolate;
   assign write_taken = write_valid & write_ready;
   assign write_binary_next = write_binary + {4'd0, write_taken};
   assign read_binary_synced = gray_to_binary(read_gray_synced);
@@ -48,11 +52,11 @@ module tx_fifo (
     if (!core_rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
-      write_ready <= 1'b0;
+      has_space <= 1'b0;
     end else begin
       write_binary <= write_binary_next;
       write_gray <= write_binary_next ^ (write_binary_next >> 1);
-      write_ready <= used_next != 5'd16;
+      has_space <= used_next != 5'd16;
     end
   end
 
@@ -84,7 +88,7 @@ module tx_fifo (
   end
 
   assign write_binary_synced = gray_to_binary(write_gray_synced);
-  assign read_count = write_binary_synced - read_binary;
+  assign read_count = link_isolate ? 5'd0 : write_binary_synced - read_binary;
   assign read_word = storage[read_binary[3:0]];
   assign link_wake = write_gray_synced != read_gray;
   assign read_binary_next = read_binary + 5'd1;

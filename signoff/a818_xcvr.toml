@@ -46,7 +46,7 @@ reason = "registers are 32 bits wide at multiples of 4, so the byte address bits
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n", "rst_reg_n"]
-reason = "the reset pins reach only reset_sync chains, asserted asynchronously and released through two flops"
+reason = "the reset pins reach only the first stages of reset_sync and crossing_reset chains, which retime both assertion and release"
 
 [[crossing]]
 scheme = "synchroniser"
