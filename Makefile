@@ -210,9 +210,9 @@ BENCH_FILES := tb/tb_pkg.sv tb/tb_pixel_source.sv tb/tb_link_model.sv tb/tb_serd
 RTL_IN_ORDER := $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-.PHONY: checks scan-shift reset-x gds-layers idle-power model test-model ci ci-layout signoff
+.PHONY: checks scan-shift reset-x reset-isolation gds-layers idle-power model test-model ci ci-layout signoff
 
-checks: scan-shift reset-x gds-layers idle-power clock-report
+checks: scan-shift reset-x reset-isolation gds-layers idle-power clock-report
 
 $(CHECK_DIR)/$(DESIGN).v: $(CHECK_LAYOUT) scripts/write_netlist.tcl
 	@mkdir -p $(CHECK_DIR)
@@ -229,6 +229,25 @@ reset-x:
 	$(call four_state_run,$(RTL_IN_ORDER) $(SRAM_MODELS) tb/reset_x_tb.sv,$(STDCELL_MODELS),reset_x_tb,LANES=$(LANES)) \
 	  2>&1 | tee $(CHECK_DIR)/reset_x.log
 	grep -q '^XCHECK PASS' $(CHECK_DIR)/reset_x.log
+
+# the bench with the reset isolation checks of design-review case C2, which look inside the RTL
+RESET_ISOLATION_DIR := $(CHECK_DIR)/reset_isolation
+RESET_ISOLATION_TESTS := resets registers
+
+reset-isolation:
+	@mkdir -p $(RESET_ISOLATION_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRESET_ISOLATION \
+	  --x-initial unique --x-assign unique --top-module a818_tb -o bench --Mdir $(RESET_ISOLATION_DIR)/obj -Itb \
+	  -j $(CHECK_THREADS) $(CELL_MODELS) $(SRAM_MODELS) $(RTL_IN_ORDER) $(filter-out tb/a818_tb.sv,$(BENCH_FILES)) \
+	  tb/tb_reset_isolation.sv tb/a818_tb.sv > $(RESET_ISOLATION_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RESET_ISOLATION_DIR)/build.log; exit 1; }
+	for test in $(RESET_ISOLATION_TESTS); do \
+	  $(RESET_ISOLATION_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=8 > $(RESET_ISOLATION_DIR)/$$test.log 2>&1 \
+	    || { tail -5 $(RESET_ISOLATION_DIR)/$$test.log; exit 1; }; \
+	  grep '^reset isolation\|^BENCH' $(RESET_ISOLATION_DIR)/$$test.log; \
+	  grep -qx 'BENCH PASS' $(RESET_ISOLATION_DIR)/$$test.log || exit 1; \
+	  ! grep -q 'BENCH FAIL\|%Error\|ERROR' $(RESET_ISOLATION_DIR)/$$test.log || exit 1; \
+	done
 
 gds-layers:
 	@mkdir -p $(CHECK_DIR)

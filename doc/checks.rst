@@ -3,7 +3,8 @@ Project checks
 
 The sign-off command judges timing, layout, power, the bench and equivalence. Four targets of the specification lie
 outside it and are checked by the project's own scripts: scan shift through every chain, known control outputs after
-reset, no TopMetal2 in the block, and the idle power ratio. ``make checks`` runs all four. Each check writes one result
+reset, no TopMetal2 in the block, and the idle power ratio. A fifth checks the isolation of the crossing resets, which
+sign-off does not judge. ``make checks`` runs all five and the clock report. Each check writes one result
 line, exits non-zero on a miss, and also fails when it cannot run (a missing file, a line that it does not understand,
 a tool that stops, or a run that prints nothing to judge).
 
@@ -71,7 +72,7 @@ Four-state reset
 ----------------
 
 ``tb/reset_x_tb.sv`` runs the RTL of ``a818_xcvr`` in the four-state simulator. It holds ``rst_core_n``,
-``rst_link_n`` and ``rst_reg_n`` low for 100 ns, the minimum length of the interface specification (Resets), with every
+``rst_link_n`` and ``rst_reg_n`` low for 120 ns, the minimum length of the interface specification (Resets), with every
 input at 0 except the clocks at their functional periods. After the release it runs 6 us (about 750 core_clk cycles)
 and samples ``s_pix_tready``, ``m_pix_tvalid``, ``m_pix_tuser``, ``m_pix_tlast``, ``m_pix_hsync``, ``m_pix_vsync``,
 ``m_pix_de``, ``ser_tx_data``, ``csr_ack`` and ``csr_irq`` at the falling edge of their clocks. Any bit that is X or Z
@@ -80,6 +81,35 @@ fails the run with ``XCHECK FAIL`` and an error. The lane count follows ``LANES`
 ::
 
    make reset-x
+
+Reset isolation
+---------------
+
+The crossing resets of the design specification (Clocks, resets and modes) are checked in the RTL by the top-level
+testbench built with ``RESET_ISOLATION`` defined, which adds ``tb/tb_reset_isolation.sv``. That module reads the
+domain resets, the clear and isolation signal of each side of each crossing, and every register that another domain
+reads (FIFO Gray pointers, handshake and event toggles, held configuration and counter snapshots) in every lane. It
+fails the run when
+
+- a reset, clear or isolation signal, or one of those registers, changes in a time step without a rising edge of its
+  own clock,
+- one of those registers changes under its side's clear while the other side of the crossing is not isolated, or
+- a Gray pointer changes by more than one bit while the other side is not isolated.
+
+It also fails a run that applied a reset but saw no clear. The checks reach inside the design, so they are kept out of
+the bench that sign-off runs on netlists and mutants. ``make reset-isolation`` builds this bench in Verilator and runs
+``test=resets`` and ``test=registers``, each of which must end with ``BENCH PASS``. The counts of changes that each
+check examined are printed at the end of the run, so that a check that saw nothing shows as zero.
+
+The check was seen to fail on three altered copies of the RTL, outside the repository: with the clear delay of
+``crossing_reset`` at zero (381 errors, such as ``u_tx.u_fifo.write_gray went from 15 to 0 while
+core_link_link_isolate is 0``), with every isolation signal held at 0 (772 errors), and with ``reset_sync`` asserting
+asynchronously as it did before (198 errors, such as ``core_rst_n changed at 23321153 ps with no rising edge of
+core_clk``).
+
+::
+
+   make reset-isolation
 
 TopMetal2 in the GDS
 --------------------

@@ -92,9 +92,13 @@ then stood. Bench runs are named by their plusargs in design.json.
      - A reset of one domain asynchronously clears the far side of a FIFO while the other domain's logic samples it,
        so some of that logic's flops can take changing values.
      - serious
-     - Not fixed yet: the far side is still cleared asynchronously. The fix is to isolate the crossing through the
-       running domain's synchronizer before clearing its side, and to count that in the minimum reset length.
-     - open, listed in signoff/pending; the bench's reset runs cannot show a metastable flop
+     - Every reset is now retimed on assertion as well as release, so no register changes between two edges of its
+       own clock. Each side of a crossing isolates first (its outputs to its own domain held idle) and clears a fixed
+       number of its own cycles later, once the other side is sure to be isolated. The minimum reset length rose to
+       120 ns to cover the slowest side.
+     - bench ``test=resets`` with the reset isolation checks: reset and isolation signals change only at an edge of
+       their clock, a crossing register cleared by a reset finds the other side isolated, and a Gray pointer that a
+       running side samples moves by one bit
    * - C3
      - A configuration written in separate accesses in the middle of a line changes the packer and the framer at
        different points, so lines are cut and shifted.
