@@ -273,13 +273,15 @@ test-model:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 
-# CI: the bench, the flow through detailed routing, the early sign-off of the
-# placement, the floorplan check, sign-off's layout and timing checks against
-# the pending list, and the equivalence of the routed netlist
+# CI: the bench with coverage and mutants, the flow through detailed routing,
+# the early sign-off of the placement, the reset isolation bench, the floorplan
+# check, sign-off's layout and timing checks against the pending list, and the
+# equivalence of the routed netlist
 ci: test-model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci_bench
 	$(MAKE) route gds
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/ci_early
+	$(MAKE) reset-isolation
 	$(MAKE) check-floorplan
 	$(MAKE) ci-layout
 	$(MAKE) equivalence
