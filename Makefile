@@ -177,6 +177,67 @@ power-sources: $(BUILD_DIR)/2_floorplan.odb scripts/power_sources.py
 
 
 
+# ECO to 130 MHz
+# Each round repairs the database of the round before on extracted wires at the
+# revision's period, sizing and buffering only. The frozen base is the routed
+# 125 MHz layout, which the stages above rebuild from this checkout.
+ECO_DIR := build/$(DESIGN)_eco
+ECO_CORE_PERIOD := 7.692
+ECO_ROUNDS := 1
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN := 0.08
+ECO_FILL_SHARE := 0.001
+ECO_REPAIR_ROUNDS := 3
+ECO_SHARE_LIMIT := 0.03
+# Sign-off extracts the slow corner at maximum RC, with 12% more capacitance
+# than the kit's rules, so the rounds extract with rules scaled to match.
+ECO_RC_SCALE := 1.12
+ECO_RCX_RULES := $(ECO_DIR)/rcx_slow.rules
+export ECO_DIR ECO_CORE_PERIOD ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FILL_SHARE ECO_REPAIR_ROUNDS ECO_REPAIR ECO_RCX_RULES
+
+.PHONY: eco eco-changes eco-signoff
+
+$(ECO_RCX_RULES): $(PLATFORM_DIR)/rcx_patterns.rules scripts/scale_rcx_rules.py
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/scale_rcx_rules.py --rules $< --factor $(ECO_RC_SCALE) --out $@
+
+define eco_round
+$(ECO_DIR)/stamps/eco$(1): $(2) $(ECO_RCX_RULES) FORCE
+	@mkdir -p $(ECO_DIR)/stamps
+	@$(STAMP) $$@ --files $(2) $(ECO_RCX_RULES) $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl \
+	  flow/timing.tcl flow/eco.tcl $(ECO_REPAIR) --values $(ECO_CORE_PERIOD) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+	  $(ECO_FILL_SHARE) $(ECO_REPAIR_ROUNDS) $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS)
+
+$(ECO_DIR)/7_eco$(1).odb: $(ECO_DIR)/stamps/eco$(1)
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	ECO_ROUND=$(1) ECO_START=$(2) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/7_eco$(1).log
+	test -s $$@
+endef
+
+$(eval $(call eco_round,1,$(BUILD_DIR)/6_final.odb))
+$(eval $(call eco_round,2,$(ECO_DIR)/7_eco1.odb))
+$(eval $(call eco_round,3,$(ECO_DIR)/7_eco2.odb))
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/7_eco$(ECO_ROUNDS).odb
+	cp $< $@
+	cp $(<:.odb=.def) $(ECO_DIR)/6_final.def
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb scripts/def2gds.py
+	$(PYTHON) scripts/def2gds.py --def $(ECO_DIR)/6_final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --map $(PLATFORM_DIR)/sg13g2.map --lef $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) --cell-gds $(GDS_CELLS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN) --out $@
+
+# at most 3% of the base's standard cells changed over all rounds, and no flop added
+eco-changes: $(ECO_DIR)/6_final.odb
+	$(PYTHON) scripts/eco_changes.py --start $(BUILD_DIR)/6_final.def --final $(ECO_DIR)/6_final.def \
+	  --limit $(ECO_SHARE_LIMIT) 2>&1 | tee $(ECO_DIR)/reports/eco_changes.txt
+
+eco: $(ECO_DIR)/6_final.gds
+	$(MAKE) eco-changes
+
+eco-signoff: eco
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff_eco
+
 # hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, netlist, DEF, constraints and pin order
 VIEWS_DIR := $(BUILD_DIR)/views
 .PHONY: views
