@@ -1,0 +1,30 @@
+include = ["signoff/a818_xcvr.limits.toml", "signoff/a818_xcvr.power.toml", "signoff/a818_xcvr.common.toml"]
+name = "a818_xcvr_eco"
+design = "design.json"
+patience = 3
+
+# the ECO revision at 130 MHz: the base's routed database, repaired by make eco
+[vars]
+base = "build/a818_xcvr"
+layout = "build/a818_xcvr_eco"
+
+[files]
+synth = "$base/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/a818_xcvr.func.sdc"]
+vars = { CORE_PERIOD = "7.692" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/a818_xcvr.shift.sdc"]
+
+# An ECO round may size, buffer and move cells of the frozen base; its RTL, floorplan, pins, macros, clock tree and
+# power grid stay as they are.
+[frozen]
+start = "$base/6_final.def"
+keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO to 130 MHz sizes, buffers and moves cells of the routed 125 MHz base and changes nothing else"
