@@ -1,4 +1,5 @@
 EQUIVALENCE_DIR := $(BUILD_DIR)/equivalence
+EQUIVALENCE_LAYOUT := $(BUILD_DIR)/6_final.odb
 EQUIVALENCE_INPUTS := $(EQUIVALENCE_DIR)/inputs
 SYNTH_STAGES := $(BUILD_DIR)/synth/stages
 EQUIVALENCE_CHECK = eqcheck
@@ -38,7 +39,7 @@ $(EQUIVALENCE_INPUTS)/synth.v: $(BUILD_DIR)/1_synth.v tools/equivalence_job.py
 	@mkdir -p $(@D)
 	$(EQUIVALENCE_JOB) netlist $< $@ --top $(DESIGN) --remove-port $(EQUIVALENCE_REMOVED_PORTS)
 
-$(EQUIVALENCE_INPUTS)/6_final.v: $(BUILD_DIR)/6_final.odb tools/final_netlist.tcl
+$(EQUIVALENCE_INPUTS)/6_final.v: $(EQUIVALENCE_LAYOUT) tools/final_netlist.tcl
 	@mkdir -p $(@D)
 	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(LAYOUT) tools/final_netlist.tcl 2>&1 | tee $(EQUIVALENCE_DIR)/final_netlist.log
 	test -s $@
