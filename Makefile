@@ -162,14 +162,16 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/def2gds.py
 # clock insertion delay and pixel port skew on the final layout, at each corner
 INSERTION_LIMIT := 3.0
 PORT_SPREAD_LIMIT := 0.3
+CLOCK_LAYOUT := $(BUILD_DIR)/6_final.def
+CLOCK_REPORT_DIR := $(BUILD_DIR)/reports
 clock-report: $(BUILD_DIR)/6_final.odb scripts/clock_report.tcl
-	@mkdir -p $(BUILD_DIR)/reports
-	CORNER=slow STDCELL_LIB=$(STDCELL_SLOW_LIB) SRAM_LIB=$(SRAM_SLOW_LIB) LAYOUT_DEF=$(BUILD_DIR)/6_final.def \
-	  INSERTION_LIMIT=$(INSERTION_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) WORK_DIR=$(BUILD_DIR)/reports \
-	  $(VIEWER) scripts/clock_report.tcl 2>&1 | tee $(BUILD_DIR)/reports/clock_report_slow.txt
-	CORNER=fast STDCELL_LIB=$(STDCELL_FAST_LIB) SRAM_LIB=$(SRAM_FAST_LIB) LAYOUT_DEF=$(BUILD_DIR)/6_final.def \
-	  INSERTION_LIMIT=$(INSERTION_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) WORK_DIR=$(BUILD_DIR)/reports \
-	  $(VIEWER) scripts/clock_report.tcl 2>&1 | tee $(BUILD_DIR)/reports/clock_report_fast.txt
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	CORNER=slow STDCELL_LIB=$(STDCELL_SLOW_LIB) SRAM_LIB=$(SRAM_SLOW_LIB) LAYOUT_DEF=$(CLOCK_LAYOUT) \
+	  INSERTION_LIMIT=$(INSERTION_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) WORK_DIR=$(CLOCK_REPORT_DIR) \
+	  $(VIEWER) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report_slow.txt
+	CORNER=fast STDCELL_LIB=$(STDCELL_FAST_LIB) SRAM_LIB=$(SRAM_FAST_LIB) LAYOUT_DEF=$(CLOCK_LAYOUT) \
+	  INSERTION_LIMIT=$(INSERTION_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) WORK_DIR=$(CLOCK_REPORT_DIR) \
+	  $(VIEWER) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report_fast.txt
 
 # IR feed points of the sign-off configuration
 power-sources: $(BUILD_DIR)/2_floorplan.odb scripts/power_sources.py
@@ -195,7 +197,7 @@ ECO_RC_SCALE := 1.12
 ECO_RCX_RULES := $(ECO_DIR)/rcx_slow.rules
 export ECO_DIR ECO_CORE_PERIOD ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FILL_SHARE ECO_REPAIR_ROUNDS ECO_REPAIR ECO_RCX_RULES
 
-.PHONY: eco eco-changes eco-signoff
+.PHONY: eco eco-changes eco-checks eco-equivalence eco-signoff
 
 $(ECO_RCX_RULES): $(PLATFORM_DIR)/rcx_patterns.rules scripts/scale_rcx_rules.py
 	@mkdir -p $(ECO_DIR)
@@ -235,8 +237,16 @@ eco-changes: $(ECO_DIR)/6_final.odb
 eco: $(ECO_DIR)/6_final.gds
 	$(MAKE) eco-changes
 
+# the project's checks and the equivalence check on the revision's layout
+eco-checks: eco
+	$(MAKE) checks CHECK_LAYOUT=$(ECO_DIR)/6_final.def CHECK_GDS=$(ECO_DIR)/6_final.gds CHECK_DIR=$(ECO_DIR)/checks \
+	  CLOCK_LAYOUT=$(ECO_DIR)/6_final.def CLOCK_REPORT_DIR=$(ECO_DIR)/reports
+
+eco-equivalence: eco
+	$(MAKE) equivalence EQUIVALENCE_DIR=$(ECO_DIR)/equivalence EQUIVALENCE_LAYOUT=$(ECO_DIR)/6_final.odb
+
 eco-signoff: eco
-	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff_eco
+	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_ECO_OUT)
 
 # hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, netlist, DEF, constraints and pin order
 VIEWS_DIR := $(BUILD_DIR)/views
@@ -333,6 +343,7 @@ test-model:
 # sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
+SIGNOFF_ECO_OUT := build/signoff_eco
 
 # CI: the bench with coverage and mutants, the flow through detailed routing,
 # the early sign-off of the placement, the reset isolation bench, the floorplan
@@ -351,10 +362,13 @@ ci-layout:
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,constrained,exceptions,sdc,slack \
 	  --out build/ci_layout
 
-# every level from a clean checkout to GDS, then the whole sign-off and the project's checks
+# every level from a clean checkout to GDS, the ECO included, then the whole sign-off of both revisions and the
+# project's checks on each
 signoff: route gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 	$(MAKE) checks equivalence
+	$(MAKE) eco-signoff
+	$(MAKE) eco-checks eco-equivalence
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -249,3 +249,16 @@ Constraints
 The constraints are one SDC per mode, arranged by clock and interface. Port budgets count from the mean clock arrival at
 the registers (the sign-off procedure ``at_mean_arrival``). Every crossing between clocks is bounded by a maximum delay of
 7.5 ns that ignores clock latency, with hold removed, and the reset pins by the same bound. There is no other exception.
+
+ECO to 130 MHz
+--------------
+
+The revision at 130 MHz is made from the routed 125 MHz database by scripted rounds (``make eco``), and its RTL,
+floorplan, pins, macros, clock tree and power grid stay those of the base. From 125 to 130 MHz every core_clk path
+loses 0.299 ns (7.760 ns less uncertainty against 7.461 ns), which the base's 0.3 ns of setup margin was built to hold.
+Each round repairs setup and hold on extracted wires at 7.692 ns, by sizing and buffering cells only, and routes again
+what it changed. The rounds extract with the kit's rules at 1.12 times their capacitance, the maximum RC at which
+sign-off reads the slow corner. At most three rounds are run, and over all of them at most 3% of the base's standard
+cells may be added, removed, resized or moved, with no flop added (``make eco-changes``). The revision has its own
+sign-off configuration, ``signoff/a818_xcvr_eco.toml``, with the same limits, the base as its frozen start, and the
+7.692 ns period. The project checks run on it too.
