@@ -184,7 +184,7 @@ power-sources: $(BUILD_DIR)/2_floorplan.odb scripts/power_sources.py
 # revision's period, sizing and buffering only. The frozen base is the routed
 # 125 MHz layout, which the stages above rebuild from this checkout.
 ECO_DIR := build/$(DESIGN)_eco
-ECO_CORE_PERIOD := 7.692
+ECO_SDC_FILE := constraints/$(DESIGN)_eco.func.sdc
 ECO_ROUNDS := 1
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN := 0.08
@@ -195,7 +195,7 @@ ECO_SHARE_LIMIT := 0.03
 # than the kit's rules, so the rounds extract with rules scaled to match.
 ECO_RC_SCALE := 1.12
 ECO_RCX_RULES := $(ECO_DIR)/rcx_slow.rules
-export ECO_DIR ECO_CORE_PERIOD ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FILL_SHARE ECO_REPAIR_ROUNDS ECO_REPAIR ECO_RCX_RULES
+export ECO_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FILL_SHARE ECO_REPAIR_ROUNDS ECO_REPAIR ECO_RCX_RULES
 
 .PHONY: eco eco-changes eco-checks eco-equivalence eco-signoff
 
@@ -206,13 +206,13 @@ $(ECO_RCX_RULES): $(PLATFORM_DIR)/rcx_patterns.rules scripts/scale_rcx_rules.py
 define eco_round
 $(ECO_DIR)/stamps/eco$(1): $(2) $(ECO_RCX_RULES) FORCE
 	@mkdir -p $(ECO_DIR)/stamps
-	@$(STAMP) $$@ --files $(2) $(ECO_RCX_RULES) $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl \
-	  flow/timing.tcl flow/eco.tcl $(ECO_REPAIR) --values $(ECO_CORE_PERIOD) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+	@$(STAMP) $$@ --files $(2) $(ECO_RCX_RULES) $(ECO_SDC_FILE) $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl \
+	  flow/reports.tcl flow/timing.tcl flow/eco.tcl $(ECO_REPAIR) --values $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
 	  $(ECO_FILL_SHARE) $(ECO_REPAIR_ROUNDS) $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS)
 
 $(ECO_DIR)/7_eco$(1).odb: $(ECO_DIR)/stamps/eco$(1)
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	ECO_ROUND=$(1) ECO_START=$(2) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/7_eco$(1).log
+	ECO_ROUND=$(1) ECO_START=$(2) SDC_FILE=$(ECO_SDC_FILE) $(LAYOUT) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/7_eco$(1).log
 	test -s $$@
 endef
 

@@ -8,7 +8,6 @@ read_db $::env(ECO_START)
 set build_dir $::env(ECO_DIR)
 set ::build_dir $build_dir
 set ::clock_tree_built 1
-set ::CORE_PERIOD $::env(ECO_CORE_PERIOD)
 set_mode func
 read_constraints 0.0
 read_shift_mode
@@ -19,8 +18,28 @@ keep_sram_hold_margin
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES) -for_timing
 report_stage_timing 7_eco${round}_start
 
+# clock tree cells stay where the base placed them
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clock_cells $inst
+      break
+    }
+  }
+}
+puts "eco: [llength $clock_cells] clock tree cells locked"
+foreach inst $clock_cells {
+  $inst setPlacementStatus LOCKED
+}
+
 # sizing and buffering only: the frozen design keeps its flops, clock tree and tie-offs
 source $::env(ECO_REPAIR)
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 check_antennas -report_file $build_dir/reports/7_eco${round}_antennas.rpt
 

@@ -1,10 +1,5 @@
 # settings that the base and the ECO revision share
 
-[power]
-workload = "test=workload"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -19,3 +19,7 @@ vars = { CORE_PERIOD = "8.0" }
 name = "shift"
 sdc = ["constraints/a818_xcvr.shift.sdc"]
 
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

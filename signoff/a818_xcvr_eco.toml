@@ -15,12 +15,17 @@ gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/a818_xcvr.func.sdc"]
-vars = { CORE_PERIOD = "7.692" }
+sdc = ["constraints/a818_xcvr_eco.func.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/a818_xcvr.shift.sdc"]
+
+# the workload's activity at the revision's core_clk period
+[power]
+workload = "test=workload +period_ns=7.692"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # An ECO round may size, buffer and move cells of the frozen base; its RTL, floorplan, pins, macros, clock tree and
 # power grid stay as they are.
