@@ -654,7 +654,10 @@ Counters
 
 Counters are 16 bits wide, read only, and stop at 0xFFFF. Each lives in the domain that counts, and returns to 0 only with
 that domain's reset. A read of a counter takes a snapshot of all counters of that domain in that lane at once, and the
-read returns the snapshot's value. The snapshot holds every event counted before it was taken.
+read returns the snapshot's value. The snapshot holds every event counted before it was taken. It is taken once, on an
+edge of the counting domain's clock no later than 120 ns after the first reg_clk edge that sees ``csr_req`` at 1, and
+``csr_ack`` rises no sooner than two reg_clk cycles after it, so an event counted after the snapshot is never in the
+value, however late ``csr_ack`` comes.
 
 .. list-table::
    :header-rows: 1
