@@ -10,3 +10,4 @@ run 7,2026-12-25,3,detailed route,106624,+0.068,0,+0.047,none,0,83.9,"slack: set
 run 10,2026-12-25,3,GDS,106529,+0.696,0,+0.093,none,0,83.7,"whole run stopped in drc: slack 42 of 42; crossings, port buffers, scan_in delay, IR feed point failed",r06_run10_signoff.rst
 run 12,2026-12-25,3,GDS,106529,+0.710,0,+0.103,none,0,83.8,"whole run: all passed but crossings (1 item), electrical (3 items) and drc (NW.b1, 4 markers); lvs 10 of 10; IR VDD 0.18%",r07_run12_signoff.rst
 run 13,2026-12-25,3,GDS,106529,+0.645,0,+0.053,none,0,83.4,"crossings 11 of 11, electrical 19 of 19, slack 42 of 42 (setup +0.095, hold +0.043); other checks not run",r07_run12_signoff.rst
+run 14,2026-12-25,3,GDS,107191,+0.677,0,+0.113,none,0,84.0,"whole run: 28 passed; failed mutants (25 of 30, 12 of 20) and a stale record row; setup +0.146, hold +0.043, drc and lvs clean",r08_run14_signoff.rst
