@@ -124,6 +124,21 @@ file was not read as the block.
 
    make gds-layers
 
+ECO size
+--------
+
+An ECO round may size, buffer and move cells of the frozen base on at most 3% of its standard cells over all rounds,
+with no flop added (design specification, ECO to 130 MHz). ``scripts/eco_changes.py`` reads the components of the
+base's and the revision's final DEF, leaves out fillers, and counts the standard cells that were added, removed,
+resized (same name, another master) or moved. It fails when their sum is over 3% of the base's standard cells, or when
+a flop or latch was added, and it also fails on a DEF without components. It was seen to fail with a limit of 0.1% on
+the global-routing and final databases of run 14 (212 changes, 0.15%) and on a copy of the final DEF with one scan flop
+added.
+
+::
+
+   make eco-changes
+
 Idle power ratio
 ----------------
 

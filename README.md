@@ -9,49 +9,55 @@ Each lane direction holds one line of payload in two interleaved 512x64 SRAMs. A
 the housekeeping clock configures the lanes and reads their status.
 
 The block is built with `LANES = 3`, the lane count that brings the synthesized size nearest the planned 110,000 cells
-(see Size below). It is **not signed off**: the items still open are listed in `signoff/pending` and below, and the
-second revision at 130 MHz is not built yet.
+(see Size below). The base at 125 MHz and the ECO revision at 130 MHz are both routed to GDS. Neither is signed off:
+the whole sign-off of each fails only the mutation check's draw over all modules (25 of 30 caught, the bar is 26),
+which stands in `signoff/pending` with the other open items listed below.
+
+RTL freeze: the RTL is frozen at commit d3da38b (crossing resets), the last change to `rtl/`. At freeze, 62% starting
+utilization gives a die of 2033.60 x 2643.32 um, die_area_um2 5,375,455.552, from run 14's synthesis (107,191 cells
+without buffers and ties, 2,011,157 um2 of standard-cell area).
 
 ![Routed layout](runs/layout.png)
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.csv`. Run 12 was judged by a whole `signoff run` and the project's own
-checks; run 13, which the flow at this commit builds, only by the sign-off checks that had failed and by slack.
+Figures are from the runs named in `runs/runs.csv`. The base is run 14, judged by a whole `signoff run` and the
+project's checks; the revision is ECO round 1 on run 14, judged by its own whole `signoff run` and the same checks.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| lane throughput (`bench_lane_mpixel_s`) | at least 129.6 Mpixel/s | 137.37 | sign-off bench, run 12 |
-| setup at 125 MHz, slow corner, 5% OCV, both modes | slack at least 0 | +0.328 ns (run 12), +0.095 ns (run 13) | sign-off slack, runs 12 and 13 |
-| hold at slow and fast corners, both modes | slack at least 0 | +0.058 ns (run 12), +0.043 ns (run 13) | sign-off slack, runs 12 and 13 |
-| core_clk endpoints under 0.3 ns (ECO margin) | recorded | 0 by the flow's extraction; sign-off's worst slack is +0.095 ns in run 13, so some are, uncounted | flow and sign-off, run 13 |
-| workload power (typical corner) | recorded | 202.47 mW | sign-off power, run 12 |
-| core_clk insertion delay, slow corner | at most 3.0 ns | 2.628 ns (fast corner 1.420 ns) | `make clock-report`, run 12 |
-| pixel-port register spread | 300 ps built (500 ps sign-off) | 86 ps slow, 86 ps fast | `make clock-report`, run 12 |
-| clock tree, slew, skew at port registers | sign-off limits | met (clocks 16 of 16) | sign-off, run 12 |
-| crossings | every crossing listed and of its scheme | 1 of 11 failed in run 12; passed in run 13 | sign-off crossings, runs 12 and 13 |
-| idle standard-cell power over workload | at most 15% | 10.4% (16.88 over 162.73 mW) | `make idle-power`, run 12 |
-| placed timing, slow corner, 5% OCV, 3% uncertainty, scan and clock gates in | WNS within 5% of the period | +0.558 ns, TNS 0 (ideal clocks) | flow placement, run 13 |
-| outline | 1.3:1 rectangle at 62% start | 2032.16 x 2643.32 um (5.37 mm2), 62.1% | floorplan and sign-off placement, run 12 |
-| routing | Metal1 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met (routing 6 of 6); no TopMetal2 shape | sign-off routing, run 12; `make gds-layers`, run 12 |
-| router violations, antennas | none | 0, 0 | flow and sign-off, runs 10 and 12 |
-| scan | 16 chains within one flop | 16 chains of 1,523 to 1,524 flops, shift simulated | `make scan-shift`, run 12 |
-| control outputs after reset | never unknown | none unknown (four-state) | `make reset-x` |
-| equivalence of the routed netlist | proved | equivalent (functional mode) | `make equivalence`, run 12; sign-off equiv |
-| bench, coverage, mutants | pass; 90% lines and branches; 26/30 and 14/20 | pass; 97.5% and 95.7%; 27/30 and 15/20 | sign-off, run 12 |
-| static IR drop per rail | at most 2.5% | VDD 0.18% at the plan's feed points | sign-off ir, run 12 |
-| LVS | clean | passed, 10 of 10 items | sign-off lvs, run 12 |
-| DRC | no marker, no waiver | 4 markers of NW.b1 at SRAM edges (wells part) | sign-off drc, run 12 |
-| 130 MHz revision by ECO | signed off | not built | none |
-
+| target | limit | base, 125 MHz | revision, 130 MHz | run |
+|---|---|---|---|---|
+| lane throughput (`bench_lane_mpixel_s`) | at least 129.6 Mpixel/s | 137.37 | 137.37 | sign-off bench |
+| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.146 ns at 8.0 ns | ECO_SETUP at 7.692 ns | sign-off slack |
+| hold at slow and fast corners, both modes | slack at least 0 | +0.043 ns | ECO_HOLD | sign-off slack |
+| core_clk endpoints under 0.3 ns (ECO margin) | recorded | 0 in the flow's extraction; 3 with the slow corner's maximum RC | not applicable | flow, run 14 |
+| ECO size | at most 3% of standard cells, no flop added | not applicable | 636 cells (0.45%), no flop | `make eco-changes` |
+| workload power (typical corner) | recorded | 202.50 mW | ECO_POWER | sign-off power |
+| core_clk insertion delay, slow corner | at most 3.0 ns | 2.960 ns (fast 1.578 ns) | ECO_INSERTION | `make clock-report` |
+| pixel-port register spread | 300 ps built (500 ps sign-off) | 72 ps slow, 95 ps fast | ECO_SPREAD | `make clock-report` |
+| clock tree, slew, skew at port registers | sign-off limits | met (clocks 16 of 16) | ECO_CLOCKS | sign-off clocks |
+| crossings | every crossing listed and of its scheme | 11 of 11 | ECO_XING | sign-off crossings |
+| reset isolation of the crossings (review case C2) | no register of a running side disturbed | passed | same RTL | `make reset-isolation` |
+| idle standard-cell power over workload | at most 15% | 10.3% (16.72 over 162.71 mW) | ECO_IDLE | `make idle-power` |
+| outline | 1.3:1 rectangle at 62% start | 2033.60 x 2643.32 um (5.375 mm2) | same | floorplan, run 14 |
+| routing | Metal1 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met (routing 6 of 6); no TopMetal2 shape | ECO_ROUTING | sign-off routing; `make gds-layers` |
+| router violations, antennas | none | 0, 0 | 0, 0 | flow |
+| scan | 16 chains within one flop | 16 chains of 1,526 to 1,527 flops, shift simulated | ECO_SCAN | `make scan-shift` |
+| control outputs after reset | never unknown | none unknown (four-state) | same RTL | `make reset-x` |
+| equivalence of the routed netlist | proved | equivalent (sign-off equiv 6 of 6) | ECO_EQUIV | sign-off equiv; `make equivalence` |
+| frozen base (logic, pins, outline, clock tree) | unchanged | not applicable | ECO_FROZEN | sign-off frozen |
+| bench, coverage | pass; 90% lines and branches | pass; 97.5% and 95.6% | same RTL | sign-off |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 (missed, listed) | same RTL | sign-off mutants |
+| static IR drop per rail | at most 2.5% | VDD 0.08% at the plan's feed points | ECO_IR | sign-off ir |
+| LVS | clean | 10 of 10 items | ECO_LVS | sign-off lvs |
+| DRC | no marker, no waiver | clean (3 of 3 items) | ECO_DRC | sign-off drc |
 
 ## Size
 
 The first synthesis at four lanes gave 152,613 cells, of which 142,075 are neither buffers nor ties, against the
-planned 110,000. Lane count moves the size most, and three lanes give 106,529 (run 12's synthesis), so the block is
+planned 110,000. Lane count moves the size most, and three lanes give 107,191 (run 14's synthesis), so the block is
 built with `LANES = 3` (`runs/r01_first_synthesis.rst`). The three-lane floorplan and the reason for its pair
 arrangement are in the design specification (Floorplan) and `runs/r03_three_lane_floorplan.rst`. After scan, clock
-trees and repair the layout holds 141,000 cells without fill and is 83.8% full.
+trees and repair the layout of run 14 holds 141,351 cells without fill and is 84.0% full.
 
 ## Repository
 
@@ -76,24 +82,26 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench`, the flow through detailed routing at full size, the early sign-off on the placed database, the floorplan check and the equivalence check |
+| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed routing at full size, the early sign-off on the placed database, the reset isolation bench, the floorplan check, sign-off's layout and timing checks, and the equivalence check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage each, each redone only when its inputs' content changed |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make eco` | the ECO rounds to 130 MHz on the routed base, with their change count (`make eco-changes`) |
+| `make checks`, `make eco-checks` | the project's own checks on the base's or the revision's layout |
+| `make signoff` | the whole flow from a clean checkout to GDS, the ECO included, then `signoff run` and the project's own checks for both revisions |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make picture` | the layout picture |
 
 ## Open items
 
-- DRC of run 12: four markers of rule NW.b1, where filler cells in the rows under an SRAM halo stand 1.5 um from the
-  SRAM's NWell. The rows under the halos have to be cut; not done yet (`runs/r07_run12_signoff.rst`).
-- Crossings and electrical failed in run 12 (a lockup latch reading a synchronizer's first stage; three scan outputs
-  without a port buffer; two pins 2% over their load limit). The flow was fixed, and run 13 passed crossings (11 of 11),
-  electrical (19 of 19) and slack (42 of 42); its whole sign-off has not been run.
-- The sign-off's record check fails: `runs/signoff.csv` has not been written with `--record` yet.
-- Design-review finding C2 (a reset of one domain clears the far side of a shared FIFO asynchronously) is not fixed.
+- Mutants: the draw over all modules catches 25 of 30, under the bar of 26, in both revisions. Two rounds of directed
+  tests from the specification caught none of survivors 18, 20, 21, 23 and 26, which change clock-gate enables, a
+  crossing reset's clear delay beyond what the specified clocks need, a register that isolation has already cleared,
+  and the RX FIFO's full test that the specified clocks never reach (`runs/r08_run14_signoff.rst`).
 - The specification's limits plan 220,000 cells, twice the requirements' figure.
-- The ECO rounds to 130 MHz have not started, so the second revision, its views and its records do not exist.
+- The specification's limits hold core_clk's setup uncertainty at 0.24 ns, more than the requirements' 3% of 7.692 ns;
+  the revision is signed off with 0.24 ns.
 - The hand-off views (`make views`) are built for the base only; the Liberty models and SPEF files come from the
   platform's nominal extraction rules.
+- The core_clk insertion delay of run 14 is 2.960 ns, 40 ps under its limit; the cause of its growth from run 12's
+  2.628 ns was not analysed.
 
-Each stands in `signoff/pending`, under the sign-off's key where it is a sign-off item.
+Each sign-off miss stands in `signoff/pending` under the sign-off's key.
