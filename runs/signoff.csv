@@ -17,3 +17,15 @@ a818_xcvr,setup_slack_ns,0.146033
 a818_xcvr,synth_cells,115005
 a818_xcvr,timed_endpoints,137542
 a818_xcvr,wire_length_um,7.78275e+06
+a818_xcvr_eco,cell_area_um2,2.62984e+06
+a818_xcvr_eco,core_area_um2,5.27345e+06
+a818_xcvr_eco,die_area_um2,5.37546e+06
+a818_xcvr_eco,excepted_endpoints,4640
+a818_xcvr_eco,exceptions,8
+a818_xcvr_eco,hold_slack_ns,0.043716
+a818_xcvr_eco,max_delays_ns,7.5
+a818_xcvr_eco,period_ns,7.692
+a818_xcvr_eco,setup_slack_ns,0.145839
+a818_xcvr_eco,synth_cells,115005
+a818_xcvr_eco,timed_endpoints,137542
+a818_xcvr_eco,wire_length_um,7.79036e+06
