@@ -197,7 +197,7 @@ ECO_RC_SCALE := 1.12
 ECO_RCX_RULES := $(ECO_DIR)/rcx_slow.rules
 export ECO_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FILL_SHARE ECO_REPAIR_ROUNDS ECO_REPAIR ECO_RCX_RULES
 
-.PHONY: eco eco-changes eco-checks eco-equivalence eco-signoff
+.PHONY: eco eco-changes eco-checks eco-equivalence eco-views eco-signoff
 
 $(ECO_RCX_RULES): $(PLATFORM_DIR)/rcx_patterns.rules scripts/scale_rcx_rules.py
 	@mkdir -p $(ECO_DIR)
@@ -240,10 +240,27 @@ eco: $(ECO_DIR)/6_final.gds
 # the project's checks and the equivalence check on the revision's layout
 eco-checks: eco
 	$(MAKE) checks CHECK_LAYOUT=$(ECO_DIR)/6_final.def CHECK_GDS=$(ECO_DIR)/6_final.gds CHECK_DIR=$(ECO_DIR)/checks \
-	  CLOCK_LAYOUT=$(ECO_DIR)/6_final.def CLOCK_REPORT_DIR=$(ECO_DIR)/reports
+	  CLOCK_LAYOUT=$(ECO_DIR)/6_final.def CLOCK_REPORT_DIR=$(ECO_DIR)/reports IDLE_PLUSARGS=+period_ns=7.692
 
 eco-equivalence: eco
 	$(MAKE) equivalence EQUIVALENCE_DIR=$(ECO_DIR)/equivalence EQUIVALENCE_LAYOUT=$(ECO_DIR)/6_final.odb
+
+# hand-off views of the revision, with its constraints as one file
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+eco-views: $(ECO_DIR)/6_final.gds flow/views.tcl
+	@mkdir -p $(ECO_VIEWS_DIR)
+	awk -v base=$(SDC_FILE) '/^source /{while ((getline line < base) > 0) if (line !~ /^set_driving_cell/) print line; next} {print}' \
+	  $(ECO_SDC_FILE) > $(ECO_VIEWS_DIR)/$(DESIGN).func.sdc
+	cp $(SHIFT_SDC_FILE) $(ECO_VIEWS_DIR)/$(DESIGN).shift.sdc
+	cp $(ECO_DIR)/6_final.gds $(ECO_VIEWS_DIR)/$(DESIGN).gds
+	BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_CORNER=slow VIEW_STDCELL_LIB=$(STDCELL_SLOW_LIB) \
+	  VIEW_SRAM_LIB=$(SRAM_SLOW_LIB) VIEW_SDC=$(ECO_VIEWS_DIR)/$(DESIGN).func.sdc $(LAYOUT) flow/views.tcl 2>&1 \
+	  | tee $(ECO_DIR)/logs/views_slow.log
+	BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_CORNER=fast VIEW_STDCELL_LIB=$(STDCELL_FAST_LIB) \
+	  VIEW_SRAM_LIB=$(SRAM_FAST_LIB) VIEW_SDC=$(ECO_VIEWS_DIR)/$(DESIGN).func.sdc $(LAYOUT) flow/views.tcl 2>&1 \
+	  | tee $(ECO_DIR)/logs/views_fast.log
+	$(PYTHON) scripts/pin_order.py --def $(ECO_VIEWS_DIR)/$(DESIGN).def > $(ECO_VIEWS_DIR)/$(DESIGN).pins.csv
+	test -s $(ECO_VIEWS_DIR)/$(DESIGN).lef -a -s $(ECO_VIEWS_DIR)/$(DESIGN)_slow.lib -a -s $(ECO_VIEWS_DIR)/$(DESIGN)_fast.lib
 
 eco-signoff: eco
 	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_ECO_OUT)
@@ -331,7 +348,7 @@ idle-power: $(CHECK_DIR)/$(DESIGN).v
 	  --liberty $(STDCELL_TYPICAL_LIB) $(SRAM_TYPICAL_LIB) --sdc $(SDC_FILE) \
 	  --rcx-rules $(PLATFORM_DIR)/IHP_rcx_patterns.rules --power-script scripts/idle_power.tcl \
 	  --openroad "$(CHECK_LAYOUT_TOOL)" --build $(CHECK_DIR)/idle_power --threads $(CHECK_THREADS) \
-	  2>&1 | tee $(CHECK_DIR)/idle_power.log
+	  $(if $(IDLE_PLUSARGS),--plusargs $(IDLE_PLUSARGS)) 2>&1 | tee $(CHECK_DIR)/idle_power.log
 
 # protocol models, outside CI
 model:

@@ -30,8 +30,8 @@ def build(args, build_dir, netlist):
     return objects / args.bench_top
 
 
-def simulate(program, test, log_path, window=None, prefix=None, minutes=120):
-    command = [str(program), f"+test={test}", "+verilator+rand+reset+2", "+verilator+seed+1"]
+def simulate(program, test, log_path, window=None, prefix=None, minutes=120, plusargs=()):
+    command = [str(program), f"+test={test}", *plusargs, "+verilator+rand+reset+2", "+verilator+seed+1"]
     if window:
         command += [f"+saif_from_ns={window[0]}", f"+saif_to_ns={window[1]}", f"+saif_prefix={prefix}"]
     try:
@@ -193,6 +193,7 @@ def main():
     parser.add_argument("--workload", default="workload:power_from_ns:power_to_ns")
     parser.add_argument("--scope", default="dut")
     parser.add_argument("--limit", type=float, default=0.15)
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every run, such as a clock period")
     args = parser.parse_args()
 
     build_dir = Path(args.build)
@@ -206,14 +207,15 @@ def main():
         for role, spec in (("idle", args.idle), ("workload", args.workload)):
             test, from_name, to_name = spec.split(":")
             if spec not in windows:
-                figures, passed = simulate(program, test, build_dir / f"{test}.log")
+                figures, passed = simulate(program, test, build_dir / f"{test}.log", plusargs=args.plusargs)
                 if from_name not in figures or to_name not in figures:
                     raise CheckError(f"the run {test} printed no FIGURE {from_name} and {to_name}")
                 window = (figures[from_name], figures[to_name])
                 if window[1] <= window[0]:
                     raise CheckError(f"the run {test} gives an empty window {window[0]} to {window[1]} ns")
                 prefix = build_dir / test
-                traced, passed_traced = simulate(program, test, build_dir / f"{test}.traced.log", window, prefix)
+                traced, passed_traced = simulate(program, test, build_dir / f"{test}.traced.log", window, prefix,
+                                                 plusargs=args.plusargs)
                 if (traced.get(from_name), traced.get(to_name)) != window:
                     raise CheckError(f"the traced run {test} moved its window to {traced.get(from_name)}..{traced.get(to_name)} ns")
                 if not (passed and passed_traced):
