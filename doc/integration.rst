@@ -8,7 +8,7 @@ connect, time and power it.
 Outline and pins
 ----------------
 
-The block is a rectangle of 2032.16 x 2643.32 um. Signal pins are on Metal2 and Metal3, by interface on the edges
+The block is a rectangle of 2033.60 x 2643.32 um. Signal pins are on Metal2 and Metal3, by interface on the edges
 below, and each lane's pins lie within the height of its lane band (lane 0 at the north).
 
 .. list-table::
@@ -56,9 +56,9 @@ is timed with an sg13g2_buf_4 driver and a 30 fF load. The constraints are ``con
 ``constraints/a818_xcvr.shift.sdc``; their crossings and reset pins are bounded at 7.5 ns and need the same treatment at
 the top level.
 
-The three resets are asynchronous, active low, and each must be held for at least 120 ns while all three clocks run. In scan shift the tester
-drives all three clock pins from one 25 MHz clock with ``test_mode`` and ``scan_en`` at 1; the block's 16 chains are
-balanced to within one flop. ``scan_out`` is 0 while ``test_mode`` is 0.
+The three resets are asynchronous, active low, and each must be held for at least 120 ns while all three clocks run.
+In scan shift the tester drives all three clock pins from one 25 MHz clock with ``test_mode`` and ``scan_en`` at 1. The
+block's 16 chains are balanced to within one flop. ``scan_out`` is 0 while ``test_mode`` is 0.
 
 Views
 -----
@@ -71,4 +71,7 @@ from the platform's nominal extraction rules; sign-off scales the capacitance by
 corners. The timing model leaves out path exceptions given with ``-through`` or ``-to``. The constraints source the
 sign-off tool's ``sdc.tcl`` for port delays at the mean clock arrival.
 
-The second revision at 130 MHz is not built yet; the README lists what is open.
+The second revision at 130 MHz has the same outline, pins and clock tree. ``make eco-views`` writes its views into
+``build/a818_xcvr_eco/views`` in the same way, with its functional constraints as one file
+(``constraints/a818_xcvr_eco.func.sdc`` with the base's constraints that it sources, for core_clk at 7.692 ns with
+0.24 ns of setup uncertainty).
