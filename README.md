@@ -22,34 +22,35 @@ without buffers and ties, 2,011,157 um2 of standard-cell area).
 ## Targets and results
 
 Figures are from the runs named in `runs/runs.csv`. The base is run 14, judged by a whole `signoff run` and the
-project's checks; the revision is ECO round 1 on run 14, judged by its own whole `signoff run` and the same checks.
+project's checks (`runs/r08_run14_signoff.rst`); the revision is ECO round 1 on run 14, judged by its own whole
+`signoff run` of `signoff/a818_xcvr_eco.toml` and the same checks (`runs/r09_eco1_130mhz.rst`).
 
 | target | limit | base, 125 MHz | revision, 130 MHz | run |
 |---|---|---|---|---|
 | lane throughput (`bench_lane_mpixel_s`) | at least 129.6 Mpixel/s | 137.37 | 137.37 | sign-off bench |
-| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.146 ns at 8.0 ns | not yet judged at 7.692 ns | sign-off slack |
-| hold at slow and fast corners, both modes | slack at least 0 | +0.043 ns | not yet judged | sign-off slack |
+| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.146 ns at 8.0 ns | +0.203 ns at 7.692 ns | sign-off slack |
+| hold at slow and fast corners, both modes | slack at least 0 | +0.043 ns | +0.042 ns | sign-off slack |
 | core_clk endpoints under 0.3 ns (ECO margin) | recorded | 0 in the flow's extraction; 3 with the slow corner's maximum RC | not applicable | flow, run 14 |
 | ECO size | at most 3% of standard cells, no flop added | not applicable | 636 cells (0.45%), no flop | `make eco-changes` |
-| workload power (typical corner) | recorded | 202.50 mW | not yet judged | sign-off power |
-| core_clk insertion delay, slow corner | at most 3.0 ns | 2.960 ns (fast 1.578 ns) | not yet judged | `make clock-report` |
-| pixel-port register spread | 300 ps built (500 ps sign-off) | 72 ps slow, 95 ps fast | not yet judged | `make clock-report` |
-| clock tree, slew, skew at port registers | sign-off limits | met (clocks 16 of 16) | not yet judged | sign-off clocks |
-| crossings | every crossing listed and of its scheme | 11 of 11 | not yet judged | sign-off crossings |
+| workload power (typical corner) | recorded | 202.50 mW | 207.25 mW (workload at 7.692 ns) | sign-off power |
+| core_clk insertion delay, slow corner | at most 3.0 ns | 2.960 ns (fast 1.578 ns) | 2.964 ns (fast 1.580 ns) | `make clock-report` |
+| pixel-port register spread | 300 ps built (500 ps sign-off) | 72 ps slow, 95 ps fast | 72 ps slow, 95 ps fast | `make clock-report` |
+| clock tree, slew, skew at port registers | sign-off limits | met (clocks 16 of 16) | met (clocks 16 of 16) | sign-off clocks |
+| crossings | every crossing listed and of its scheme | 11 of 11 | 11 of 11 | sign-off crossings |
 | reset isolation of the crossings (review case C2) | no register of a running side disturbed | passed | same RTL | `make reset-isolation` |
-| idle standard-cell power over workload | at most 15% | 10.3% (16.72 over 162.71 mW) | not yet judged | `make idle-power` |
+| idle standard-cell power over workload | at most 15% | 10.3% (16.72 over 162.71 mW) | 10.0% at 7.692 ns (16.82 over 167.52 mW) | `make idle-power` |
 | outline | 1.3:1 rectangle at 62% start | 2033.60 x 2643.32 um (5.375 mm2) | same | floorplan, run 14 |
-| routing | Metal1 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met (routing 6 of 6); no TopMetal2 shape | not yet judged | sign-off routing; `make gds-layers` |
+| routing | Metal1 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met (routing 6 of 6); no TopMetal2 shape | met (routing 6 of 6); no TopMetal2 shape | sign-off routing; `make gds-layers` |
 | router violations, antennas | none | 0, 0 | 0, 0 | flow |
-| scan | 16 chains within one flop | 16 chains of 1,526 to 1,527 flops, shift simulated | not yet judged | `make scan-shift` |
+| scan | 16 chains within one flop | 16 chains of 1,526 to 1,527 flops, shift simulated | the same, shift simulated | `make scan-shift` |
 | control outputs after reset | never unknown | none unknown (four-state) | same RTL | `make reset-x` |
-| equivalence of the routed netlist | proved | equivalent (sign-off equiv 6 of 6) | not yet judged | sign-off equiv; `make equivalence` |
-| frozen base (logic, pins, outline, clock tree) | unchanged | not applicable | not yet judged | sign-off frozen |
+| equivalence of the routed netlist | proved | equivalent (sign-off equiv 6 of 6; `make equivalence`) | equivalent (sign-off equiv 6 of 6; `make eco-equivalence`) | sign-off equiv; `make equivalence`, `make eco-equivalence` |
+| frozen base (logic, pins, pin order, outline, clock tree) | unchanged | not applicable | unchanged (frozen 5 of 5; 534 cells added, 40 resized, 72 moved) | sign-off frozen |
 | bench, coverage | pass; 90% lines and branches | pass; 97.5% and 95.6% | same RTL | sign-off |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 (missed, listed) | same RTL | sign-off mutants |
-| static IR drop per rail | at most 2.5% | VDD 0.08% at the plan's feed points | not yet judged | sign-off ir |
-| LVS | clean | 10 of 10 items | not yet judged | sign-off lvs |
-| DRC | no marker, no waiver | clean (3 of 3 items) | not yet judged | sign-off drc |
+| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 with the final bench (missed, listed; run 14's whole run had 12 of 20 before the last tests) | 25 of 30 and 14 of 20 | sign-off mutants |
+| static IR drop per rail | at most 2.5% | VDD 0.08% at the plan's feed points | 0.09% | sign-off ir |
+| LVS | clean | 10 of 10 items | 10 of 10 items | sign-off lvs |
+| DRC | no marker, no waiver | clean (3 of 3 items) | clean (3 of 3 items) | sign-off drc |
 
 ## Size
 
