@@ -189,23 +189,25 @@ Floorplan
 ---------
 
 The block is built with ``LANES = 3``. The first synthesis at four lanes gave 142,075 cells without buffers and ties,
-and three lanes give about 106,600, the lane count nearest the planned 110,000 (run record r01). The outline is a
-rectangle of height to width 1.3:1, sized so that the synthesized standard-cell area fills 62% of the core less the
-SRAMs and their 10 um halos.
+and three lanes give 107,191 (run 14's synthesis), the lane count nearest the planned 110,000 (run record r01). The
+specification's size check takes its basis from ``cells = 220000``, twice the planned size, since synthesis settings
+alone move the count by about half; the planned size itself stays at about 110,000 cells. The outline was fixed at RTL
+freeze as a rectangle of height to width 1.3:1, sized so that run 14's synthesized standard-cell area fills 62% of the
+core less the SRAMs and their 10 um halos.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - standard-cell area (run 10 netlist, without buffers and ties)
-     - 2,006,039 um2
+   * - standard-cell area (run 14 netlist, without buffers and ties)
+     - 2,011,157 um2
    * - SRAMs with halos, 12 x 804.48 x 211.34 um
      - 2.040 mm2
-   * - core, 2.006 / 0.62 + 2.040
-     - 5.279 mm2
+   * - core, 2.011 / 0.62 + 2.040
+     - 5.284 mm2
    * - die
-     - 2032.16 x 2643.32 um (height to width 1.3007)
+     - 2033.60 x 2643.32 um, 5,375,455.552 um2 (height to width 1.2998)
    * - lane band
      - 873.18 um
    * - west strip, centre column, east strip

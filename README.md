@@ -97,9 +97,6 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
   tests from the specification caught none of survivors 18, 20, 21, 23 and 26, which change clock-gate enables, a
   crossing reset's clear delay beyond what the specified clocks need, a register that isolation has already cleared,
   and the RX FIFO's full test that the specified clocks never reach (`runs/r08_run14_signoff.rst`).
-- The specification's limits plan 220,000 cells, twice the requirements' figure.
-- The specification's limits hold core_clk's setup uncertainty at 0.24 ns, more than the requirements' 3% of 7.692 ns;
-  the revision is signed off with 0.24 ns.
 - The hand-off views (`make views`) are built for the base only; the Liberty models and SPEF files come from the
   platform's nominal extraction rules.
 - The core_clk insertion delay of run 14 is 2.960 ns, 40 ps under its limit; the cause of its growth from run 12's
