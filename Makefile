@@ -245,41 +245,122 @@ eco-checks: eco
 eco-equivalence: eco
 	$(MAKE) equivalence EQUIVALENCE_DIR=$(ECO_DIR)/equivalence EQUIVALENCE_LAYOUT=$(ECO_DIR)/6_final.odb
 
-# hand-off views of the revision, with its constraints as one file
-ECO_VIEWS_DIR := $(ECO_DIR)/views
-eco-views: $(ECO_DIR)/6_final.gds flow/views.tcl
-	@mkdir -p $(ECO_VIEWS_DIR)
-	awk -v base=$(SDC_FILE) '/^source /{while ((getline line < base) > 0) if (line !~ /^set_driving_cell/) print line; next} {print}' \
-	  $(ECO_SDC_FILE) > $(ECO_VIEWS_DIR)/$(DESIGN).func.sdc
-	cp $(SHIFT_SDC_FILE) $(ECO_VIEWS_DIR)/$(DESIGN).shift.sdc
-	cp $(ECO_DIR)/6_final.gds $(ECO_VIEWS_DIR)/$(DESIGN).gds
-	BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_CORNER=slow VIEW_STDCELL_LIB=$(STDCELL_SLOW_LIB) \
-	  VIEW_SRAM_LIB=$(SRAM_SLOW_LIB) VIEW_SDC=$(ECO_VIEWS_DIR)/$(DESIGN).func.sdc $(LAYOUT) flow/views.tcl 2>&1 \
-	  | tee $(ECO_DIR)/logs/views_slow.log
-	BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_CORNER=fast VIEW_STDCELL_LIB=$(STDCELL_FAST_LIB) \
-	  VIEW_SRAM_LIB=$(SRAM_FAST_LIB) VIEW_SDC=$(ECO_VIEWS_DIR)/$(DESIGN).func.sdc $(LAYOUT) flow/views.tcl 2>&1 \
-	  | tee $(ECO_DIR)/logs/views_fast.log
-	$(PYTHON) scripts/pin_order.py --def $(ECO_VIEWS_DIR)/$(DESIGN).def > $(ECO_VIEWS_DIR)/$(DESIGN).pins.csv
-	test -s $(ECO_VIEWS_DIR)/$(DESIGN).lef -a -s $(ECO_VIEWS_DIR)/$(DESIGN)_slow.lib -a -s $(ECO_VIEWS_DIR)/$(DESIGN)_fast.lib
-
 eco-signoff: eco
 	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_ECO_OUT)
 
-# hand-off views: GDS, LEF abstract, Liberty and SPEF for each corner, netlist, DEF, constraints and pin order
-VIEWS_DIR := $(BUILD_DIR)/views
-.PHONY: views
+# hand-off views
+# Each corner is extracted as sign-off extracts it, from the DEF with the kit's via resistances, and with the rules'
+# capacitance scaled by 1.12 at the slow corner (maximum RC) and 0.88 at the fast one (minimum RC). The constraints of
+# each mode are resolved at each corner into plain SDC without port drivers, for a top level that has the block's
+# Liberty model alone. scripts/eco_changes.py writes the revision's change list and scripts/manifest.py each folder's
+# manifest, which fails on a missing or empty view.
+VIEW_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_RC_SCALE_slow := 1.12
+VIEW_RC_SCALE_fast := 0.88
+VIEW_STDCELL_LIB_slow := $(STDCELL_SLOW_LIB)
+VIEW_SRAM_LIB_slow := $(SRAM_SLOW_LIB)
+VIEW_STDCELL_LIB_fast := $(STDCELL_FAST_LIB)
+VIEW_SRAM_LIB_fast := $(SRAM_FAST_LIB)
+VIEW_RULES_DIR := $(BUILD_DIR)/views_rules
+VIEW_RULES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_RULES_DIR)/rcx_$(corner).rules)
+VIEW_SCRIPTS := flow/views.tcl flow/resolve_sdc.tcl scripts/pin_order.py scripts/block_sdc.tcl scripts/manifest.py
+# the timer that reads the resolved constraints with the block's Liberty model alone
+BLOCK_TIMER := sta
+VIEWS_DIR := $(BUILD_DIR)/handoff
+ECO_VIEWS_DIR := $(ECO_DIR)/handoff
+VIEW_FILES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN).def $(DESIGN).pins.csv \
+  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef $(DESIGN)_$(corner).lib \
+    $(foreach mode,$(VIEW_MODES),$(DESIGN).$(mode).$(corner).sdc))
+ECO_CHANGE_LIST := $(DESIGN).eco_changes.csv
+MANIFEST := $(DESIGN).manifest.csv
 
-views: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.odb flow/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEWS_DIR)/$(DESIGN).func.sdc
-	cp $(SHIFT_SDC_FILE) $(VIEWS_DIR)/$(DESIGN).shift.sdc
-	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow VIEW_STDCELL_LIB=$(STDCELL_SLOW_LIB) VIEW_SRAM_LIB=$(SRAM_SLOW_LIB) \
-	  VIEW_SDC=$(VIEWS_DIR)/$(DESIGN).func.sdc $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_slow.log
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast VIEW_STDCELL_LIB=$(STDCELL_FAST_LIB) VIEW_SRAM_LIB=$(SRAM_FAST_LIB) \
-	  VIEW_SDC=$(VIEWS_DIR)/$(DESIGN).func.sdc $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_fast.log
-	$(PYTHON) scripts/pin_order.py --def $(VIEWS_DIR)/$(DESIGN).def > $(VIEWS_DIR)/$(DESIGN).pins.csv
-	test -s $(VIEWS_DIR)/$(DESIGN).lef -a -s $(VIEWS_DIR)/$(DESIGN)_slow.lib -a -s $(VIEWS_DIR)/$(DESIGN)_fast.lib
+.PHONY: views handoff
+
+$(VIEW_RULES_DIR)/rcx_%.rules: $(VIEW_RCX_RULES) scripts/scale_rcx_rules.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scale_rcx_rules.py --rules $< --factor $(VIEW_RC_SCALE_$*) --out $@
+
+# $(1) layout folder, $(2) views folder, $(3) corner, $(4) mode, $(5) its constraints
+define resolve_constraints
+BUILD_DIR=$(1) VIEW_CORNER=$(3) VIEW_MODE=$(4) MODE_SDC=$(5) RESOLVED_SDC=$(2)/$(DESIGN).$(4).$(3).sdc \
+  VIEW_SPEF=$(2)/$(DESIGN)_$(3).spef VIEW_STDCELL_LIB=$(VIEW_STDCELL_LIB_$(3)) VIEW_SRAM_LIB=$(VIEW_SRAM_LIB_$(3)) \
+  $(LAYOUT) flow/resolve_sdc.tcl 2>&1 | tee $(1)/handoff_logs/resolve_$(4)_$(3).log
+endef
+
+# $(1) layout folder, $(2) views folder, $(3) corner, $(4) functional constraints
+define corner_views
+BUILD_DIR=$(1) VIEWS_DIR=$(2) VIEW_CORNER=$(3) VIEW_STEP=parasitics VIEW_RCX_RULES=$(VIEW_RULES_DIR)/rcx_$(3).rules \
+  $(VIEWER) flow/views.tcl 2>&1 \
+  | tee $(1)/handoff_logs/parasitics_$(3).log
+$(call resolve_constraints,$(1),$(2),$(3),func,$(4))
+$(call resolve_constraints,$(1),$(2),$(3),shift,$(SHIFT_SDC_FILE))
+BUILD_DIR=$(1) VIEWS_DIR=$(2) VIEW_CORNER=$(3) VIEW_STEP=timing VIEW_SDC=$(2)/$(DESIGN).func.$(3).sdc \
+  VIEW_STDCELL_LIB=$(VIEW_STDCELL_LIB_$(3)) VIEW_SRAM_LIB=$(VIEW_SRAM_LIB_$(3)) $(LAYOUT) flow/views.tcl 2>&1 \
+  | tee $(1)/handoff_logs/timing_$(3).log
+endef
+
+# $(1) layout folder, $(2) views folder, $(3) functional constraints
+define revision_views
+rm -rf $(2)
+mkdir -p $(2) $(1)/handoff_logs
+cp $(1)/6_final.gds $(2)/$(DESIGN).gds
+$(call corner_views,$(1),$(2),slow,$(3))
+$(call corner_views,$(1),$(2),fast,$(3))
+$(PYTHON) scripts/pin_order.py --def $(2)/$(DESIGN).def > $(2)/$(DESIGN).pins.csv
+for sdc in $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(2)/$(DESIGN).$(mode).$(corner).sdc)); do \
+  test -s $$sdc || { echo "handoff: FAIL $$sdc is missing or empty"; exit 1; }; \
+  if grep -n 'source\|at_mean_arrival' $$sdc; then echo "handoff: FAIL $$sdc is not resolved"; exit 1; fi; \
+done
+VIEWS_DIR=$(2) WORK_DIR=$(1)/handoff_logs/block_sdc VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(VIEW_MODES)" \
+  STA="$(BLOCK_TIMER)" $(BLOCK_TIMER) -no_init -no_splash -exit scripts/block_sdc.tcl 2>&1 \
+  | tee $(1)/handoff_logs/block_sdc.log
+endef
+
+views: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(VIEW_RULES) $(VIEW_SCRIPTS)
+	$(call revision_views,$(BUILD_DIR),$(VIEWS_DIR),$(SDC_FILE))
+	$(PYTHON) scripts/manifest.py --dir $(VIEWS_DIR) --expect $(VIEW_FILES) --out $(VIEWS_DIR)/$(MANIFEST)
+
+eco-views: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds $(VIEW_RULES) $(VIEW_SCRIPTS) scripts/eco_changes.py
+	$(call revision_views,$(ECO_DIR),$(ECO_VIEWS_DIR),$(ECO_SDC_FILE))
+	$(PYTHON) scripts/eco_changes.py --start $(BUILD_DIR)/6_final.def --final $(ECO_DIR)/6_final.def \
+	  --limit $(ECO_SHARE_LIMIT) --list $(ECO_VIEWS_DIR)/$(ECO_CHANGE_LIST)
+	$(PYTHON) scripts/manifest.py --dir $(ECO_VIEWS_DIR) --expect $(VIEW_FILES) $(ECO_CHANGE_LIST) \
+	  --out $(ECO_VIEWS_DIR)/$(MANIFEST)
+
+handoff: views eco-views
+
+# worst setup paths at the slow corner and worst hold paths at the fast one, by mode, on the hand-off parasitics
+PATH_COUNT := 5
+WORST_PATHS_DIR = $(1)/reports/worst_paths
+
+# $(1) layout folder, $(2) views folder, $(3) functional constraints, $(4) revision
+define worst_paths
+mkdir -p $(WORST_PATHS_DIR)
+for job in func:slow:max:$(3) func:fast:min:$(3) shift:slow:max:$(SHIFT_SDC_FILE) shift:fast:min:$(SHIFT_SDC_FILE); do \
+  IFS=: read mode corner check sdc <<< "$$job"; \
+  if [ $$corner = slow ]; then stdcell=$(STDCELL_SLOW_LIB); sram=$(SRAM_SLOW_LIB); \
+  else stdcell=$(STDCELL_FAST_LIB); sram=$(SRAM_FAST_LIB); fi; \
+  LAYOUT_DEF=$(1)/6_final.def SPEF=$(2)/$(DESIGN)_$$corner.spef STDCELL_LIB=$$stdcell SRAM_LIB=$$sram \
+    MODE_SDC=$$sdc CHECK=$$check COUNT=$(PATH_COUNT) OUT=$(WORST_PATHS_DIR)/$$mode.$$corner.json \
+    $(VIEWER) scripts/worst_paths.tcl > $(WORST_PATHS_DIR)/$$mode.$$corner.log 2>&1 & \
+done; \
+failed=0; for job in 1 2 3 4; do wait -n || failed=1; done; \
+[ $$failed = 0 ] || { echo "worst paths: FAIL a timing session of $(4) stopped, see $(WORST_PATHS_DIR)"; exit 1; }
+$(PYTHON) scripts/worst_paths.py --count $(PATH_COUNT) --title "Worst paths of $(4)" \
+  --report $(foreach job,func:slow:max func:fast:min shift:slow:max shift:fast:min,\
+    $(job):$(WORST_PATHS_DIR)/$(word 1,$(subst :, ,$(job))).$(word 2,$(subst :, ,$(job))).json) \
+  > $(1)/reports/worst_paths.rst.new
+mv $(1)/reports/worst_paths.rst.new $(1)/reports/worst_paths.rst
+endef
+
+.PHONY: worst-paths
+worst-paths: scripts/worst_paths.tcl scripts/worst_paths.py
+	@for manifest in $(VIEWS_DIR)/$(MANIFEST) $(ECO_VIEWS_DIR)/$(MANIFEST); do \
+	  test -s $$manifest || { echo "worst paths: FAIL no $$manifest, make handoff writes it"; exit 1; }; done
+	$(call worst_paths,$(BUILD_DIR),$(VIEWS_DIR),$(SDC_FILE),the base at 8.0 ns)
+	$(call worst_paths,$(ECO_DIR),$(ECO_VIEWS_DIR),$(ECO_SDC_FILE),the revision at 7.692 ns)
 
 # project checks
 # They judge the final layout; CHECK_LAYOUT=$(BUILD_DIR)/3_place.def runs the netlist checks on the placement.

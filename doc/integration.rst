@@ -63,15 +63,55 @@ block's 16 chains are balanced to within one flop. ``scan_out`` is 0 while ``tes
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/a818_xcvr/views``: the GDS, the LEF
-abstract, a Liberty timing model and a SPEF for the slow and the fast corner, the netlist, the DEF, the constraints of
-both modes (the functional one without ``set_driving_cell``, which the top level gives) and the pin order by edge
-(``a818_xcvr.pins.csv``). Each timing model is written in a session that holds its corner alone. Both SPEF files come
-from the platform's nominal extraction rules; sign-off scales the capacitance by 1.12 and 0.88 for the slow and fast
-corners. The timing model leaves out path exceptions given with ``-through`` or ``-to``. The constraints source the
-sign-off tool's ``sdc.tcl`` for port delays at the mean clock arrival.
+``make handoff`` writes the hand-off views of both revisions, those of the base into ``build/a818_xcvr/handoff``
+(``make views``) and those of the 130 MHz revision into ``build/a818_xcvr_eco/handoff`` (``make eco-views``). The
+revision has the same outline, pins and clock tree as the base. Both folders hold the files below, named for the block.
+The hand-off fails when a view is missing or empty.
 
-The second revision at 130 MHz has the same outline, pins and clock tree. ``make eco-views`` writes its views into
-``build/a818_xcvr_eco/views`` in the same way, with its functional constraints as one file
-(``constraints/a818_xcvr_eco.func.sdc`` with the base's constraints that it sources, for core_clk at 7.692 ns with
-0.24 ns of setup uncertainty).
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``a818_xcvr.gds``
+     - final layout, with the cells' own layouts
+   * - ``a818_xcvr.lef``
+     - LEF abstract
+   * - ``a818_xcvr.v``
+     - netlist of the final layout, filler cells included
+   * - ``a818_xcvr.def``
+     - final layout in DEF
+   * - ``a818_xcvr.pins.csv``
+     - pin order by edge
+   * - ``a818_xcvr_slow.spef``, ``a818_xcvr_fast.spef``
+     - parasitics at the slow corner (maximum RC) and at the fast corner (minimum RC)
+   * - ``a818_xcvr_slow.lib``, ``a818_xcvr_fast.lib``
+     - Liberty timing model at the slow corner (1.08 V, 125 C) and at the fast corner (1.32 V, -40 C)
+   * - ``a818_xcvr.func.slow.sdc`` and the same for ``shift`` and ``fast``
+     - constraints of the functional and the scan shift mode, resolved at each corner
+   * - ``a818_xcvr.eco_changes.csv``
+     - for the revision only, each standard cell that its ECO added, removed, resized or moved, with the master and
+       placement before and after
+   * - ``a818_xcvr.manifest.csv``
+     - the size and SHA-256 of every other file of the folder
+
+Each corner is extracted as sign-off extracts it, from the DEF with the kit's via resistances and the flow's extraction
+rules, whose capacitance is scaled by 1.12 for the slow corner and by 0.88 for the fast corner, with the nominal
+resistance at both. No typical view is written.
+
+The constraints of each mode are plain SDC, which a timer reads with the block's Liberty model alone. They leave out
+``set_driving_cell``, since the top level gives each port its driver (``sg13g2_buf_4`` at sign-off). The committed
+constraints give port delays against the clock arrival at a reference register, and each resolved file gives them
+against the clock at its port instead. It adds the register's late arrival at that corner to an input's maximum
+delay and its early arrival to the minimum, and it subtracts the early arrival from an output's maximum delay and the
+late arrival from its minimum. The head of each file names the reference registers and their arrivals. Timed on the
+block's own netlist and SPEF, inputs keep the slack that the committed constraints give them, to 0.1 ps. Outputs lose
+the credit for the clock path that the launching register shares with the reference register. On run 14 at the slow
+corner this cost each output 0.05 to 0.12 ns of slack in the functional mode, and up to 0.15 ns in scan shift. The
+functional constraints of the revision time core_clk at 7.692 ns with 0.24 ns of setup uncertainty.
+
+Each timing model is written in a session that holds its corner alone, from that corner's SPEF and its resolved
+functional constraints. Its setup and hold arcs carry the derates of the constraints, 0.95 early and 1.05 late. Its
+clock-to-output arcs do not, as the slow model of run 14 showed, whose arcs from core_clk were the same with and without
+the derates. The model leaves out the path exceptions given with ``-through`` or ``-to``, among them the 7.5 ns bounds
+between the clocks.

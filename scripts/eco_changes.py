@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 
@@ -30,11 +31,40 @@ def components(path):
     return cells
 
 
+def units(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                return int(match.group(1))
+            if line.startswith("COMPONENTS"):
+                break
+    sys.exit(f"eco changes: FAIL no UNITS DISTANCE MICRONS in {path}")
+
+
+def write_list(path, start, final, added, removed, resized, moved, scales):
+    def cell(cells, name, scale):
+        if name not in cells:
+            return ["", "", "", ""]
+        master, (x, y, orient) = cells[name]
+        return [master, f"{int(x) / scale:.3f}", f"{int(y) / scale:.3f}", orient]
+
+    with open(path, "w", newline="") as handle:
+        table = csv.writer(handle)
+        table.writerow(["change", "instance", "master_before", "x_before_um", "y_before_um", "orient_before",
+                        "master_after", "x_after_um", "y_after_um", "orient_after"])
+        for change, names in (("added", added), ("removed", removed), ("resized", resized), ("moved", moved)):
+            for name in sorted(names):
+                table.writerow([change, name.replace("\\", "")] + cell(start, name, scales[0])
+                               + cell(final, name, scales[1]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF of the frozen start")
     parser.add_argument("--final", required=True, help="DEF after the last round")
     parser.add_argument("--limit", type=float, default=0.03, help="share of the start's standard cells")
+    parser.add_argument("--list", help="CSV of every changed cell, by instance")
     args = parser.parse_args()
 
     start = components(args.start)
@@ -50,6 +80,9 @@ def main():
 
     print(f"eco changes: {len(start)} standard cells at the start without fill, {len(final)} after")
     print(f"eco changes: {len(added)} added, {len(removed)} removed, {len(resized)} resized, {len(moved)} moved")
+    if args.list:
+        write_list(args.list, start, final, added, removed, resized, moved, (units(args.start), units(args.final)))
+        print(f"eco changes: {changed} changed cells listed in {args.list}")
     failures = 0
     share = 100.0 * changed / len(start)
     if changed <= allowed:
