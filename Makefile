@@ -42,7 +42,11 @@ SIGNAL_LAYERS := Metal2-Metal5
 SUPPLY_TOP_LAYER := TopMetal1
 
 # clock trees and timing repair behind them
-CLOCK_MAX_SKEW := 0.25
+# The tree builder's skew bound includes its reserve for routing. At 0.25 ns it
+# left the gated branches 0.8 ns apart and one leaf cluster 0.2 ns after the
+# rest of its branch, which put the core_clk insertion delay over 3.0 ns at the
+# slow corner's maximum RC (run 15 record).
+CLOCK_MAX_SKEW := 0.15
 CLOCK_TRUNK_LAYERS := Metal4-Metal5
 SRAM_CLOCK_EARLY := 0.5
 HOLD_MARGIN := 0.05
@@ -164,12 +168,14 @@ INSERTION_LIMIT := 3.0
 PORT_SPREAD_LIMIT := 0.3
 CLOCK_LAYOUT := $(BUILD_DIR)/6_final.def
 CLOCK_REPORT_DIR := $(BUILD_DIR)/reports
-clock-report: $(BUILD_DIR)/6_final.odb scripts/clock_report.tcl
+clock-report: $(BUILD_DIR)/6_final.odb scripts/clock_report.tcl $(VIEW_RULES)
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	CORNER=slow STDCELL_LIB=$(STDCELL_SLOW_LIB) SRAM_LIB=$(SRAM_SLOW_LIB) LAYOUT_DEF=$(CLOCK_LAYOUT) \
+	  RCX_RULES=$(VIEW_RULES_DIR)/rcx_slow.rules \
 	  INSERTION_LIMIT=$(INSERTION_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) WORK_DIR=$(CLOCK_REPORT_DIR) \
 	  $(VIEWER) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report_slow.txt
 	CORNER=fast STDCELL_LIB=$(STDCELL_FAST_LIB) SRAM_LIB=$(SRAM_FAST_LIB) LAYOUT_DEF=$(CLOCK_LAYOUT) \
+	  RCX_RULES=$(VIEW_RULES_DIR)/rcx_fast.rules \
 	  INSERTION_LIMIT=$(INSERTION_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) WORK_DIR=$(CLOCK_REPORT_DIR) \
 	  $(VIEWER) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report_fast.txt
 

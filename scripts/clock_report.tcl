@@ -12,15 +12,11 @@ read_def $::env(LAYOUT_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# parasitics of the routed wires, extracted once for both corners
-set spef $::env(WORK_DIR)/[file rootname [file tail $::env(LAYOUT_DEF)]].spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(LAYOUT_DEF)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-}
+# parasitics of the routed wires at the corner's RC, as sign-off extracts them
+set spef $::env(WORK_DIR)/[file rootname [file tail $::env(LAYOUT_DEF)]]_$corner.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
 read_spef $spef
 source flow/reports.tcl
 
