@@ -74,7 +74,8 @@ LAYOUT_LIBRARIES := $(LIBRARIES) $(STDCELL_FAST_LIB) $(SRAM_FAST_LIB)
 FLOOR_SETTINGS := $(UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(CHANNEL_HALO) \
   $(BANK_CHANNEL) $(CENTRE_COLUMN) $(LANES)
 
-.PHONY: synth floorplan place cts global-route route gds check-floorplan clock-report power-sources picture clean FORCE
+.PHONY: synth floorplan place cts global-route route gds check-floorplan clock-report area-breakdown power-sources \
+  picture clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -178,6 +179,11 @@ clock-report: $(BUILD_DIR)/6_final.odb scripts/clock_report.tcl $(VIEW_RULES)
 	  RCX_RULES=$(VIEW_RULES_DIR)/rcx_fast.rules \
 	  INSERTION_LIMIT=$(INSERTION_LIMIT) PORT_SPREAD_LIMIT=$(PORT_SPREAD_LIMIT) WORK_DIR=$(CLOCK_REPORT_DIR) \
 	  $(VIEWER) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report_fast.txt
+
+# standard cells of the final layout by class, against synthesis, and at each stage
+area-breakdown: $(BUILD_DIR)/6_final.odb scripts/area_breakdown.py
+	$(PYTHON) scripts/area_breakdown.py --build $(BUILD_DIR) > $(BUILD_DIR)/reports/area_breakdown.rst.new
+	mv $(BUILD_DIR)/reports/area_breakdown.rst.new $(BUILD_DIR)/reports/area_breakdown.rst
 
 # IR feed points of the sign-off configuration
 power-sources: $(BUILD_DIR)/2_floorplan.odb scripts/power_sources.py
