@@ -33,3 +33,13 @@ to_ns = "power_to_ns"
 start = "$base/6_final.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the ECO to 130 MHz sizes, buffers and moves cells of the routed 125 MHz base and changes nothing else"
+
+# the revision's own targets: core_clk timed at 130 MHz, and the ECO's share of the base's standard cells
+[[goal]]
+figure = "period_ns"
+max = 7.692
+
+[[goal]]
+figure = "eco_change_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 0.03
