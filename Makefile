@@ -258,7 +258,7 @@ eco-equivalence: eco
 	$(MAKE) equivalence EQUIVALENCE_DIR=$(ECO_DIR)/equivalence EQUIVALENCE_LAYOUT=$(ECO_DIR)/6_final.odb
 
 eco-signoff: eco
-	signoff run signoff/$(DESIGN)_eco.toml --out $(SIGNOFF_ECO_OUT)
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT)
 
 # hand-off views
 # Each corner is extracted as sign-off extracts it, from the DEF with the kit's via resistances, and with the rules'
@@ -454,6 +454,8 @@ test-model:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ECO_OUT := build/signoff_eco
+# --record after a change that moves the figures, --release for a release
+SIGNOFF_FLAGS ?=
 
 # CI: the bench with coverage and mutants, the flow through detailed routing,
 # the early sign-off of the placement, the reset isolation bench, the floorplan
@@ -472,13 +474,16 @@ ci-layout:
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,constrained,exceptions,sdc,slack \
 	  --out build/ci_layout
 
-# every level from a clean checkout to GDS, the ECO included, then the whole sign-off of both revisions and the
-# project's checks on each
+# every level from a clean checkout to GDS, the ECO included, then the whole sign-off of both revisions, the
+# project's checks on each and the hand-off views; every part runs, and the target fails if any part failed
 signoff: route gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) checks equivalence
-	$(MAKE) eco-signoff
-	$(MAKE) eco-checks eco-equivalence
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) checks equivalence || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-checks eco-equivalence || status=1; \
+	$(MAKE) handoff worst-paths area-breakdown || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
