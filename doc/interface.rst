@@ -374,6 +374,15 @@ and lines of that container that never arrived are shown as zero pixels and coun
 as zero. A line's payload becomes readable only after every frame of it has passed its CRC, so the output of line n
 starts at least one line period after line n began to arrive.
 
+Frame words pass from the link domain to the core domain through a FIFO of 16 words, which the core side empties at
+one word a core_clk cycle, so it fills only while core_clk runs below the link word rate. A frame word that finds the
+FIFO full is dropped with the rest of its frame, and the frame reaches the core side as aborted once the FIFO has
+room. A frame whose SOF finds the FIFO full, or finds such an aborted frame still waiting, is dropped whole. No word in
+the FIFO is ever lost or changed, so a frame that is cut is counted in neither ``CRC_ERRORS`` nor ``RX_HEADER_ERRORS``
+and is treated as a frame that never arrived, and every other frame is checked as above. The FIFO has no counter,
+status bit or interrupt cause of its own, and the link domain goes on as before. Once core_clk is back at its period
+the FIFO empties, and every frame whose SOF finds room is received as above.
+
 Line buffer
 ~~~~~~~~~~~
 
@@ -685,7 +694,8 @@ value, however late ``csr_ack`` comes.
    * - 0x1A0
      - ``TX_FRAMES``
      - core
-     - frames sent whole by the framer (not those closed with EOFa)
+     - frames that the framer sends whole, also those that the link side then closes with EOFa for want of words
+       (not those that a disable closes with EOFa)
    * - 0x1A4
      - ``TX_SHORT_LINES``
      - core

@@ -54,6 +54,9 @@ Coverage
    * - decoding
      - code errors and disparity errors, ordered-set recognition with both EOF forms, frames passed from SOF to EOF,
        aborts by IDLE, SOF, loss of synchronization and EOFa
+   * - receive FIFO
+     - the 16-word crossing FIFO between the link and core sides at a chosen ratio of core_clk to the link word rate,
+       its drop rules when full (the rest of a frame, or a whole frame whose SOF finds no room) and its recovery
    * - deframing
      - frame checks (code error, CRC, R_CTL, D_ID, TYPE, payload size), the SEQ_ID, line and offset rules, good and
        bad lines, and the end of a container at a container header, at a line frame of another SEQ_ID or at a timeout

@@ -584,6 +584,8 @@ class LinkReceiver:
         self.disparity_errors = 0
         self.sync_losses = 0
         self.aborts = 0
+        self.fifo = None
+        self.entry = None
 
     def comma_position(self, window):
         for position in range(40):
@@ -603,10 +605,13 @@ class LinkReceiver:
         window = self.previous | (word40 << 40)
         self.previous = word40
         self.index += 1
+        self.entry = None
         if self.sync:
             self.aligned(self.decode((window >> self.offset) & MASK40))
         else:
             self.hunt(window)
+        if self.fifo is not None:
+            self.fifo.link_word(self.entry)
 
     def hunt(self, window):
         position = self.comma_position(window)
@@ -637,6 +642,7 @@ class LinkReceiver:
         if self.frame is not None:
             self.aborts += 1
             self.frame = None
+            self.entry = ("abort",)
 
     def aligned(self, chars):
         codes = sum(char.error == "code" for char in chars)
@@ -655,9 +661,12 @@ class LinkReceiver:
         pairs = [(char.byte, char.control) for char in chars]
         name = None if error else recognize_ordered_set(pairs)
         if name in ("SOFi3", "SOFn3"):
-            self.abort()
-            if self.enable:
+            if self.frame is not None:
+                # the frame that an SOF inside a frame starts is dropped too
+                self.abort()
+            elif self.enable:
                 self.frame = ReceivedFrame(name, [], "", False)
+                self.entry = ("sof", name)
         elif name == "IDLE":
             self.abort()
         elif name in EOF_NAMES:
@@ -665,19 +674,125 @@ class LinkReceiver:
                 self.frame.end = "abort" if name == "EOFa" else name
                 self.frames.append(self.frame)
                 self.frame = None
+                self.entry = ("abort",) if name == "EOFa" else ("eof", name)
         elif self.frame is not None:
             # a word with an error or a control character inside a frame makes the frame bad
-            if error or any(control for _, control in pairs):
+            bad = error or any(control for _, control in pairs)
+            if bad:
                 self.frame.bad = True
             value = 0
             for byte, _ in pairs:
                 value = (value << 8) | byte
             self.frame.words.append(value)
+            self.entry = ("data", value, bad)
 
     def receive_all(self, words40):
         for word in words40:
             self.receive(word)
         return self.frames
+
+
+# receiver crossing FIFO
+
+RX_FIFO_DEPTH = 16
+RX_FIFO_LAG = 2
+CORE_PER_LINK = 125.0 / 106.25
+
+
+class RxFifo:
+    """The receiver's FIFO from the link side to the core side, one entry a frame word.
+
+    The link side offers at most one entry a link word and sees the core side's reads RX_FIFO_LAG link words
+    late. The core side takes one entry a core cycle. A frame word that finds the FIFO full is dropped with the
+    rest of its frame, and the frame ends with an abort entry once there is room. A frame whose SOF finds the
+    FIFO full, or an abort entry still to be written, is dropped whole. No entry is ever overwritten.
+    """
+
+    def __init__(self, depth=RX_FIFO_DEPTH, lag=RX_FIFO_LAG):
+        self.depth = depth
+        self.entries = deque()
+        self.written = 0
+        self.taken = 0
+        self.taken_seen = deque([0] * lag)
+        self.dropping = True
+        self.abort_pending = False
+        self.most = 0
+        self.cut_frames = 0
+        self.dropped_frames = 0
+        self.frame = None
+        self.frames = []
+
+    def full(self):
+        seen = self.taken_seen[0] if self.taken_seen else self.taken
+        return self.written - seen >= self.depth
+
+    def link_word(self, entry):
+        full = self.full()
+        kind = entry[0] if entry is not None else None
+        start = kind == "sof"
+        end = kind in ("eof", "abort")
+        word_write = entry is not None and not full and not self.abort_pending and (start or not self.dropping)
+        if self.abort_pending and not full:
+            self.push(("abort",))
+            self.abort_pending = False
+        elif entry is not None and not word_write and not self.dropping and not start:
+            self.abort_pending = True
+            self.cut_frames += 1
+        if word_write:
+            self.push(entry)
+        if entry is not None:
+            if start:
+                self.dropping = not word_write
+                self.dropped_frames += not word_write
+            elif end:
+                self.dropping = False
+            elif not word_write:
+                self.dropping = True
+        self.taken_seen.append(self.taken)
+        self.taken_seen.popleft()
+
+    def push(self, entry):
+        self.entries.append(entry)
+        self.written += 1
+        self.most = max(self.most, len(self.entries))
+
+    def core_cycle(self):
+        if not self.entries:
+            return
+        entry = self.entries.popleft()
+        self.taken += 1
+        kind = entry[0]
+        if kind == "sof":
+            self.frame = ReceivedFrame(entry[1], [], "", False)
+        elif self.frame is None:
+            return
+        elif kind == "data":
+            self.frame.words.append(entry[1])
+            self.frame.bad = self.frame.bad or entry[2]
+        else:
+            self.frame.end = entry[1] if kind == "eof" else "abort"
+            self.frames.append(self.frame)
+            self.frame = None
+
+
+def receive_through_fifo(config, words40, core_rate=CORE_PER_LINK, enable=True):
+    """core_rate gives core cycles per link word, a number or one for each word."""
+    receiver = LinkReceiver(enable)
+    fifo = RxFifo()
+    receiver.fifo = fifo
+    rates = [core_rate] * len(words40) if isinstance(core_rate, (int, float)) else list(core_rate)
+    cycles = 0.0
+    for word, rate in zip(words40, rates):
+        receiver.receive(word)
+        cycles += rate
+        while cycles >= 1.0:
+            fifo.core_cycle()
+            cycles -= 1.0
+    while fifo.entries:
+        fifo.core_cycle()
+    deframer = Deframer(config)
+    deframer.receive_all(fifo.frames)
+    return receiver, fifo, deframer
 
 
 # receiver core side: frame checks, sequence rules, lines

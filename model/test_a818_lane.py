@@ -425,6 +425,88 @@ def test_disabled_receiver_drops_frames():
     assert receiver.frames == [] and deframer.counters["RX_FRAMES"] == 0
 
 
+# receiver crossing FIFO
+
+def long_frame_link(containers=1, fmt=lane.RGB888, pixels=128, lines=3):
+    tx = lane.TxConfig(format=fmt, pixels=pixels, lines=lines, frame_bytes=3 * pixels)
+    rx = lane.RxConfig(format=fmt, pixels=pixels, lines=lines)
+    beats = []
+    for seed in range(containers):
+        beats += container_beats(fmt, seed, lines, pixels)
+    frames, words = lane.transmit(tx, beats, lead=8)
+    return rx, beats, frames, words + [lane.IDLE_WORD] * 8
+
+
+def test_fifo_at_core_rate_passes_every_frame():
+    rx, beats, frames, words = long_frame_link()
+    _, fifo, deframer = lane.receive_through_fifo(rx, words)
+    assert fifo.cut_frames == fifo.dropped_frames == 0
+    assert fifo.most < lane.RX_FIFO_DEPTH
+    assert [frame.words for frame in fifo.frames] == [frame.data_words() for frame in frames]
+    assert deframer.counters["RX_FRAMES"] == len(frames)
+    assert lane.container_beats(rx, deframer.containers[0]) == beats_by_line(beats, 128)
+
+
+def test_full_fifo_cuts_frames_without_errors():
+    rx, _, frames, words = long_frame_link()
+    _, fifo, deframer = lane.receive_through_fifo(rx, words, core_rate=0.5)
+    assert fifo.cut_frames == len(frames)
+    assert fifo.most <= lane.RX_FIFO_DEPTH
+    assert all(frame.end == "abort" for frame in fifo.frames)
+    sent = [frame.data_words() for frame in frames]
+    assert all(frame.words == sent[index][:len(frame.words)] for index, frame in enumerate(fifo.frames))
+    counters = deframer.counters
+    assert counters["RX_FRAMES"] == counters["CRC_ERRORS"] == counters["RX_HEADER_ERRORS"] == 0
+    assert deframer.containers == []
+
+
+def test_short_frames_pass_a_slower_core():
+    tx = lane.TxConfig(format=lane.MONO8, pixels=16, lines=3, frame_bytes=8)
+    rx = lane.RxConfig(format=lane.MONO8, pixels=16, lines=3)
+    beats = container_beats(lane.MONO8, 3, 3, 16)
+    frames, words = lane.transmit(tx, beats, lead=8)
+    _, fifo, deframer = lane.receive_through_fifo(rx, words + [lane.IDLE_WORD] * 8, core_rate=0.7)
+    assert fifo.cut_frames == fifo.dropped_frames == 0
+    assert deframer.counters["RX_FRAMES"] == len(frames)
+    assert lane.container_beats(rx, deframer.containers[0]) == beats_by_line(beats, 16)
+
+
+def test_frame_meeting_a_full_fifo_at_its_sof_is_dropped_whole():
+    fifo = lane.RxFifo(depth=4, lag=0)
+    fifo.link_word(("sof", "SOFn3"))
+    for value in range(3):
+        fifo.link_word(("data", value, False))
+    fifo.link_word(("data", 3, False))
+    fifo.link_word(("eof", "EOFn"))
+    assert fifo.cut_frames == 1 and fifo.abort_pending
+    fifo.link_word(("sof", "SOFn3"))
+    fifo.link_word(("data", 9, False))
+    fifo.link_word(("eof", "EOFn"))
+    assert fifo.dropped_frames == 1
+    while fifo.entries:
+        fifo.core_cycle()
+    fifo.link_word(None)
+    assert not fifo.abort_pending
+    while fifo.entries:
+        fifo.core_cycle()
+    assert [(frame.words, frame.end) for frame in fifo.frames] == [([0, 1, 2], "abort")]
+
+
+def test_receiver_recovers_once_the_core_clock_returns():
+    rx, beats, frames, words = long_frame_link(containers=3)
+    header = lane.Encoder().ordered_set("SOFi3")
+    starts = [index for index, word in enumerate(words) if word == header]
+    rates = [0.5 if index < starts[1] else lane.CORE_PER_LINK for index in range(len(words))]
+    _, fifo, deframer = lane.receive_through_fifo(rx, words, core_rate=rates)
+    assert fifo.cut_frames > 0
+    assert deframer.counters["CRC_ERRORS"] == deframer.counters["RX_HEADER_ERRORS"] == 0
+    assert [container.count for container in deframer.containers] == [1, 2]
+    expected = beats_by_line(beats, 128)
+    for container in deframer.containers:
+        assert container.state == [True, True, True]
+        assert lane.container_beats(rx, container) == expected[3 * container.count:3 * container.count + 3]
+
+
 # frame checks and sequence rules
 
 def received(frame):
