@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import sys
 
 NS = 1e9
@@ -49,8 +50,15 @@ def read_report(spec):
             text = handle.read()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
+    # the timer's own messages may come ahead of the report; they are shown, and any other text fails
+    start = text.find("{")
+    for line in text[:max(start, 0)].splitlines():
+        if line.strip() and not re.match(r"^\[(WARNING|INFO) [A-Z]+-\d+\]", line):
+            fail(f"{path}: unreadable line ahead of the report: {line}")
+        if line.strip():
+            print(f"worst paths: {path}: {line}", file=sys.stderr)
     try:
-        report = json.loads(text)
+        report = json.loads(text[start:] if start >= 0 else text)
     except json.JSONDecodeError as error:
         fail(f"{path} is no timing report: {error}")
     checks = report.get("checks")
