@@ -167,6 +167,38 @@ The bench drives four lanes, so the check needs a layout built with ``LANES`` = 
 
    make idle-power
 
+Clock report
+------------
+
+``scripts/clock_report.tcl`` extracts the final layout at each corner with the extraction rules scaled as sign-off
+scales them (capacitance times 1.12 at the slow corner and 0.88 at the fast one, with the kit's via resistances), and
+reads the arrivals at every register and SRAM clock pin with the functional constraints. It fails when core_clk's port
+drives a register or more than 8 loads, when its latest sink lies over 3.0 ns, or when a pixel-port register lies more
+than 300 ps from their mean arrival.
+
+::
+
+   make clock-report
+
+Hand-off views
+--------------
+
+``make handoff`` writes both revisions' views (integration notes, Views) and checks them. ``scripts/scale_rcx_rules.py``
+fails on an unreadable row, a table whose rows differ from its header's count, or rules in which nothing was scaled.
+``flow/resolve_sdc.tcl`` fails when a resolved constraint file still holds ``source``, the sign-off helper, a reference
+pin or an object of the layout's inside, or no clock or port delay. ``scripts/block_sdc.tcl`` reads each resolved file
+in a timer that has the block's Liberty model alone, and fails on any warning or error or when no path is timed.
+``scripts/manifest.py`` fails on a missing, empty or unexpected file.
+
+Records
+-------
+
+``make area-breakdown`` (``scripts/area_breakdown.py``) classes every standard cell of each stage's DEF against the
+synthesized netlist, and fails on a master that the LEF lacks, a component line that it does not understand, or classes
+that do not add up to the placed total. ``make worst-paths`` (``scripts/worst_paths.tcl`` and ``.py``) tabulates the
+worst setup paths at the slow corner and hold paths at the fast corner of each mode, on the hand-off parasitics, and
+fails on a report that it cannot read or that holds no path.
+
 Failures seen
 -------------
 
@@ -202,3 +234,25 @@ Each check was run once on a bad input and failed as shown.
    * - ``idle-power``
      - the window's activity file cut off in the middle of a line
      - ``IDLE_RATIO ERROR ... line 129227 not understood``
+   * - ``clock-report``
+     - run 14's final layout, at the slow corner's maximum RC
+     - ``FAIL slow: core_clk insertion delay 3.111 ns at u_lane[1].u_lane.u_tx.u_framer.timer[0]$_DFFE_PP0P_/CLK (limit 3.00)``
+   * - ``handoff``
+     - a copy of the revision's folder with the fast Liberty model deleted and the pin order emptied
+     - ``manifest: FAIL .../a818_xcvr_fast.lib is missing`` and ``... a818_xcvr.pins.csv is empty``
+   * - ``handoff``
+     - a resolved constraint file with a ``source`` line appended, and an empty one
+     - ``handoff: FAIL ... func.slow.sdc is not resolved``, ``... shift.fast.sdc is missing or empty``
+   * - ``handoff``
+     - a resolved constraint file with ``set_driving_cell`` added
+     - ``block sdc: FAIL ...: Error 453: 'sg13g2_buf_4' not found``
+   * - ``handoff``
+     - extraction rules with a row cut short, and rules with a resistance table alone
+     - ``FAIL ...:78 unreadable row``, ``FAIL no capacitance row found``
+   * - ``area-breakdown``
+     - a placed DEF with one master renamed, with a line cut short, and with an SRAM given a cell's master
+     - ``FAIL ... master sg13g2_a22oi_9 is not in the LEF``, ``FAIL ...: unparsed line in COMPONENTS``,
+       ``FAIL 3_place: classes add up to 130907 cells ..., the layout places 130908 cells``
+   * - ``worst-paths``
+     - an empty report, a report with no path, and a report of hold paths read as setup
+     - ``FAIL ... is no timing report``, ``FAIL ... holds no path``, ``FAIL ...: a max path in a report of min paths``

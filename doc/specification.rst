@@ -230,13 +230,16 @@ strip. ``scripts/check_floorplan.py`` holds the placed design to these rules.
 Clock trees and power grid
 --------------------------
 
-core_clk enters at the middle of the north edge. Its trunk runs down the centre column on Metal4 and Metal5, with
-buffers about 800 um apart, to the root clock gates of each lane direction, which are placed and fixed in the centre
-column at the height of their pair. Leaves have at most 8 sinks, the fanout limit of the kit. The SRAM clock pins are
-hung higher on their branches, 0.34 to 0.52 ns ahead of their capture flops. link_clk enters at the middle of the east
-edge and runs along the east strip, and reg_clk enters on the north edge. The insertion delay of core_clk is at most
-3.0 ns at the slow corner, and the pixel-port registers are built to lie within 300 ps of their mean arrival
-(``make clock-report`` measures both on the final layout at each corner).
+core_clk enters at the middle of the north edge. Its trunk runs down the centre column on Metal4 and Metal5 to the
+middle of the die, where it branches north and south to the root clock gates of each lane direction, which are placed
+and fixed in the centre column at the height of their pair. Leaves have at most 8 sinks, the fanout limit of the kit.
+The tree builder's skew bound of 0.15 ns, its reserve for routing included, keeps the gated branches together; at
+0.25 ns the branches spread over 0.8 ns and one leaf cluster came 0.2 ns after the rest, which put the insertion delay
+over its limit (run record r10). The SRAM clock pins are hung higher on their branches, about 0.5 ns ahead of their
+capture flops. link_clk enters at the middle of the east edge and runs along the east strip, and reg_clk enters on the
+north edge. The insertion delay of core_clk is at most 3.0 ns at the slow corner, and the pixel-port registers are
+built to lie within 300 ps of their mean arrival. ``make clock-report`` measures both on the final layout at each
+corner, extracted with the RC at which sign-off reads that corner.
 
 The block grid uses Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps, with its pins on
 TopMetal1. TopMetal2 belongs to the top level and is never drawn in the block (``make gds-layers``). Each SRAM's VDD!,
