@@ -164,6 +164,17 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/def2gds.py
 	  --map $(PLATFORM_DIR)/sg13g2.map --lef $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) --cell-gds $(GDS_CELLS) \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN) --out $@
 
+# extraction rules of each corner, scaled as sign-off scales them
+VIEW_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEW_RC_SCALE_slow := 1.12
+VIEW_RC_SCALE_fast := 0.88
+VIEW_RULES_DIR := $(BUILD_DIR)/views_rules
+VIEW_RULES := $(VIEW_RULES_DIR)/rcx_slow.rules $(VIEW_RULES_DIR)/rcx_fast.rules
+
+$(VIEW_RULES_DIR)/rcx_%.rules: $(VIEW_RCX_RULES) scripts/scale_rcx_rules.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scale_rcx_rules.py --rules $< --factor $(VIEW_RC_SCALE_$*) --out $@
+
 # clock insertion delay and pixel port skew on the final layout, at each corner
 INSERTION_LIMIT := 3.0
 PORT_SPREAD_LIMIT := 0.3
@@ -266,17 +277,12 @@ eco-signoff: eco
 # each mode are resolved at each corner into plain SDC without port drivers, for a top level that has the block's
 # Liberty model alone. scripts/eco_changes.py writes the revision's change list and scripts/manifest.py each folder's
 # manifest, which fails on a missing or empty view.
-VIEW_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
-VIEW_RC_SCALE_slow := 1.12
-VIEW_RC_SCALE_fast := 0.88
 VIEW_STDCELL_LIB_slow := $(STDCELL_SLOW_LIB)
 VIEW_SRAM_LIB_slow := $(SRAM_SLOW_LIB)
 VIEW_STDCELL_LIB_fast := $(STDCELL_FAST_LIB)
 VIEW_SRAM_LIB_fast := $(SRAM_FAST_LIB)
-VIEW_RULES_DIR := $(BUILD_DIR)/views_rules
-VIEW_RULES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_RULES_DIR)/rcx_$(corner).rules)
 VIEW_SCRIPTS := flow/views.tcl flow/resolve_sdc.tcl scripts/pin_order.py scripts/block_sdc.tcl scripts/manifest.py
 # the timer that reads the resolved constraints with the block's Liberty model alone
 BLOCK_TIMER := sta
@@ -289,10 +295,6 @@ ECO_CHANGE_LIST := $(DESIGN).eco_changes.csv
 MANIFEST := $(DESIGN).manifest.csv
 
 .PHONY: views handoff
-
-$(VIEW_RULES_DIR)/rcx_%.rules: $(VIEW_RCX_RULES) scripts/scale_rcx_rules.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/scale_rcx_rules.py --rules $< --factor $(VIEW_RC_SCALE_$*) --out $@
 
 # $(1) layout folder, $(2) views folder, $(3) corner, $(4) mode, $(5) its constraints
 define resolve_constraints
@@ -479,10 +481,10 @@ ci-layout:
 signoff: route gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) checks equivalence || status=1; \
+	$(MAKE) -k checks equivalence || status=1; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) eco-checks eco-equivalence || status=1; \
-	$(MAKE) handoff worst-paths area-breakdown || status=1; \
+	$(MAKE) -k eco-checks eco-equivalence || status=1; \
+	$(MAKE) -k handoff worst-paths area-breakdown || status=1; \
 	exit $$status
 
 clean:
