@@ -1,15 +1,18 @@
 Integration notes
 =================
 
-``a818_xcvr`` is delivered as a hard block of the display controller, built with ``LANES = 3``. Its ports, registers
-and reset behaviour are given in the interface specification; this note gives what the top level needs to place,
-connect, time and power it.
+``a818_xcvr`` is delivered as a hard block of the display controller, built with ``LANES = 3``, in two revisions with
+the same outline, pins, clock tree and power grid. The base runs core_clk at 125 MHz (8.0 ns) and the revision, made
+from the base's routed database by the ECO round of ``make eco``, at 130 MHz (7.692 ns). Each is judged by its own
+sign-off configuration, ``signoff/a818_xcvr.toml`` and ``signoff/a818_xcvr_eco.toml``, and the results of the final
+runs are in the README. The ports, registers and reset behaviour are given in the interface specification.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 2033.60 x 2643.32 um. Signal pins are on Metal2 and Metal3, by interface on the edges
-below, and each lane's pins lie within the height of its lane band (lane 0 at the north).
+below, and each lane's pins lie within the height of its lane band (lane 0 at the north). ``a818_xcvr.pins.csv`` of
+the hand-off gives each pin's edge, layer and position.
 
 .. list-table::
    :header-rows: 1
@@ -25,40 +28,73 @@ below, and each lane's pins lie within the height of its lane band (lane 0 at th
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
-Signals are routed on Metal1 to Metal5, and the block's supply grid ends on TopMetal1, whose vertical straps carry the
-VDD and VSS pins. TopMetal2 is the top level's: the block draws nothing on it. The top level's TopMetal2 straps are
-expected one a net every 100 um, crossing the block's TopMetal1 straps; the block's IR drop was analysed with the feed
-points at those crossings. The static drop limit of 2.5% per rail is the block's share; the top level's own drop adds
-to it.
+Power
+-----
 
-Clocks and timing
------------------
+Signals are routed on Metal1 to Metal5. The block's grid has Metal1 rails, horizontal Metal5 straps (2.2 um wide,
+37.8 um apart) and vertical TopMetal1 straps (5.0 um wide, 50 um apart, VDD and VSS in turn), which are its VDD and VSS
+pins. TopMetal2 is the top level's, and the block draws nothing on it. The top level must feed the block from
+TopMetal2 straps across the TopMetal1 straps, one strap of each net every 100 um with the nets interleaved, and the
+block's IR drop was analysed with its feed points at those crossings (``signoff/a818_xcvr.power.toml``). The static
+drop limit of 2.5% a rail is the block's share of the chip's budget; the top level's own drop adds to it.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - period
-     - note
+     - latency at the slow corner (maximum RC)
+     - latency at the fast corner (minimum RC)
    * - ``core_clk``
-     - 8.0 ns (7.692 ns for the second revision)
-     - insertion delay at most 3.0 ns at the slow corner; pixel-port registers within 300 ps of their mean
+     - 8.0 ns, 7.692 ns in the revision
+     - mean 2.360 ns, insertion delay 2.695 ns
+     - mean 1.076 ns, insertion delay 1.302 ns
    * - ``link_clk``
-     - 9.411 ns
-     - from the SerDes, asynchronous to the others
+     - 9.411 ns, from the SerDes, asynchronous to the others
+     - mean 2.169 ns
+     - mean 1.020 ns
    * - ``reg_clk``
-     - 20.0 ns
-     - housekeeping, asynchronous to the others
+     - 20.0 ns, asynchronous to the others
+     - mean 1.906 ns
+     - mean 0.842 ns
+
+Each mean is the clock's mean arrival at its port registers in the base's final sign-off run, which the port budgets
+count from. The core_clk insertion delay is the latest arrival at any of its sinks (``make clock-report``), at most
+3.0 ns at the slow corner. All figures include the constraints' 5% derates, and the revision's tree is the base's.
+The pixel-port registers lie within 300 ps of their mean. Every clock's tree is built inside the block, so the top
+level delivers each clock to its pin only.
+
+Port budgets
+------------
 
 Port budgets outside the block are counted from the mean clock arrival at the block's port registers: pixel input
-40.3% and pixel output 45.5% of the core_clk period, SerDes 4.7 ns in and 4.2 ns out, register port 10 ns. Each port
-is timed with an sg13g2_buf_4 driver and a 30 fF load. The constraints are ``constraints/a818_xcvr.func.sdc`` and
-``constraints/a818_xcvr.shift.sdc``; their crossings and reset pins are bounded at 7.5 ns and need the same treatment at
-the top level.
+40.3% and pixel output 45.5% of the core_clk period, SerDes 4.7 ns in and 4.2 ns out, register port 10 ns, scan ports
+16 ns of the 40 ns scan clock. Each port is timed with an sg13g2_buf_4 driver and a 30 fF load. The hand-off
+constraints give the same budgets against the clock at the port, resolved at each corner (Views). Every crossing
+between clocks and every reset pin is bounded at 7.5 ns, with clock latency ignored and hold removed, and the top
+level needs the same treatment.
 
-The three resets are asynchronous, active low, and each must be held for at least 120 ns while all three clocks run.
-In scan shift the tester drives all three clock pins from one 25 MHz clock with ``test_mode`` and ``scan_en`` at 1. The
-block's 16 chains are balanced to within one flop. ``scan_out`` is 0 while ``test_mode`` is 0.
+Resets
+------
+
+The three resets, ``rst_core_n``, ``rst_link_n`` and ``rst_reg_n``, are asynchronous and active low, and each must be
+held for at least 120 ns while all three clocks run. They may be asserted in any order and overlap. A domain's ports
+take their reset values from the third edge of its clock after its reset pin falls, and leave them from the third
+edge after it rises; a reset of one domain alone leaves the others running, with the crossings to it idle.
+
+Scan
+----
+
+In scan shift the tester drives ``core_clk``, ``link_clk`` and ``reg_clk`` from one 25 MHz clock with ``test_mode`` and
+``scan_en`` at 1. The block's 24,418 flops are on 16 chains of 1,526 or 1,527 flops, from ``scan_in[i]`` to
+``scan_out[i]``, stitched by location, with a lockup latch (``scan_lockup_*``) wherever a chain passes from one clock
+tree to another: two in all. With ``test_mode`` at 1 the reset synchronizers pass the reset pins straight through
+and the clock gates are open while ``scan_en`` is 1. ``scan_out`` is 0 while ``test_mode`` is 0. The SRAMs' BIST ports
+are tied inactive, and the SRAMs are not on the chains. ``make scan-shift`` shifts a pattern through every chain of the
+final netlist.
 
 Views
 -----
