@@ -12,3 +12,5 @@ run 12,2026-12-25,3,GDS,106529,+0.710,0,+0.103,none,0,83.8,"whole run: all passe
 run 13,2026-12-25,3,GDS,106529,+0.645,0,+0.053,none,0,83.4,"crossings 11 of 11, electrical 19 of 19, slack 42 of 42 (setup +0.095, hold +0.043); other checks not run",r07_run12_signoff.rst
 run 14,2026-12-25,3,GDS,107191,+0.677,0,+0.113,none,0,84.0,"whole run: 28 passed; failed mutants (25 of 30, 12 of 20) and a stale record row; setup +0.146, hold +0.043, drc and lvs clean",r08_run14_signoff.rst
 eco 1,2026-12-25,3,GDS (ECO round on run 14),107191,+0.138 (7.692 ns; 1.12 x capacitance),0,+0.114,none,0,84.0,"whole run at 7.692 ns: 29 passed; open mutants (25 of 30); setup +0.203, hold +0.042, frozen 5 of 5, drc and lvs clean; 636 cells changed (0.45%)",r09_eco1_130mhz.rst
+run 15,2026-12-25,3,GDS,107191,+0.625,0,+0.100,none,0,83.7,"whole run from a clean checkout: 28 passed, open mutants (bench before r11: 25 of 30); setup +0.130, hold +0.070, drc and lvs clean; insertion delay 2.695 ns slow, 1.302 ns fast",r10_run15_clock_tree.rst
+eco 1 on run 15,2026-12-25,3,GDS (ECO round on run 15),107191,+0.141 (7.692 ns; 1.12 x capacitance),0,+0.121,none,0,83.8,"whole run at 7.692 ns from a clean checkout: 29 passed, open mutants (bench before r11); setup +0.143, hold +0.081, frozen 5 of 5, goals 5 of 5, drc and lvs clean; 796 cells changed (0.57%)",r12_eco1_run15.rst
