@@ -4,8 +4,9 @@ Integration notes
 ``a818_xcvr`` is delivered as a hard block of the display controller, built with ``LANES = 3``, in two revisions with
 the same outline, pins, clock tree and power grid. The base runs core_clk at 125 MHz (8.0 ns) and the revision, made
 from the base's routed database by the ECO round of ``make eco``, at 130 MHz (7.692 ns). Each is judged by its own
-sign-off configuration, ``signoff/a818_xcvr.toml`` and ``signoff/a818_xcvr_eco.toml``, and the results of the final
-runs are in the README. The ports, registers and reset behaviour are given in the interface specification.
+sign-off configuration, ``signoff/a818_xcvr.toml`` and ``signoff/a818_xcvr_eco.toml``. Release 1.0 signs off the base
+at core_clk 8.0 ns and the revision at 7.692 ns, and the results of its runs are in the README. The ports, registers
+and reset behaviour are given in the interface specification.
 
 Outline and pins
 ----------------

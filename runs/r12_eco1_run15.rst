@@ -58,7 +58,7 @@ Sign-off at 130 MHz
 -------------------
 
 The revision's whole sign-off in ``make signoff`` from a clean checkout (commit 5d79e90, ``signoff run
-signoff/a818_xcvr_eco.toml --record``), with every target of the base's limits and its own goals:
+signoff/a818_xcvr_eco.toml --record``), with every target of the base's limits and its own goals, in part:
 
 ::
 

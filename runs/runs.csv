@@ -14,3 +14,5 @@ run 14,2026-12-25,3,GDS,107191,+0.677,0,+0.113,none,0,84.0,"whole run: 28 passed
 eco 1,2026-12-25,3,GDS (ECO round on run 14),107191,+0.138 (7.692 ns; 1.12 x capacitance),0,+0.114,none,0,84.0,"whole run at 7.692 ns: 29 passed; open mutants (25 of 30); setup +0.203, hold +0.042, frozen 5 of 5, drc and lvs clean; 636 cells changed (0.45%)",r09_eco1_130mhz.rst
 run 15,2026-12-25,3,GDS,107191,+0.625,0,+0.100,none,0,83.7,"whole run from a clean checkout: 28 passed, open mutants (bench before r11: 25 of 30); setup +0.130, hold +0.070, drc and lvs clean; insertion delay 2.695 ns slow, 1.302 ns fast",r10_run15_clock_tree.rst
 eco 1 on run 15,2026-12-25,3,GDS (ECO round on run 15),107191,+0.141 (7.692 ns; 1.12 x capacitance),0,+0.121,none,0,83.8,"whole run at 7.692 ns from a clean checkout: 29 passed, open mutants (bench before r11); setup +0.143, hold +0.081, frozen 5 of 5, goals 5 of 5, drc and lvs clean; 796 cells changed (0.57%)",r12_eco1_run15.rst
+release 1.0 base,2026-12-26,3,GDS (run 15),107191,,,,,,83.7,"signoff run --release at c4d07ed: SIGNOFF PASS, 30 passed; setup +0.130, hold +0.070; mutants 26 of 30 and 14 of 20",r13_release_1_0.rst
+release 1.0 revision,2026-12-26,3,GDS (ECO round 1 on run 15),107191,,,,,,83.8,"signoff run --release at c4d07ed: SIGNOFF PASS, 31 passed; setup +0.143 at 7.692 ns, hold +0.081; frozen 5 of 5, goals 5 of 5",r13_release_1_0.rst

@@ -9,56 +9,70 @@ Each lane direction holds one line of payload in two interleaved 512x64 SRAMs. A
 the housekeeping clock configures the lanes and reads their status.
 
 The block is built with `LANES = 3`, the lane count that brings the synthesized size nearest the planned 110,000 cells
-(see Size below). The base at 125 MHz and the ECO revision at 130 MHz are both routed to GDS. Neither is signed off:
-the whole sign-off of each fails only the mutation check's draw over all modules (25 of 30 caught, the bar is 26),
-which stands in `signoff/pending` with the other open items listed below.
+(see Size below). It is delivered in two revisions with one outline, pin order, clock tree and power grid: the base,
+core_clk at 125 MHz (8.0 ns), and the ECO revision at 130 MHz (7.692 ns), made from the base's routed database by one
+scripted ECO round.
+
+![Routed layout of run 15](runs/layout.png)
+
+## Release 1.0
+
+Release 1.0 is built from commit c4d07ed, and both revisions are signed off. The release run of
+`signoff/a818_xcvr.toml` gave SIGNOFF PASS for the base at core_clk 8.0 ns (30 checks passed), and that of
+`signoff/a818_xcvr_eco.toml` gave SIGNOFF PASS for the revision at 7.692 ns (31 passed, its frozen check and its own
+goals included). Each release run is a whole `signoff run --release` with every check and the release bars, against the
+figures that `make signoff SIGNOFF_FLAGS=--record` recorded from a clean checkout. That run rebuilt both layouts from
+the RTL, byte for byte those of run 15 and its ECO round. The project's own checks pass on both layouts, and
+`signoff/pending` is empty (`runs/r13_release_1_0.rst`).
+
+The views of both revisions are rebuilt from a checkout by `make handoff`, which builds the layouts that it needs, or
+with everything else by `make signoff`. They go to `build/a818_xcvr/handoff` (base) and `build/a818_xcvr_eco/handoff`
+(revision), each with a manifest of sizes and SHA-256, and `doc/integration.rst` describes them and what the top level
+needs. The tool integration is in `tools/` (`tools/README.rst`).
 
 RTL freeze: the RTL is frozen at commit d3da38b (crossing resets), the last change to `rtl/`. At freeze, 62% starting
-utilization gives a die of 2033.60 x 2643.32 um, die_area_um2 5,375,455.552, from run 14's synthesis (107,191 cells
+utilization gives a die of 2033.60 x 2643.32 um (die_area_um2 5,375,455.552), from run 14's synthesis (107,191 cells
 without buffers and ties, 2,011,157 um2 of standard-cell area).
-
-![Routed layout](runs/layout.png)
 
 ## Targets and results
 
-Figures are from the runs named in `runs/runs.csv`. The base is run 14, judged by a whole `signoff run` and the
-project's checks (`runs/r08_run14_signoff.rst`); the revision is ECO round 1 on run 14, judged by its own whole
-`signoff run` of `signoff/a818_xcvr_eco.toml` and the same checks (`runs/r09_eco1_130mhz.rst`).
+Figures are from the runs named in `runs/runs.csv`: the whole sign-off of each revision in `make signoff` from a clean
+checkout (run 15 and its ECO round, `runs/r13_release_1_0.rst`), the release runs at the release commit, and the
+project's checks on the same layouts at commit 1ec758d, whose scripts and bench the release commit holds unchanged.
+Both revisions share the RTL, the bench and the clock tree.
 
-| target | limit | base, 125 MHz | revision, 130 MHz | run |
+| target | limit | base, 125 MHz | revision, 130 MHz | judged by |
 |---|---|---|---|---|
 | lane throughput (`bench_lane_mpixel_s`) | at least 129.6 Mpixel/s | 137.37 | 137.37 | sign-off bench |
-| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.146 ns at 8.0 ns | +0.203 ns at 7.692 ns | sign-off slack |
-| hold at slow and fast corners, both modes | slack at least 0 | +0.043 ns | +0.042 ns | sign-off slack |
-| core_clk endpoints under 0.3 ns (ECO margin) | recorded | 0 in the flow's extraction; 3 with the slow corner's maximum RC | not applicable | flow, run 14 |
-| ECO size | at most 3% of standard cells, no flop added | not applicable | 636 cells (0.45%), no flop | `make eco-changes` |
-| workload power (typical corner) | recorded | 202.50 mW | 207.25 mW (workload at 7.692 ns) | sign-off power |
-| core_clk insertion delay, slow corner | at most 3.0 ns | 2.960 ns (fast 1.578 ns) | 2.964 ns (fast 1.580 ns) | `make clock-report` |
-| pixel-port register spread | 300 ps built (500 ps sign-off) | 72 ps slow, 95 ps fast | 72 ps slow, 95 ps fast | `make clock-report` |
+| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.130 ns at 8.0 ns | +0.143 ns at 7.692 ns | sign-off slack |
+| hold, slow and fast corners, both modes | slack at least 0 | +0.070 ns | +0.081 ns | sign-off slack |
+| core_clk period of the revision | at most 7.692 ns | not applicable | 7.692 ns | sign-off goals |
+| ECO size | at most 3% of standard cells, no flop added | not applicable | 796 cells (0.57%), no flop; sign-off share 0.0057 | `make eco-changes`; sign-off goals |
+| frozen base (logic, pins, pin order, outline, clock tree) | unchanged | not applicable | 0 changes (frozen 5 of 5) | sign-off frozen |
+| workload power (typical corner) | recorded | 202.18 mW | 206.97 mW (workload at 7.692 ns) | sign-off power |
+| idle standard-cell power over workload | at most 15% | 10.2% | 10.0% at 7.692 ns | `make idle-power` |
+| core_clk insertion delay, slow corner (maximum RC) | at most 3.0 ns | 2.695 ns (fast 1.302 ns) | 2.699 ns (fast 1.305 ns) | `make clock-report` |
+| pixel-port register spread | 300 ps built (500 ps sign-off) | 173 ps slow, 132 ps fast | 172 ps slow, 132 ps fast | `make clock-report` |
 | clock tree, slew, skew at port registers | sign-off limits | met (clocks 16 of 16) | met (clocks 16 of 16) | sign-off clocks |
 | crossings | every crossing listed and of its scheme | 11 of 11 | 11 of 11 | sign-off crossings |
 | reset isolation of the crossings (review case C2) | no register of a running side disturbed | passed | same RTL | `make reset-isolation` |
-| idle standard-cell power over workload | at most 15% | 10.3% (16.72 over 162.71 mW) | 10.0% at 7.692 ns (16.82 over 167.52 mW) | `make idle-power` |
-| outline | 1.3:1 rectangle at 62% start | 2033.60 x 2643.32 um (5.375 mm2) | same | floorplan, run 14 |
+| outline | 1.3:1 rectangle at 62% start | 2033.60 x 2643.32 um (5,375,455.552 um2) | same | sign-off goals |
 | routing | Metal1 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met (routing 6 of 6); no TopMetal2 shape | met (routing 6 of 6); no TopMetal2 shape | sign-off routing; `make gds-layers` |
-| router violations, antennas | none | 0, 0 | 0, 0 | flow |
-| scan | 16 chains within one flop | 16 chains of 1,526 to 1,527 flops, shift simulated | the same, shift simulated | `make scan-shift` |
+| scan | 16 chains within one flop | 16 chains of 1,526 to 1,527 flops, shift simulated | the same | `make scan-shift` |
 | control outputs after reset | never unknown | none unknown (four-state) | same RTL | `make reset-x` |
 | equivalence of the routed netlist | proved | equivalent (sign-off equiv 6 of 6; `make equivalence`) | equivalent (sign-off equiv 6 of 6; `make eco-equivalence`) | sign-off equiv; `make equivalence`, `make eco-equivalence` |
-| frozen base (logic, pins, pin order, outline, clock tree) | unchanged | not applicable | unchanged (frozen 5 of 5; 534 cells added, 40 resized, 72 moved) | sign-off frozen |
-| bench, coverage | pass; 90% lines and branches | pass; 97.5% and 95.6% | same RTL | sign-off |
-| mutants | 26 of 30 and 14 of 20 | 25 of 30 and 14 of 20 with the final bench (missed, listed; run 14's whole run had 12 of 20 before the last tests) | 25 of 30 and 14 of 20 | sign-off mutants |
-| static IR drop per rail | at most 2.5% | VDD 0.08% at the plan's feed points | 0.09% | sign-off ir |
-| LVS | clean | 10 of 10 items | 10 of 10 items | sign-off lvs |
-| DRC | no marker, no waiver | clean (3 of 3 items) | clean (3 of 3 items) | sign-off drc |
+| bench, coverage | pass; 90% lines and branches | pass (15 of 15); 98.4% lines, 96.4% branches | same RTL and bench | sign-off bench, coverage |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 | sign-off mutants |
+| static IR drop per rail | at most 2.5% | 0.074% | 0.075% | sign-off ir |
+| LVS, DRC | clean, no waiver | 10 of 10, 3 of 3 | 10 of 10, 3 of 3 | sign-off lvs, drc |
 
 ## Size
 
 The first synthesis at four lanes gave 152,613 cells, of which 142,075 are neither buffers nor ties, against the
 planned 110,000. Lane count moves the size most, and three lanes give 107,191 (run 14's synthesis), so the block is
-built with `LANES = 3` (`runs/r01_first_synthesis.rst`). The three-lane floorplan and the reason for its pair
-arrangement are in the design specification (Floorplan) and `runs/r03_three_lane_floorplan.rst`. After scan, clock
-trees and repair the layout of run 14 holds 141,351 cells without fill and is 84.0% full.
+built with `LANES = 3` (`runs/r01_first_synthesis.rst`). The specification's size check takes its basis from twice the
+planned size (cells = 220000). After scan, clock trees and repair the base holds 140,864 standard cells (2.612 mm2) and
+is 83.7% full; `runs/r10_run15_clock_tree.rst` breaks the growth down by class.
 
 ## Repository
 
@@ -68,11 +82,11 @@ trees and repair the layout of run 14 holds 141,351 cells without fill and is 84
 | `tb/` | the self-checking top-level testbench and the four-state reset bench |
 | `model/` | Python reference model with its tests, and the two Murphi protocol models |
 | `tests/cases/` | test vectors written by `model/gen_cases.py`, and the protocol models' cases |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | the layout flow: setup, floorplan, scan, power grid, placement, clock tree, routing |
+| `constraints/` | one SDC per mode (`func`, `shift`), and the revision's functional SDC |
+| `flow/` | the layout flow: setup, floorplan, scan, power grid, placement, clock tree, routing, ECO, hand-off views |
 | `scripts/` | the project's own checks and helpers |
-| `signoff/` | sign-off configuration, the specification's limits and the list of open items |
-| `doc/` | interface and design specifications, review table, models, checks |
+| `signoff/` | sign-off configurations of both revisions, the specification's limits and the list of open items |
+| `doc/` | interface and design specifications, integration notes, review table, models, checks |
 | `runs/` | the run table and records of the runs that decided something |
 | `tools/` | synthesis, layout, simulation and equivalence tool integration, with versions (see `tools/README.rst`) |
 
@@ -85,21 +99,32 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed routing at full size, the early sign-off on the placed database, the reset isolation bench, the floorplan check, sign-off's layout and timing checks, and the equivalence check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage each, each redone only when its inputs' content changed |
-| `make eco` | the ECO rounds to 130 MHz on the routed base, with their change count (`make eco-changes`) |
+| `make eco` | the ECO round to 130 MHz on the routed base, with its change count (`make eco-changes`) |
 | `make checks`, `make eco-checks` | the project's own checks on the base's or the revision's layout |
-| `make signoff` | the whole flow from a clean checkout to GDS, the ECO included, then `signoff run` and the project's own checks for both revisions |
+| `make handoff` | both revisions' views into `build/a818_xcvr/handoff` and `build/a818_xcvr_eco/handoff`: GDS, netlist, LEF abstract, DEF, pin order, SPEF and Liberty at the slow and fast corners, stand-alone SDC of each mode at each corner, the ECO change list and a manifest (`doc/integration.rst`, Views) |
+| `make signoff` | the whole flow from a clean checkout to GDS, the ECO included, then `signoff run` of both revisions, the project's checks on each, the hand-off views, the worst-path tables and the area breakdown; `SIGNOFF_FLAGS=--record` records the figures |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make picture` | the layout picture |
 
-## Open items
+## Open items and known weaknesses
 
-- Mutants: the draw over all modules catches 25 of 30, under the bar of 26, in both revisions. Two rounds of directed
-  tests from the specification caught none of survivors 18, 20, 21, 23 and 26, which change clock-gate enables, a
-  crossing reset's clear delay beyond what the specified clocks need, a register that isolation has already cleared,
-  and the RX FIFO's full test that the specified clocks never reach (`runs/r08_run14_signoff.rst`).
-- The hand-off views (`make views`) are built for the base only; the Liberty models and SPEF files come from the
-  platform's nominal extraction rules.
-- The core_clk insertion delay of run 14 is 2.960 ns, 40 ps under its limit; the cause of its growth from run 12's
-  2.628 ns was not analysed.
+Nothing stands in `signoff/pending`. These are known and not closed:
 
-Each sign-off miss stands in `signoff/pending` under the sign-off's key.
+- Mutants: the draw over all modules meets its bar with 26 of 30 and the control draw with 14 of 20. Survivors 18, 20,
+  23 and 26 change only a register that isolation has already cleared, which clock cycles reach idle clock trees, and a clear
+  delay beyond what the specified clocks need (`runs/r11_mutants_third_attempt.rst`).
+- Hold buffers: 5,377 cells (63,337 um2), most of them on paths between clocks that the one scan clock joins in shift
+  mode, where the three trees are balanced each on its own. Delaying the reg_clk and link_clk roots to core_clk's mean
+  arrival would remove most of them; it was not run (`runs/r10_run15_clock_tree.rst`).
+- The revision's setup margin at 7.692 ns, +0.143 ns, is held by scan flops whose clock-to-output is 1.0 to 1.4 ns under
+  their load (the RX deframer's compare, the TX framer's word select). Letting the ECO size scan flops to their
+  stronger variant, which the flow now excludes, is the next step for it (`runs/r13_release_1_0.rst`).
+- Hand-off views: the resolved output constraints lose 0.05 to 0.15 ns of slack against the block's own constraints,
+  the Liberty models' clock-to-output arcs carry no derate and leave out the exceptions given with `-through` or `-to`,
+  and no typical-corner view is written (`doc/integration.rst`, Views).
+- The ECO round and the flow's repair read the router's own extraction, which held 3.9% more capacitance than
+  sign-off's on run 14, and the flow's database holds a tenth of the kit's via resistances (`tools/README.rst`).
+- The reference model does not count line frames that arrive outside a container, which the RTL counts in
+  `RX_SEQUENCE_ERRORS`; the interface specification is silent on them.
+- CI was not run end to end from a clean checkout in this round of work; each of its steps was run on the final
+  commit's files and layouts.
