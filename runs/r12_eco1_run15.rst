@@ -110,3 +110,12 @@ The equivalence check holds ``scan_en`` and ``test_mode`` at 0 and does not judg
 (``tools/README.rst``). The round's repair read the router's own extraction, which holds more capacitance than
 sign-off's, so its margins are pessimistic rather than exact. The sign-off run above judged the draw with the bench
 before r11; the release run of the revision at the final commit judges it with the bench of r11 (r13).
+
+The revision's own targets
+--------------------------
+
+The revision's configuration holds two goals of its own: ``period_ns`` at most 7.692 and ``eco_change_share``, the
+added, removed, resized and moved cells over the base's standard cells, at most 0.03. A copy of the configuration with
+the base's functional constraints in place of its own, run on ECO round 1 of run 14 with ``--only
+lock,placement,bench,frozen,slack,goals``, failed as it should (``fail period_ns: 8 (at most 7.692)``), and the same run
+with its own constraints passed its goals.
