@@ -252,6 +252,7 @@ def main():
                                                      os.path.join(lef_dir, "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")])
     parser.add_argument("--stages", nargs="+", default=["2_floorplan", "3_place", "4_cts", "5_global_route", "6_final"],
                         help="stage names, or name=path, in flow order; the last is the final database")
+    parser.add_argument("--hold-limit", type=int, help="most hold cells (hold buffers and cells resized to delay cells)")
     args = parser.parse_args()
 
     try:
@@ -307,7 +308,14 @@ def main():
                                                     for result in results])
     stage_lines.append(["fillers"] + [f"{number(result[3][0])} / {area_text(result[3][1])}" for result in results])
     print(list_table("Cells / area (um2) of each class at each stage", header, stage_lines))
-    return 0
+
+    hold_cells = rows["hold"][0] + rows["hold_resize"][0]
+    if args.hold_limit is None:
+        return 0
+    verdict = "PASS" if hold_cells <= args.hold_limit else "FAIL"
+    print()
+    print(f"{verdict} {stage}: {number(hold_cells)} hold cells (limit {number(args.hold_limit)})")
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":

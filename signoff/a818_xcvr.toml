@@ -23,3 +23,12 @@ sdc = ["constraints/a818_xcvr.shift.sdc"]
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# the release's own targets: placed standard-cell area and workload power of the base
+[[goal]]
+figure = "cell_area_um2"
+max = 2585000
+
+[[goal]]
+figure = "power_mw"
+max = 202.18
