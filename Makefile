@@ -38,6 +38,8 @@ CENTRE_COLUMN := 120
 
 # placement and routing
 PLACE_DENSITY := 0.80
+# pins that one tie cell holds, at most: the kit's fanout limit
+TIE_GROUP_SIZE := 8
 SIGNAL_LAYERS := Metal2-Metal5
 SUPPLY_TOP_LAYER := TopMetal1
 
@@ -47,25 +49,38 @@ SUPPLY_TOP_LAYER := TopMetal1
 # rest of its branch, which put the core_clk insertion delay over 3.0 ns at the
 # slow corner's maximum RC (run 15 record).
 CLOCK_MAX_SKEW := 0.15
+# link_clk and reg_clk are delayed at their roots to core_clk's mean register
+# arrival by a chain of these, since scan shift drives all three from one clock
+CLOCK_ALIGN_CELL := sg13g2_buf_4
+# On the extracted wires of run 18 the core_clk tree ended 0.08 to 0.09 ns
+# later against the link_clk and reg_clk trees than the placement estimates
+# had it, so the chains aim that much later.
+CLOCK_ALIGN_ROUTING := 0.1
 CLOCK_TRUNK_LAYERS := Metal4-Metal5
 SRAM_CLOCK_EARLY := 0.5
 HOLD_MARGIN := 0.05
 HOLD_UNCERTAINTY := 0.05
-SRAM_HOLD_MARGIN := 0.05
+# Hold into the SRAMs read 0.101 ns or more at sign-off on run 15, where the
+# flow had repaired them to 0.05 ns on top of this extra margin, so they carry
+# no margin of their own any more.
+SRAM_HOLD_MARGIN := 0.0
 
 # routing
 # Repair on global routes keeps 0.4 ns on top of the 0.3 ns margin, and repair
 # on extracted wires 0.2 ns, for the wire load that sign-off adds.
 ROUTE_SETUP_MARGIN := 0.4
 ROUTED_SETUP_MARGIN := 0.2
+# Repair on extracted wires aims at 0.08 ns of hold, as each ECO round does.
+# At 0.05 ns it ended run 20 at -0.027 ns, which sign-off read as -0.021 ns.
+ROUTED_HOLD_MARGIN := 0.08
 ROUTE_THREADS := 8
 
 export DESIGN LANES BUILD_DIR THREADS PLATFORM_DIR TECH_LEF STDCELL_LEF SRAM_LEF STDCELL_SLOW_LIB SRAM_SLOW_LIB
-export STDCELL_FAST_LIB SRAM_FAST_LIB
+export STDCELL_FAST_LIB SRAM_FAST_LIB TIE_GROUP_SIZE
 export SDC_FILE SETUP_MARGIN UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_HALO BANK_CHANNEL
 export CENTRE_COLUMN PLACE_DENSITY SIGNAL_LAYERS SIGNOFF_SDC_DIR SIGNOFF_SDC_HELPER
-export SHIFT_SDC_FILE CLOCK_MAX_SKEW CLOCK_TRUNK_LAYERS SRAM_CLOCK_EARLY HOLD_MARGIN
-export HOLD_UNCERTAINTY SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_THREADS ROUTED_REPAIR ROUTED_SETUP_MARGIN
+export SHIFT_SDC_FILE CLOCK_MAX_SKEW CLOCK_ALIGN_CELL CLOCK_ALIGN_ROUTING CLOCK_TRUNK_LAYERS SRAM_CLOCK_EARLY
+export HOLD_MARGIN HOLD_UNCERTAINTY SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_THREADS ROUTED_REPAIR ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
 export LAYOUT_SETTINGS
 
 STAMP = $(PYTHON) scripts/stamp.py
@@ -95,13 +110,13 @@ $(BUILD_DIR)/stamps/floorplan: $(BUILD_DIR)/1_synth.v FORCE
 	  $(LAYOUT_LIBRARIES) --values $(FLOOR_SETTINGS) $(SETUP_MARGIN)
 
 $(BUILD_DIR)/stamps/place: $(BUILD_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FILE) flow/setup.tcl flow/reports.tcl flow/place.tcl flow/scan.tcl $(LAYOUT_SETTINGS) \
-	  --values $(PLACE_DENSITY) $(SIGNAL_LAYERS) $(SETUP_MARGIN)
+	@$(STAMP) $@ --files $< $(SDC_FILE) flow/setup.tcl flow/reports.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl \
+	  $(LAYOUT_SETTINGS) --values $(PLACE_DENSITY) $(TIE_GROUP_SIZE) $(SIGNAL_LAYERS) $(SETUP_MARGIN)
 
 $(BUILD_DIR)/stamps/cts: $(BUILD_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl flow/cts.tcl \
-	  --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(SETUP_MARGIN) $(CLOCK_MAX_SKEW) $(SRAM_CLOCK_EARLY) $(HOLD_MARGIN) \
-	  $(HOLD_UNCERTAINTY) $(SRAM_HOLD_MARGIN)
+	  --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(SETUP_MARGIN) $(CLOCK_MAX_SKEW) $(CLOCK_ALIGN_CELL) \
+	  $(CLOCK_ALIGN_ROUTING) $(SRAM_CLOCK_EARLY) $(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(SRAM_HOLD_MARGIN)
 
 $(BUILD_DIR)/stamps/global_route: $(BUILD_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl \
@@ -111,7 +126,7 @@ $(BUILD_DIR)/stamps/global_route: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/stamps/route: $(BUILD_DIR)/5_global_route.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl \
 	  flow/route.tcl $(ROUTED_REPAIR) --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(ROUTE_THREADS) \
-	  $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN)
+	  $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/stamps/synth
 	@mkdir -p $(BUILD_DIR)/synth $(BUILD_DIR)/logs
@@ -192,9 +207,15 @@ clock-report: $(BUILD_DIR)/6_final.odb scripts/clock_report.tcl $(VIEW_RULES)
 	  $(VIEWER) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_report_fast.txt
 
 # standard cells of the final layout by class, against synthesis, and at each stage
+# and the hold cells of the final layout against the release's limit
+HOLD_CELL_LIMIT := 3000
 area-breakdown: $(BUILD_DIR)/6_final.odb scripts/area_breakdown.py
-	$(PYTHON) scripts/area_breakdown.py --build $(BUILD_DIR) > $(BUILD_DIR)/reports/area_breakdown.rst.new
-	mv $(BUILD_DIR)/reports/area_breakdown.rst.new $(BUILD_DIR)/reports/area_breakdown.rst
+	status=0; \
+	$(PYTHON) scripts/area_breakdown.py --build $(BUILD_DIR) --hold-limit $(HOLD_CELL_LIMIT) \
+	  > $(BUILD_DIR)/reports/area_breakdown.rst.new || status=1; \
+	mv $(BUILD_DIR)/reports/area_breakdown.rst.new $(BUILD_DIR)/reports/area_breakdown.rst; \
+	tail -1 $(BUILD_DIR)/reports/area_breakdown.rst; \
+	exit $$status
 
 # IR feed points of the sign-off configuration
 power-sources: $(BUILD_DIR)/2_floorplan.odb scripts/power_sources.py
@@ -283,7 +304,8 @@ VIEW_STDCELL_LIB_slow := $(STDCELL_SLOW_LIB)
 VIEW_SRAM_LIB_slow := $(SRAM_SLOW_LIB)
 VIEW_STDCELL_LIB_fast := $(STDCELL_FAST_LIB)
 VIEW_SRAM_LIB_fast := $(SRAM_FAST_LIB)
-VIEW_SCRIPTS := flow/views.tcl flow/resolve_sdc.tcl scripts/pin_order.py scripts/block_sdc.tcl scripts/manifest.py
+VIEW_SCRIPTS := flow/views.tcl flow/resolve_sdc.tcl scripts/pin_order.py scripts/block_sdc.tcl scripts/manifest.py \
+  scripts/model_check.tcl scripts/model_check.py
 # the timer that reads the resolved constraints with the block's Liberty model alone
 BLOCK_TIMER := sta
 VIEWS_DIR := $(BUILD_DIR)/handoff
@@ -315,6 +337,27 @@ BUILD_DIR=$(1) VIEWS_DIR=$(2) VIEW_CORNER=$(3) VIEW_STEP=timing VIEW_SDC=$(2)/$(
   | tee $(1)/handoff_logs/timing_$(3).log
 endef
 
+# output arrivals of each timing model against the block's netlist and SPEF, under the resolved functional
+# constraints of its corner, whose derates the model's arcs take in a top level that reads them
+# $(1) layout folder, $(2) views folder, $(3) corner
+MODEL_TOLERANCE := 0.01
+define model_check
+mkdir -p $(1)/handoff_logs/model_check
+for view in flat model; do \
+  VIEWS_DIR=$(2) VIEW_CORNER=$(3) CHECK_VIEW=$$view STDCELL_LIB=$(VIEW_STDCELL_LIB_$(3)) SRAM_LIB=$(VIEW_SRAM_LIB_$(3)) \
+    CHECK_SDC=$(2)/$(DESIGN).func.$(3).sdc WRAPPER=$(1)/handoff_logs/block_sdc/$(DESIGN)_top.v \
+    OUT_DIR=$(1)/handoff_logs/model_check $(BLOCK_TIMER) -no_init -no_splash -exit scripts/model_check.tcl \
+    > $(1)/handoff_logs/model_check/$$view.$(3).log 2>&1 \
+    || { echo "model check: FAIL the $$view session stopped, see $(1)/handoff_logs/model_check"; exit 1; }; \
+done
+for check in max min; do \
+  $(PYTHON) scripts/model_check.py --flat $(1)/handoff_logs/model_check/flat.$(3).$$check.json \
+    --model $(1)/handoff_logs/model_check/model.$(3).$$check.json --label "$(DESIGN)_$(3).lib, $$check" \
+    --tolerance $(MODEL_TOLERANCE) \
+    | tee -a $(1)/handoff_logs/model_check/summary.txt; \
+done
+endef
+
 # $(1) layout folder, $(2) views folder, $(3) functional constraints
 define revision_views
 rm -rf $(2)
@@ -330,6 +373,9 @@ done
 VIEWS_DIR=$(2) WORK_DIR=$(1)/handoff_logs/block_sdc VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(VIEW_MODES)" \
   STA="$(BLOCK_TIMER)" $(BLOCK_TIMER) -no_init -no_splash -exit scripts/block_sdc.tcl 2>&1 \
   | tee $(1)/handoff_logs/block_sdc.log
+rm -f $(1)/handoff_logs/model_check/summary.txt
+$(call model_check,$(1),$(2),slow)
+$(call model_check,$(1),$(2),fast)
 endef
 
 views: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(VIEW_RULES) $(VIEW_SCRIPTS)
@@ -459,6 +505,27 @@ SIGNOFF_ECO_OUT := build/signoff_eco
 # --record after a change that moves the figures, --release for a release
 SIGNOFF_FLAGS ?=
 
+# workload power of a sign-off run by group and by clock, from that run's own table of instance power
+POWER_CLOCKS := core_clk link_clk reg_clk
+SIGNOFF_FIGURE = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])'
+
+# $(1) layout folder, $(2) sign-off folder, $(3) revision
+define power_groups
+$(PYTHON) scripts/power_groups.py --instances $(2)/power/instances.tsv --def $(1)/6_final.def \
+  --liberty $(STDCELL_TYPICAL_LIB) $(SRAM_TYPICAL_LIB) --clocks $(POWER_CLOCKS) \
+  --title "Workload power of $(3) by group and clock (mW), typical corner" \
+  --power-mw $$($(SIGNOFF_FIGURE) $(2)/report.json power_mw) > $(1)/reports/power_groups.rst.new
+mv $(1)/reports/power_groups.rst.new $(1)/reports/power_groups.rst
+cat $(1)/reports/power_groups.rst
+endef
+
+.PHONY: power-groups eco-power-groups
+power-groups: scripts/power_groups.py
+	$(call power_groups,$(BUILD_DIR),$(SIGNOFF_OUT),the base)
+
+eco-power-groups: scripts/power_groups.py
+	$(call power_groups,$(ECO_DIR),$(SIGNOFF_ECO_OUT),the revision)
+
 # CI: the bench with coverage and mutants, the flow through detailed routing,
 # the early sign-off of the placement, the reset isolation bench, the floorplan
 # check, sign-off's layout and timing checks against the pending list, and the
@@ -478,13 +545,16 @@ ci-layout:
 
 # every level from a clean checkout to GDS, the ECO included, then the whole sign-off of both revisions, the
 # project's checks on each and the hand-off views; every part runs, and the target fails if any part failed
+# The project's checks, the ECO round and the hand-off views run beside the base's sign-off run, which reads only the
+# base's final layout; the two sign-off runs go one after the other for memory.
 signoff: route gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k checks equivalence || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & base_run=$$!; \
+	$(MAKE) -k checks equivalence eco eco-checks eco-equivalence handoff || status=1; \
+	wait $$base_run || status=1; \
+	cat $(SIGNOFF_OUT).log; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) -k eco-checks eco-equivalence || status=1; \
-	$(MAKE) -k handoff worst-paths area-breakdown || status=1; \
+	$(MAKE) -k worst-paths area-breakdown power-groups eco-power-groups || status=1; \
 	exit $$status
 
 clean:

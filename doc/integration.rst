@@ -149,6 +149,20 @@ functional constraints of the revision time core_clk at 7.692 ns with 0.24 ns of
 
 Each timing model is written in a session that holds its corner alone, from that corner's SPEF and its resolved
 functional constraints. Its setup and hold arcs carry the derates of the constraints, 0.95 early and 1.05 late. Its
-clock-to-output arcs do not, as the slow model of run 14 showed, whose arcs from core_clk were the same with and without
-the derates. The model leaves out the path exceptions given with ``-through`` or ``-to``, among them the 7.5 ns bounds
-between the clocks.
+clock-to-output arcs and the clock tree paths on its clock pins (``min_clock_tree_path``, ``max_clock_tree_path``)
+carry none. The top level must therefore time the model with propagated clocks and apply sign-off's derates to cell
+delays, as the resolved constraints do::
+
+   set_propagated_clock [all_clocks]
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+
+Each output's arrival is then one clock tree path and one arc of the model, both derated as the block's own clock and
+data paths are. The top level must not derate the model's setup and hold checks again (``-cell_check``). The
+hand-off compares the two for every output: ``make handoff`` times each model under the wrapper that
+``scripts/block_sdc.tcl`` writes, with the resolved functional constraints of its corner, against the block's netlist
+and SPEF under the same constraints (``scripts/model_check.tcl``), and fails where an output's latest or earliest
+arrival differs by more than 10 ps (``scripts/model_check.py``). On release 1.0's base the model lay 0 to 8 ps later
+than the netlist at the slow corner for the latest arrivals and within 2 ps elsewhere; without the two derate commands
+it lay 0.14 to 0.24 ns early on the latest arrivals and as much late on the earliest, and the check failed. The model
+leaves out the path exceptions given with ``-through`` or ``-to``, among them the 7.5 ns bounds between the clocks.

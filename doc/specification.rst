@@ -238,7 +238,18 @@ The tree builder's skew bound of 0.15 ns, its reserve for routing included, keep
 over its limit (run record r10). The SRAM clock pins are hung higher on their branches, about 0.5 ns ahead of their
 capture flops. link_clk enters at the middle of the east edge and runs along the east strip, and reg_clk enters on the
 north edge. The insertion delay of core_clk is at most 3.0 ns at the slow corner, and the pixel-port registers are
-built to lie within 300 ps of their mean arrival. ``make clock-report`` measures both on the final layout at each
+built to lie within 300 ps of their mean arrival.
+
+In scan shift one tester clock drives all three clock pins, so every data path between the trees has a hold check, and
+the capture pulse reaches each tree at that tree's latency. The link_clk and reg_clk trees are shallower than core_clk's,
+and each is delayed at its root by a chain of sg13g2_buf_4 between its port and the tree, until its mean register
+arrival is that of core_clk, plus 0.1 ns for what routing adds to the larger tree (run record r14). The chains put about
+0.4 ns (link_clk) and 0.6 ns (reg_clk) on those clocks' latency at the slow corner. The functional mode does not see
+the change except in latency: the crossings are bounded with clock latency ignored, and the port budgets count from the
+mean arrival at the port registers.
+
+Every flop has a reset pin, and the 5,736 flops without a reset have it tied high. The constants come from tie cells
+placed by location, one for each group of at most 8 pins, with no buffer between a tie cell and its pins. ``make clock-report`` measures both on the final layout at each
 corner, extracted with the RC at which sign-off reads that corner.
 
 The block grid uses Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps, with its pins on

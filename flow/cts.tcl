@@ -79,6 +79,17 @@ clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# one scan clock, three trees
+# In scan shift the tester drives core_clk, link_clk and reg_clk from one
+# clock, so every path between the trees is timed against their difference.
+# The tree builder balances each tree on its own, and the link_clk and
+# reg_clk trees are shallower than core_clk's. A chain of buffers between
+# each of their ports and its tree's root delays that tree until its mean
+# register arrival meets core_clk's, to the nearest stage. Routing adds more
+# to the core_clk tree than to the smaller ones, so the chains aim that much
+# later.
+align_clock_roots core_clk {link_clk reg_clk} $::env(CLOCK_ALIGN_CELL) $::env(CLOCK_ALIGN_ROUTING)
+
 proc arrival {pin} {
   get_property $pin arrival_max_rise
 }

@@ -25,11 +25,18 @@ global_route -congestion_report_file $build_dir/reports/5_global_route_congestio
 # Routed wires load drivers more than the estimates did, so load and slew
 # keep a margin under their limits.
 # Setup repair on global routes keeps a further margin for what detailed
-# routing and extraction add.
+# routing and extraction add. Hold is left to the repair after the tree and
+# the one on extracted wires: global routes put the trees' arrivals up to
+# 0.3 ns away from their extracted values, and hold repair here added 2,528
+# buffers to run 15 where the worst hold slack was +0.001 ns.
 estimate_parasitics -global_routing
+free_test_inputs
 repair_design -case_ports -cap_margin 30 -slew_margin 20
+read_constraints $::env(SETUP_MARGIN)
+read_shift_mode
+keep_sram_hold_margin
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -congestion_report_file $build_dir/reports/5_global_route_congestion.rpt
 

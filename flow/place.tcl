@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/scan.tcl
+source flow/ties.tcl
 
 read_db $build_dir/2_floorplan.odb
 read_constraints $::env(SETUP_MARGIN)
@@ -12,6 +13,9 @@ if {$::env(LAYOUT_SETTINGS) ne ""} {
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# constants from nearby tie cells, not through buffer trees
+regroup_ties $::env(TIE_GROUP_SIZE)
 
 stitch_scan_chains
 
