@@ -16,3 +16,9 @@ run 15,2026-12-25,3,GDS,107191,+0.625,0,+0.100,none,0,83.7,"whole run from a cle
 eco 1 on run 15,2026-12-25,3,GDS (ECO round on run 15),107191,+0.141 (7.692 ns; 1.12 x capacitance),0,+0.121,none,0,83.8,"whole run at 7.692 ns from a clean checkout: 29 passed, open mutants (bench before r11); setup +0.143, hold +0.081, frozen 5 of 5, goals 5 of 5, drc and lvs clean; 796 cells changed (0.57%)",r12_eco1_run15.rst
 release 1.0 base,2026-12-26,3,GDS (run 15),107191,,,,,,83.7,"signoff run --release at c4d07ed: SIGNOFF PASS, 30 passed; setup +0.130, hold +0.070; mutants 26 of 30 and 14 of 20",r13_release_1_0.rst
 release 1.0 revision,2026-12-26,3,GDS (ECO round 1 on run 15),107191,,,,,,83.8,"signoff run --release at c4d07ed: SIGNOFF PASS, 31 passed; setup +0.143 at 7.692 ns, hold +0.081; frozen 5 of 5, goals 5 of 5",r13_release_1_0.rst
+run 16,2026-12-26,3,GDS,107191,+0.579,0,+0.060,none,0,,"not run; 4,031 hold cells, 2,606,137 um2 placed; link_clk and reg_clk chained to core_clk's mean, tie cells by location",r14_hold_ties_release_1_1.rst
+run 17,2026-12-26,3,GDS,107191,+0.543,0,+0.086,none,0,83.3,"not run; 3,249 hold cells, 2,591,114 um2; no hold repair on global routes",r14_hold_ties_release_1_1.rst
+run 18,2026-12-26,3,GDS,107191,+0.490,0,+0.079,none,0,82.7,"not run; 3,457 hold cells, 2,561,880 um2; tie nets kept from repair, no extra SRAM hold margin",r14_hold_ties_release_1_1.rst
+run 19,2026-12-26,3,GDS,107191,+0.675,0,+0.080,none,0,82.6,"signoff --only: setup +0.122, hold +0.054, clocks 16 of 16, power 201.95 mW; electrical fails (slew 3.054 ns at 14 scan-enable pins); 2,223 hold cells, 2,553,928 um2",r14_hold_ties_release_1_1.rst
+run 20,2026-12-26,3,GDS,107191,+0.633,0,-0.027,none,0,82.5,"signoff --only: setup +0.063, hold -0.021, electrical 19 of 19; 1,035 hold cells, 2,548,183 um2",r14_hold_ties_release_1_1.rst
+run 21,2026-12-26,3,GDS (route stage of run 20 again),107191,+0.632,0,+0.067,none,0,82.5,"signoff --only: setup +0.062, hold +0.011, electrical 19 of 19, clocks 16 of 16; 1,249 hold cells, 2,550,237 um2",r14_hold_ties_release_1_1.rst

@@ -4,35 +4,35 @@ a818_xcvr,bench_idle_to_ns,33280
 a818_xcvr,bench_lane_mpixel_s,137.37
 a818_xcvr,bench_power_from_ns,126456
 a818_xcvr,bench_power_to_ns,156088
-a818_xcvr,cell_area_um2,2.61161e+06
+a818_xcvr,cell_area_um2,2.55024e+06
 a818_xcvr,core_area_um2,5.27345e+06
 a818_xcvr,die_area_um2,5.37546e+06
 a818_xcvr,excepted_endpoints,4640
 a818_xcvr,exceptions,8
-a818_xcvr,hold_slack_ns,0.070321
+a818_xcvr,hold_slack_ns,0.010525
 a818_xcvr,max_delays_ns,7.5
 a818_xcvr,period_ns,8
-a818_xcvr,power_mw,202.183
-a818_xcvr,setup_slack_ns,0.129514
+a818_xcvr,power_mw,201.725
+a818_xcvr,setup_slack_ns,0.062344
 a818_xcvr,synth_cells,115005
 a818_xcvr,timed_endpoints,137542
-a818_xcvr,wire_length_um,7.74213e+06
+a818_xcvr,wire_length_um,7.80202e+06
 a818_xcvr_eco,bench_idle_from_ns,17286
 a818_xcvr_eco,bench_idle_to_ns,33280
 a818_xcvr_eco,bench_lane_mpixel_s,137.37
 a818_xcvr_eco,bench_power_from_ns,126456
 a818_xcvr_eco,bench_power_to_ns,156088
-a818_xcvr_eco,cell_area_um2,2.61666e+06
+a818_xcvr_eco,cell_area_um2,2.5506e+06
 a818_xcvr_eco,core_area_um2,5.27345e+06
 a818_xcvr_eco,die_area_um2,5.37546e+06
-a818_xcvr_eco,eco_change_share,0.00573603
+a818_xcvr_eco,eco_change_share,0.000479118
 a818_xcvr_eco,excepted_endpoints,4640
 a818_xcvr_eco,exceptions,8
-a818_xcvr_eco,hold_slack_ns,0.080674
+a818_xcvr_eco,hold_slack_ns,0.0104
 a818_xcvr_eco,max_delays_ns,7.5
 a818_xcvr_eco,period_ns,7.692
-a818_xcvr_eco,power_mw,206.968
-a818_xcvr_eco,setup_slack_ns,0.143395
+a818_xcvr_eco,power_mw,206.406
+a818_xcvr_eco,setup_slack_ns,0.187515
 a818_xcvr_eco,synth_cells,115005
 a818_xcvr_eco,timed_endpoints,137542
-a818_xcvr_eco,wire_length_um,7.75266e+06
+a818_xcvr_eco,wire_length_um,7.80112e+06
