@@ -188,14 +188,22 @@ fails on an unreadable row, a table whose rows differ from its header's count, o
 ``flow/resolve_sdc.tcl`` fails when a resolved constraint file still holds ``source``, the sign-off helper, a reference
 pin or an object of the layout's inside, or no clock or port delay. ``scripts/block_sdc.tcl`` reads each resolved file
 in a timer that has the block's Liberty model alone, and fails on any warning or error or when no path is timed.
-``scripts/manifest.py`` fails on a missing, empty or unexpected file.
+``scripts/manifest.py`` fails on a missing, empty or unexpected file. ``scripts/model_check.tcl`` times every output of
+the block at each corner twice under the resolved functional constraints, once on the netlist and SPEF and once through
+the timing model under that wrapper, and ``scripts/model_check.py`` fails where an output's latest or earliest arrival
+differs by more than 10 ps, where an output is timed in one view only, or on a report that it cannot read.
 
 Records
 -------
 
 ``make area-breakdown`` (``scripts/area_breakdown.py``) classes every standard cell of each stage's DEF against the
 synthesized netlist, and fails on a master that the LEF lacks, a component line that it does not understand, or classes
-that do not add up to the placed total. ``make worst-paths`` (``scripts/worst_paths.tcl`` and ``.py``) tabulates the
+that do not add up to the placed total. It also fails when the final layout holds more than 3,000 hold cells (hold
+buffers and cells resized to delay cells), the limit of release 1.1. ``make power-groups`` and ``make eco-power-groups``
+(``scripts/power_groups.py``) break a sign-off run's workload power down by clock tree, registers, combinational logic
+and SRAMs, and by the clock that drives each, from that run's own table of instance power and the final DEF; they fail
+when the table does not add up to the run's ``power_mw`` within 0.01 mW, when an instance of the table is not in the
+DEF or the DEF has one that the table lacks, or when a cell is not in the Liberty. ``make worst-paths`` (``scripts/worst_paths.tcl`` and ``.py``) tabulates the
 worst setup paths at the slow corner and hold paths at the fast corner of each mode, on the hand-off parasitics, and
 fails on a report that it cannot read or that holds no path.
 
@@ -256,3 +264,14 @@ Each check was run once on a bad input and failed as shown.
    * - ``worst-paths``
      - an empty report, a report with no path, and a report of hold paths read as setup
      - ``FAIL ... is no timing report``, ``FAIL ... holds no path``, ``FAIL ...: a max path in a report of min paths``
+   * - ``area-breakdown``
+     - release 1.0's final layout, against the hold-cell limit
+     - ``FAIL 6_final: 5,377 hold cells (limit 3,000)``
+   * - ``power-groups``
+     - release 1.0's instance power against a total of 202.0 mW, the table cut at a line boundary, and one instance
+       renamed
+     - ``table total 202.183170 mW differs from sign-off 202.000000 mW``, ``80860 DEF components are not in the power
+       table``, ``1 instances of the power table are not in the DEF``
+   * - model check in ``handoff``
+     - release 1.0's slow model timed with its resolved constraints less the two ``set_timing_derate`` lines
+     - ``model check: FAIL no derate, max: 319 outputs, model minus netlist -0.2400 to -0.1400 ns``

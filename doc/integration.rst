@@ -4,8 +4,9 @@ Integration notes
 ``a818_xcvr`` is delivered as a hard block of the display controller, built with ``LANES = 3``, in two revisions with
 the same outline, pins, clock tree and power grid. The base runs core_clk at 125 MHz (8.0 ns) and the revision, made
 from the base's routed database by the ECO round of ``make eco``, at 130 MHz (7.692 ns). Each is judged by its own
-sign-off configuration, ``signoff/a818_xcvr.toml`` and ``signoff/a818_xcvr_eco.toml``. Release 1.0 signs off the base
-at core_clk 8.0 ns and the revision at 7.692 ns, and the results of its runs are in the README. The ports, registers
+sign-off configuration, ``signoff/a818_xcvr.toml`` and ``signoff/a818_xcvr_eco.toml``. Release 1.1 signs off the base
+at core_clk 8.0 ns and the revision at 7.692 ns, and the results of its runs are in the README. Its clock trees and
+every stage after them differ from release 1.0's, so its views replace release 1.0's in full. The ports, registers
 and reset behaviour are given in the interface specification.
 
 Outline and pins
@@ -51,19 +52,20 @@ Clocks
      - latency at the fast corner (minimum RC)
    * - ``core_clk``
      - 8.0 ns, 7.692 ns in the revision
-     - mean 2.360 ns, insertion delay 2.695 ns
-     - mean 1.076 ns, insertion delay 1.302 ns
+     - mean 2.391 ns, insertion delay 2.851 ns
+     - mean 1.070 ns, insertion delay 1.364 ns
    * - ``link_clk``
      - 9.411 ns, from the SerDes, asynchronous to the others
-     - mean 2.169 ns
-     - mean 1.020 ns
+     - mean 2.426 ns
+     - mean 1.092 ns
    * - ``reg_clk``
      - 20.0 ns, asynchronous to the others
-     - mean 1.906 ns
-     - mean 0.842 ns
+     - mean 2.411 ns
+     - mean 1.059 ns
 
-Each mean is the clock's mean arrival at its port registers in the base's final sign-off run, which the port budgets
-count from. The core_clk insertion delay is the latest arrival at any of its sinks (``make clock-report``), at most
+Each mean is the clock's mean arrival at its port registers in the base's final views, midway between early and late
+at the reference register that the resolved constraints name, which the port budgets count from. The link_clk and
+reg_clk trees are delayed at their roots to core_clk's arrival, since the tester's scan clock drives all three. The core_clk insertion delay is the latest arrival at any of its sinks (``make clock-report``), at most
 3.0 ns at the slow corner. All figures include the constraints' 5% derates, and the revision's tree is the base's.
 The pixel-port registers lie within 300 ps of their mean. Every clock's tree is built inside the block, so the top
 level delivers each clock to its pin only.
@@ -162,7 +164,8 @@ data paths are. The top level must not derate the model's setup and hold checks 
 hand-off compares the two for every output: ``make handoff`` times each model under the wrapper that
 ``scripts/block_sdc.tcl`` writes, with the resolved functional constraints of its corner, against the block's netlist
 and SPEF under the same constraints (``scripts/model_check.tcl``), and fails where an output's latest or earliest
-arrival differs by more than 10 ps (``scripts/model_check.py``). On release 1.0's base the model lay 0 to 8 ps later
-than the netlist at the slow corner for the latest arrivals and within 2 ps elsewhere; without the two derate commands
-it lay 0.14 to 0.24 ns early on the latest arrivals and as much late on the earliest, and the check failed. The model
+arrival differs by more than 10 ps (``scripts/model_check.py``). On release 1.1 the models lay 0 to 9 ps later than the
+netlist at the slow corner for the latest arrivals, and within 2 ps for the earliest and at the fast corner, on all 319
+outputs of both revisions. On release 1.0's slow model without the two derate commands the latest arrivals lay 0.14 to
+0.24 ns early and the earliest as much late, and the check failed. The model
 leaves out the path exceptions given with ``-through`` or ``-to``, among them the 7.5 ns bounds between the clocks.

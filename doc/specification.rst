@@ -243,10 +243,11 @@ built to lie within 300 ps of their mean arrival.
 In scan shift one tester clock drives all three clock pins, so every data path between the trees has a hold check, and
 the capture pulse reaches each tree at that tree's latency. The link_clk and reg_clk trees are shallower than core_clk's,
 and each is delayed at its root by a chain of sg13g2_buf_4 between its port and the tree, until its mean register
-arrival is that of core_clk, plus 0.1 ns for what routing adds to the larger tree (run record r14). The chains put about
-0.4 ns (link_clk) and 0.6 ns (reg_clk) on those clocks' latency at the slow corner. The functional mode does not see
-the change except in latency: the crossings are bounded with clock latency ignored, and the port budgets count from the
-mean arrival at the port registers.
+arrival is that of core_clk, plus 0.1 ns for what routing adds to the larger tree (run record r14). Against release
+1.0 the chains add 0.26 ns (link_clk) and 0.51 ns (reg_clk) to the mean arrival at those clocks' port registers at the
+slow corner, and 0.07 and 0.22 ns at the fast corner. The functional mode sees the change only in latency: the
+crossings are bounded with clock latency ignored, and the port budgets count from the mean arrival at the port
+registers.
 
 Every flop has a reset pin, and the 5,736 flops without a reset have it tied high. The constants come from tie cells
 placed by location, one for each group of at most 8 pins, with no buffer between a tie cell and its pins. ``make clock-report`` measures both on the final layout at each
