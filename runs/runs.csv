@@ -21,4 +21,7 @@ run 17,2026-12-26,3,GDS,107191,+0.543,0,+0.086,none,0,83.3,"not run; 3,249 hold 
 run 18,2026-12-26,3,GDS,107191,+0.490,0,+0.079,none,0,82.7,"not run; 3,457 hold cells, 2,561,880 um2; tie nets kept from repair, no extra SRAM hold margin",r14_hold_ties_release_1_1.rst
 run 19,2026-12-26,3,GDS,107191,+0.675,0,+0.080,none,0,82.6,"signoff --only: setup +0.122, hold +0.054, clocks 16 of 16, power 201.95 mW; electrical fails (slew 3.054 ns at 14 scan-enable pins); 2,223 hold cells, 2,553,928 um2",r14_hold_ties_release_1_1.rst
 run 20,2026-12-26,3,GDS,107191,+0.633,0,-0.027,none,0,82.5,"signoff --only: setup +0.063, hold -0.021, electrical 19 of 19; 1,035 hold cells, 2,548,183 um2",r14_hold_ties_release_1_1.rst
-run 21,2026-12-26,3,GDS (route stage of run 20 again),107191,+0.632,0,+0.067,none,0,82.5,"signoff --only: setup +0.062, hold +0.011, electrical 19 of 19, clocks 16 of 16; 1,249 hold cells, 2,550,237 um2",r14_hold_ties_release_1_1.rst
+run 21,2026-12-26,3,GDS (route stage of run 20 again; rebuilt from a clean checkout),107191,+0.632,0,+0.067,none,0,82.5,"whole run from a clean checkout: SIGNOFF PASS, 29 passed; setup +0.062, hold +0.011, 201.73 mW, 2,550,237 um2; 1,249 hold cells",r15_release_1_1.rst
+eco 1 on run 21,2026-12-26,3,GDS (ECO round on run 21),107191,+0.109 (7.692 ns; 1.12 x capacitance),0,+0.080,none,0,82.5,"whole run at 7.692 ns from a clean checkout: SIGNOFF PASS, 30 passed; setup +0.188, hold +0.010, 206.41 mW, frozen 5 of 5, goals 5 of 5; 61 cells changed (0.04%)",r15_release_1_1.rst
+release 1.1 base,2026-12-26,3,GDS (run 21),107191,,,,,,82.5,"signoff run --release at 0cce17d: SIGNOFF PASS, 30 passed; setup +0.062, hold +0.011; 201.73 mW, 2,550,237 um2",r15_release_1_1.rst
+release 1.1 revision,2026-12-26,3,GDS (ECO round 1 on run 21),107191,,,,,,82.5,"signoff run --release at 0cce17d: SIGNOFF PASS, 31 passed; setup +0.188 at 7.692 ns, hold +0.010; frozen 5 of 5, goals 5 of 5",r15_release_1_1.rst

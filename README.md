@@ -13,17 +13,24 @@ The block is built with `LANES = 3`, the lane count that brings the synthesized 
 core_clk at 125 MHz (8.0 ns), and the ECO revision at 130 MHz (7.692 ns), made from the base's routed database by one
 scripted ECO round.
 
-![Routed layout of run 15](runs/layout.png)
+![Routed layout of run 21, the base of release 1.1](runs/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is built from commit c4d07ed, and both revisions are signed off. The release run of
+Release 1.1 is built from commit 0cce17d, and both revisions are signed off. The release run of
 `signoff/a818_xcvr.toml` gave SIGNOFF PASS for the base at core_clk 8.0 ns (30 checks passed), and that of
-`signoff/a818_xcvr_eco.toml` gave SIGNOFF PASS for the revision at 7.692 ns (31 passed, its frozen check and its own
-goals included). Each release run is a whole `signoff run --release` with every check and the release bars, against the
-figures that `make signoff SIGNOFF_FLAGS=--record` recorded from a clean checkout. That run rebuilt both layouts from
-the RTL, byte for byte those of run 15 and its ECO round. The project's own checks pass on both layouts, and
-`signoff/pending` is empty (`runs/r13_release_1_0.rst`).
+`signoff/a818_xcvr_eco.toml` gave SIGNOFF PASS for the revision at 7.692 ns (31 passed, its frozen check and its
+own goals included). Each release run is a whole `signoff run --release`, against the figures that
+`make signoff SIGNOFF_FLAGS=--record` recorded from a clean checkout, which rebuilt both layouts from the RTL. The
+project's own checks pass on both layouts, and `signoff/pending` is empty (`runs/r15_release_1_1.rst`).
+
+Release 1.1 rebuilds the clock trees and every stage after them, with the RTL, outline, pins, SRAM placement and power
+grid of release 1.0. The link_clk and reg_clk trees are delayed at their roots to core_clk's arrival, since scan shift
+drives the three from one clock; hold is no longer repaired on global routes; tie-offs come from tie cells placed by
+location; and the ECO round was run again on the new base. Hold cells went from 5,377 to 1,249 and the placed
+standard-cell area from 2,611,615 um2 to 2,550,237 um2 (`runs/r14_hold_ties_release_1_1.rst`).
+
+Release 1.0 was built from commit c4d07ed. A checkout of that commit and `make signoff` rebuild it and its sign-off.
 
 The views of both revisions are rebuilt from a checkout by `make handoff`, which builds the layouts that it needs, or
 with everything else by `make signoff`. They go to `build/a818_xcvr/handoff` (base) and `build/a818_xcvr_eco/handoff`
@@ -37,42 +44,46 @@ without buffers and ties, 2,011,157 um2 of standard-cell area).
 ## Targets and results
 
 Figures are from the runs named in `runs/runs.csv`: the whole sign-off of each revision in `make signoff` from a clean
-checkout (run 15 and its ECO round, `runs/r13_release_1_0.rst`), the release runs at the release commit, and the
-project's checks on the same layouts at commit 1ec758d, whose scripts and bench the release commit holds unchanged.
-Both revisions share the RTL, the bench and the clock tree.
+checkout (run 21 and its ECO round, `runs/r15_release_1_1.rst`), the project's checks of that run, and the release runs
+at the release commit. Both revisions share the RTL, the bench and the clock tree. The three targets of release 1.1
+(hold cells, placed area, workload power) are goals of the base's sign-off configuration and a limit of
+`make area-breakdown`.
 
 | target | limit | base, 125 MHz | revision, 130 MHz | judged by |
 |---|---|---|---|---|
 | lane throughput (`bench_lane_mpixel_s`) | at least 129.6 Mpixel/s | 137.37 | 137.37 | sign-off bench |
-| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.130 ns at 8.0 ns | +0.143 ns at 7.692 ns | sign-off slack |
-| hold, slow and fast corners, both modes | slack at least 0 | +0.070 ns | +0.081 ns | sign-off slack |
+| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.062 ns at 8.0 ns | +0.188 ns at 7.692 ns | sign-off slack |
+| hold, slow and fast corners, both modes | slack at least 0 | +0.011 ns | +0.010 ns | sign-off slack |
+| hold cells (hold buffers and resizing to delay cells) | at most 3,000 (release 1.0: 5,377) | 1,249 | 1,274 | `make area-breakdown` |
+| placed standard-cell area | at most 2,585,000 um2 (release 1.0: 2,611,615) | 2,550,237 um2 | 2,550,602 um2 | sign-off goals |
+| workload power (typical corner) | at most 202.18 mW for the base (release 1.0's) | 201.73 mW | 206.41 mW (workload at 7.692 ns) | sign-off goals; `make power-groups` |
 | core_clk period of the revision | at most 7.692 ns | not applicable | 7.692 ns | sign-off goals |
-| ECO size | at most 3% of standard cells, no flop added | not applicable | 796 cells (0.57%), no flop; sign-off share 0.0057 | `make eco-changes`; sign-off goals |
+| ECO size | at most 3% of standard cells, no flop added | not applicable | 61 cells (0.04%), no flop; sign-off share 0.0005 | `make eco-changes`; sign-off goals |
 | frozen base (logic, pins, pin order, outline, clock tree) | unchanged | not applicable | 0 changes (frozen 5 of 5) | sign-off frozen |
-| workload power (typical corner) | recorded | 202.18 mW | 206.97 mW (workload at 7.692 ns) | sign-off power |
-| idle standard-cell power over workload | at most 15% | 10.2% | 10.0% at 7.692 ns | `make idle-power` |
-| core_clk insertion delay, slow corner (maximum RC) | at most 3.0 ns | 2.695 ns (fast 1.302 ns) | 2.699 ns (fast 1.305 ns) | `make clock-report` |
-| pixel-port register spread | 300 ps built (500 ps sign-off) | 173 ps slow, 132 ps fast | 172 ps slow, 132 ps fast | `make clock-report` |
+| idle standard-cell power over workload | at most 15% | 9.7% | 9.4% at 7.692 ns | `make idle-power` |
+| core_clk insertion delay, slow corner (maximum RC) | at most 3.0 ns | 2.851 ns (fast 1.364 ns) | 2.851 ns (fast 1.364 ns) | `make clock-report` |
+| pixel-port register spread | 300 ps built (500 ps sign-off) | 118 ps slow, 78 ps fast | 115 ps slow, 79 ps fast | `make clock-report` |
 | clock tree, slew, skew at port registers | sign-off limits | met (clocks 16 of 16) | met (clocks 16 of 16) | sign-off clocks |
 | crossings | every crossing listed and of its scheme | 11 of 11 | 11 of 11 | sign-off crossings |
-| reset isolation of the crossings (review case C2) | no register of a running side disturbed | passed | same RTL | `make reset-isolation` |
+| reset isolation of the crossings (review case C2) | no register of a running side disturbed | passed | passed | `make reset-isolation` |
 | outline | 1.3:1 rectangle at 62% start | 2033.60 x 2643.32 um (5,375,455.552 um2) | same | sign-off goals |
 | routing | Metal1 to Metal5 signals, TopMetal1 supply, no TopMetal2 | met (routing 6 of 6); no TopMetal2 shape | met (routing 6 of 6); no TopMetal2 shape | sign-off routing; `make gds-layers` |
 | scan | 16 chains within one flop | 16 chains of 1,526 to 1,527 flops, shift simulated | the same | `make scan-shift` |
-| control outputs after reset | never unknown | none unknown (four-state) | same RTL | `make reset-x` |
+| control outputs after reset | never unknown | none unknown (four-state) | the same | `make reset-x` |
 | equivalence of the routed netlist | proved | equivalent (sign-off equiv 6 of 6; `make equivalence`) | equivalent (sign-off equiv 6 of 6; `make eco-equivalence`) | sign-off equiv; `make equivalence`, `make eco-equivalence` |
 | bench, coverage | pass; 90% lines and branches | pass (15 of 15); 98.4% lines, 96.4% branches | same RTL and bench | sign-off bench, coverage |
 | mutants | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 | 26 of 30 and 14 of 20 | sign-off mutants |
-| static IR drop per rail | at most 2.5% | 0.074% | 0.075% | sign-off ir |
+| static IR drop per rail | at most 2.5% | 0.098% | 0.102% | sign-off ir |
 | LVS, DRC | clean, no waiver | 10 of 10, 3 of 3 | 10 of 10, 3 of 3 | sign-off lvs, drc |
+| timing models against the netlist | every output within 10 ps | 319 outputs, model 0 to 8 ps later (slow), within 2 ps (fast) | 319 outputs, model 0 to 9 ps later (slow), within 2 ps (fast) | `make handoff` |
 
 ## Size
 
 The first synthesis at four lanes gave 152,613 cells, of which 142,075 are neither buffers nor ties, against the
 planned 110,000. Lane count moves the size most, and three lanes give 107,191 (run 14's synthesis), so the block is
 built with `LANES = 3` (`runs/r01_first_synthesis.rst`). The specification's size check takes its basis from twice the
-planned size (cells = 220000). After scan, clock trees and repair the base holds 140,864 standard cells (2.612 mm2) and
-is 83.7% full; `runs/r10_run15_clock_tree.rst` breaks the growth down by class.
+planned size (cells = 220000). After scan, clock trees and repair the base of release 1.1 holds 135,666 standard cells
+(2.550 mm2) and is 82.5% full; `make area-breakdown` breaks the growth down by class (`runs/r15_release_1_1.rst`).
 
 ## Repository
 
@@ -101,8 +112,10 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage each, each redone only when its inputs' content changed |
 | `make eco` | the ECO round to 130 MHz on the routed base, with its change count (`make eco-changes`) |
 | `make checks`, `make eco-checks` | the project's own checks on the base's or the revision's layout |
-| `make handoff` | both revisions' views into `build/a818_xcvr/handoff` and `build/a818_xcvr_eco/handoff`: GDS, netlist, LEF abstract, DEF, pin order, SPEF and Liberty at the slow and fast corners, stand-alone SDC of each mode at each corner, the ECO change list and a manifest (`doc/integration.rst`, Views) |
-| `make signoff` | the whole flow from a clean checkout to GDS, the ECO included, then `signoff run` of both revisions, the project's checks on each, the hand-off views, the worst-path tables and the area breakdown; `SIGNOFF_FLAGS=--record` records the figures |
+| `make handoff` | both revisions' views into `build/a818_xcvr/handoff` and `build/a818_xcvr_eco/handoff`: GDS, netlist, LEF abstract, DEF, pin order, SPEF and Liberty at the slow and fast corners, stand-alone SDC of each mode at each corner, the ECO change list and a manifest, and each timing model's output arrivals against the netlist (`doc/integration.rst`, Views) |
+| `make area-breakdown` | the base's standard cells by class against synthesis; fails above 3,000 hold cells |
+| `make power-groups`, `make eco-power-groups` | a sign-off run's workload power by group and by clock, from that run's instance power |
+| `make signoff` | the whole flow from a clean checkout to GDS, the ECO included, then `signoff run` of both revisions, the project's checks on each, the hand-off views, the worst-path tables, the area breakdown and the power tables; `SIGNOFF_FLAGS=--record` records the figures |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make picture` | the layout picture |
 
@@ -110,21 +123,27 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
 Nothing stands in `signoff/pending`. These are known and not closed:
 
+- The base's hold slack at sign-off is +0.011 ns and its setup slack +0.062 ns, against +0.070 and +0.130 ns in release
+  1.0. The worst setup path is lane 2's TX framer word select into `out_data`, and the worst hold path a scan-chain step
+  in the TX buffer. The routed repair aims at 0.08 ns of hold on the router's own extraction; with 0.05 ns it left a miss
+  of -0.021 ns at sign-off (run 20, `runs/r14_hold_ties_release_1_1.rst`).
+- Workload power is 201.73 mW against the 202.18 mW target. Registers and clock trees draw four fifths of it, and this
+  release leaves them as they were, so the margin is 0.45 mW.
+- The chains at the link_clk and reg_clk roots aim 0.1 ns past core_clk's mean to allow for what routing adds to the
+  larger tree, a figure measured on run 18 and not derived; 212 hold cells are left on paths between the clocks.
+- The revision's sign-off in the clean run was started by hand beside the checks, with make's own command, and make's
+  own call of it was stopped (`runs/r15_release_1_1.rst`).
 - Mutants: the draw over all modules meets its bar with 26 of 30 and the control draw with 14 of 20. Survivors 18, 20,
   23 and 26 change only a register that isolation has already cleared, which clock cycles reach idle clock trees, and a clear
   delay beyond what the specified clocks need (`runs/r11_mutants_third_attempt.rst`).
-- Hold buffers: 5,377 cells (63,337 um2), most of them on paths between clocks that the one scan clock joins in shift
-  mode, where the three trees are balanced each on its own. Delaying the reg_clk and link_clk roots to core_clk's mean
-  arrival would remove most of them; it was not run (`runs/r10_run15_clock_tree.rst`).
-- The revision's setup margin at 7.692 ns, +0.143 ns, is held by scan flops whose clock-to-output is 1.0 to 1.4 ns under
-  their load (the RX deframer's compare, the TX framer's word select). Letting the ECO size scan flops to their
-  stronger variant, which the flow now excludes, is the next step for it (`runs/r13_release_1_0.rst`).
 - Hand-off views: the resolved output constraints lose 0.05 to 0.15 ns of slack against the block's own constraints,
-  the Liberty models' clock-to-output arcs carry no derate and leave out the exceptions given with `-through` or `-to`,
-  and no typical-corner view is written (`doc/integration.rst`, Views).
+  the timing models leave out the exceptions given with `-through` or `-to` and need the top level's derates on their
+  clock-to-output arcs and clock tree paths, and no typical-corner view is written (`doc/integration.rst`, Views).
 - The ECO round and the flow's repair read the router's own extraction, which held 3.9% more capacitance than
   sign-off's on run 14, and the flow's database holds a tenth of the kit's via resistances (`tools/README.rst`).
 - The reference model does not count line frames that arrive outside a container, which the RTL counts in
   `RX_SEQUENCE_ERRORS`; the interface specification is silent on them.
-- CI was not run end to end from a clean checkout in this round of work; each of its steps was run on the final
-  commit's files and layouts.
+- CI (`.ci/run`) was not run as a whole in this round of work. Its steps were run one by one on the clean build of
+  commit 669be20, whose flow the release commit holds unchanged: the model tests (122 passed), the early sign-off (4
+  passed), the floorplan check, `make ci-layout` (9 passed), and the bench, coverage, mutants, flow and equivalence
+  check within `make signoff`.
