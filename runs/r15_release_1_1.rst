@@ -10,7 +10,9 @@ and recorded its figures, and beside that run the project's checks and the equiv
 on it with its change count, the revision's checks and equivalence check, and the hand-off views of both revisions.
 The revision's whole sign-off was started by hand once its layout existed, with make's own command and ``--out
 build/signoff_eco_record``, so that it ran beside the revision's checks and not after them; make's own call of it was
-stopped as it began. The worst-path tables, the area breakdown and the power tables were then made by make.
+stopped as it began, so make ended with a failure. Make then wrote the worst-path tables, the area breakdown and the
+base's power table; its table of the revision's power failed for want of the stopped run's folder, and was made again
+with ``make eco-power-groups SIGNOFF_ECO_OUT=build/signoff_eco_record``.
 The release runs of both configurations, with every check and the release bars, ran at commit 0cce17d, which
 holds the record of the clean run, on the layouts of the clean build.
 
