@@ -345,7 +345,7 @@ three-lane outline that the specification's limits hold.
    * - core, solved for 1.3:1 and rounded to whole sites (0.48 um) and rows (3.78 um)
      - 2326.08 x 3031.56 um, 7.052 mm2
    * - die, with the 10 um margin
-     - 2346.08 x 3051.56 um, 7,159,264 um2 or 7.159 mm2 (height to width 1.3007)
+     - 2346.08 x 3051.56 um, 7,159,203.88 um2 or 7.159 mm2 (height to width 1.3007)
 
 The rows begin at the first whole site and row inside the margin, so the placed core holds 801 rows of 4,845 sites, and
 each band is a quarter of their height.
@@ -354,9 +354,8 @@ The table of the three-lane outline in the section Floorplan labelled its 2,011,
 ties. That label was wrong, since the figure includes them, and it is corrected there. The three-lane outline is
 unchanged.
 
-The four-lane outline is not yet a goal of the specification's limits. Until it joins them as a goal on
-``die_area_um2``, it is held by this section and by the floorplan check, which compares the die with the outline fixed
-for each configuration.
+The four-lane outline is a goal of the specification's limits, ``die_area_um2`` between 7,159,000 and 7,160,000 um2.
+The floorplan check also compares the die with the outline fixed for each configuration.
 
 Floorplan
 ~~~~~~~~~

@@ -52,7 +52,7 @@ without them, which was corrected.
   columns: west strip 318.3 um, RX pairs, centre 120.0 um, TX pairs, east strip 318.3 um
   bands: 756.94 um, mirrored; a pair with its 90.0 um channel and halos needs 492.68 um, leaving 264.26 um
 
-The outline, 2346.08 x 3051.56 um (7,159,264 um2), is fixed from this synthesis. It stands in the specification and in
+The outline, 2346.08 x 3051.56 um (7,159,203.88 um2), is fixed from this synthesis. It stands in the specification and in
 ``OUTLINE`` of ``configs/a818_xcvr4.mk``, which the floorplan check compares with the die; it is not yet a goal of the
 specification's limits.
 
