@@ -31,55 +31,64 @@ SDC_FILE ?= constraints/$(CONSTRAINTS).func.sdc
 SHIFT_SDC_FILE ?= constraints/$(CONSTRAINTS).shift.sdc
 
 # synthesis and repair aim core_clk 0.3 ns under its 8.0 ns sign-off period
-SETUP_MARGIN := 0.3
+SETUP_MARGIN ?= 0.3
 
 # floorplan
-UTILIZATION := 0.62
-ASPECT_RATIO := 1.3
-CORE_MARGIN := 10
-MACRO_HALO := 10
-CHANNEL_HALO := 3
-BANK_CHANNEL := 90
-CENTRE_COLUMN := 120
+UTILIZATION ?= 0.62
+ASPECT_RATIO ?= 1.3
+CORE_MARGIN ?= 10
+MACRO_HALO ?= 10
+CHANNEL_HALO ?= 3
+BANK_CHANNEL ?= 90
+CENTRE_COLUMN ?= 120
 
 # placement and routing
-PLACE_DENSITY := 0.80
+PLACE_DENSITY ?= 0.80
 # pins that one tie cell holds, at most: the kit's fanout limit
-TIE_GROUP_SIZE := 8
-SIGNAL_LAYERS := Metal2-Metal5
-SUPPLY_TOP_LAYER := TopMetal1
+TIE_GROUP_SIZE ?= 8
+SIGNAL_LAYERS ?= Metal2-Metal5
+SUPPLY_TOP_LAYER ?= TopMetal1
+
+# spare cells, in the configurations that ask for them
+# The flow spreads the groups to 135 um from any point of the placement area,
+# which the floorplan check holds to 150 um on the placed cells.
+SPARE_SCRIPT ?=
+SPARE_DISTANCE ?= 135
+SPARE_DISTANCE_LIMIT ?= 150
 
 # clock trees and timing repair behind them
 # The tree builder's skew bound includes its reserve for routing. At 0.25 ns it
 # left the gated branches 0.8 ns apart and one leaf cluster 0.2 ns after the
 # rest of its branch, which put the core_clk insertion delay over 3.0 ns at the
 # slow corner's maximum RC (run 15 record).
-CLOCK_MAX_SKEW := 0.15
+CLOCK_MAX_SKEW ?= 0.15
 # link_clk and reg_clk are delayed at their roots to core_clk's mean register
 # arrival by a chain of these, since scan shift drives all three from one clock
-CLOCK_ALIGN_CELL := sg13g2_buf_4
+CLOCK_ALIGN_CELL ?= sg13g2_buf_4
 # On the extracted wires of run 18 the core_clk tree ended 0.08 to 0.09 ns
 # later against the link_clk and reg_clk trees than the placement estimates
 # had it, so the chains aim that much later.
-CLOCK_ALIGN_ROUTING := 0.1
-CLOCK_TRUNK_LAYERS := Metal4-Metal5
-SRAM_CLOCK_EARLY := 0.5
-HOLD_MARGIN := 0.05
-HOLD_UNCERTAINTY := 0.05
+CLOCK_ALIGN_ROUTING ?= 0.1
+CLOCK_TRUNK_LAYERS ?= Metal4-Metal5
+SRAM_CLOCK_EARLY ?= 0.5
+HOLD_MARGIN ?= 0.05
+HOLD_UNCERTAINTY ?= 0.05
 # Hold into the SRAMs read 0.101 ns or more at sign-off on run 15, where the
 # flow had repaired them to 0.05 ns on top of this extra margin, so they carry
 # no margin of their own any more.
-SRAM_HOLD_MARGIN := 0.0
+SRAM_HOLD_MARGIN ?= 0.0
 
 # routing
 # Repair on global routes keeps 0.4 ns on top of the 0.3 ns margin, and repair
 # on extracted wires 0.2 ns, for the wire load that sign-off adds.
-ROUTE_SETUP_MARGIN := 0.4
-ROUTED_SETUP_MARGIN := 0.2
+ROUTE_SETUP_MARGIN ?= 0.4
+ROUTED_SETUP_MARGIN ?= 0.2
 # Repair on extracted wires aims at 0.08 ns of hold, as each ECO round does.
 # At 0.05 ns it ended run 20 at -0.027 ns, which sign-off read as -0.021 ns.
-ROUTED_HOLD_MARGIN := 0.08
-ROUTE_THREADS := 8
+ROUTED_HOLD_MARGIN ?= 0.08
+ROUTE_THREADS ?= 8
+# 1: extraction on routed wires takes the technology LEF's via resistances
+EXTRACT_LEF_VIAS ?= 0
 
 export DESIGN LANES BUILD_DIR THREADS PLATFORM_DIR TECH_LEF STDCELL_LEF SRAM_LEF STDCELL_SLOW_LIB SRAM_SLOW_LIB
 export STDCELL_FAST_LIB SRAM_FAST_LIB TIE_GROUP_SIZE
@@ -87,7 +96,8 @@ export SDC_FILE SETUP_MARGIN UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHA
 export CENTRE_COLUMN PLACE_DENSITY SIGNAL_LAYERS SIGNOFF_SDC_DIR SIGNOFF_SDC_HELPER
 export SHIFT_SDC_FILE CLOCK_MAX_SKEW CLOCK_ALIGN_CELL CLOCK_ALIGN_ROUTING CLOCK_TRUNK_LAYERS SRAM_CLOCK_EARLY
 export HOLD_MARGIN HOLD_UNCERTAINTY SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_THREADS ROUTED_REPAIR ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
-export LAYOUT_SETTINGS SYNTH_PARAMETERS HIER_PREFIX MIRROR_LANES CLOCK_SPINE_SCRIPT CLOCK_SPINE_CELL
+export EXTRACT_LEF_VIAS
+export LAYOUT_SETTINGS SYNTH_PARAMETERS HIER_PREFIX MIRROR_LANES CLOCK_SPINE_SCRIPT CLOCK_SPINE_CELL SPARE_SCRIPT SPARE_DISTANCE
 
 STAMP = $(PYTHON) scripts/stamp.py
 LIBRARIES := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEF) $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIB)
@@ -103,8 +113,19 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 global-route: $(BUILD_DIR)/5_global_route.odb
-route: $(BUILD_DIR)/6_final.odb
+route: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/settings.txt
 gds: $(BUILD_DIR)/6_final.gds
+
+# the settings that a configuration may set, as this run used them, for its record
+SHARED_SETTINGS := SETUP_MARGIN UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_HALO BANK_CHANNEL CENTRE_COLUMN \
+  PLACE_DENSITY TIE_GROUP_SIZE SIGNAL_LAYERS SUPPLY_TOP_LAYER SPARE_SCRIPT SPARE_DISTANCE SPARE_DISTANCE_LIMIT \
+  CLOCK_MAX_SKEW CLOCK_ALIGN_CELL CLOCK_ALIGN_ROUTING CLOCK_TRUNK_LAYERS SRAM_CLOCK_EARLY HOLD_MARGIN HOLD_UNCERTAINTY \
+  SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTE_THREADS EXTRACT_LEF_VIAS \
+  CLOCK_SPINE_SCRIPT CLOCK_SPINE_CELL MIRROR_LANES OUTLINE ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FILL_SHARE \
+  ECO_REPAIR_ROUNDS ECO_SHARE_LIMIT ECO_RC_SCALE
+$(BUILD_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$(SHARED_SETTINGS),"$(name) = $($(name))") > $@
 
 # stamps change only with the content of their inputs
 $(BUILD_DIR)/stamps/synth: FORCE
@@ -117,7 +138,8 @@ $(BUILD_DIR)/stamps/floorplan: $(BUILD_DIR)/1_synth.v FORCE
 
 $(BUILD_DIR)/stamps/place: $(BUILD_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) flow/setup.tcl flow/reports.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl \
-	  $(LAYOUT_SETTINGS) --values $(PLACE_DENSITY) $(TIE_GROUP_SIZE) $(SIGNAL_LAYERS) $(SETUP_MARGIN)
+	  $(LAYOUT_SETTINGS) $(SPARE_SCRIPT) --values $(PLACE_DENSITY) $(TIE_GROUP_SIZE) $(SIGNAL_LAYERS) $(SETUP_MARGIN) \
+	  $(if $(SPARE_SCRIPT),$(SPARE_DISTANCE))
 
 $(BUILD_DIR)/stamps/cts: $(BUILD_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl flow/cts.tcl \
@@ -131,8 +153,8 @@ $(BUILD_DIR)/stamps/global_route: $(BUILD_DIR)/4_cts.odb FORCE
 
 $(BUILD_DIR)/stamps/route: $(BUILD_DIR)/5_global_route.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl \
-	  flow/route.tcl $(ROUTED_REPAIR) --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(ROUTE_THREADS) \
-	  $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN)
+	  flow/route.tcl flow/via_resistance.tcl $(ROUTED_REPAIR) --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(ROUTE_THREADS) \
+	  $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN) $(EXTRACT_LEF_VIAS)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/stamps/synth
 	@mkdir -p $(BUILD_DIR)/synth $(BUILD_DIR)/logs
@@ -167,7 +189,8 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 	  --lanes $(LANES) --mirror-lanes $(MIRROR_LANES) --outline $(OUTLINE) --signal-layers $(SIGNAL_LAYERS) \
 	  --supply-top-layer $(SUPPLY_TOP_LAYER) \
 	  --stdcell-lef $(STDCELL_LEF) --area-report $(BUILD_DIR)/reports/2_floorplan_area.txt --macro-halo $(MACRO_HALO) \
-	  --channel-halo $(CHANNEL_HALO) --bank-channel $(BANK_CHANNEL)
+	  --channel-halo $(CHANNEL_HALO) --bank-channel $(BANK_CHANNEL) \
+	  --spare-distance $(if $(SPARE_SCRIPT),$(SPARE_DISTANCE_LIMIT),0)
 
 # the picture shows the final layout once it exists, else the placement
 PICTURE_STAGE := $(if $(wildcard $(BUILD_DIR)/6_final.def),6_final,3_place)
@@ -224,7 +247,7 @@ clock-budget: scripts/clock_budget.tcl
 
 # standard cells of the final layout by class, against synthesis, and at each stage
 # and the hold cells of the final layout against the release's limit
-HOLD_CELL_LIMIT := 3000
+HOLD_CELL_LIMIT ?= 3000
 area-breakdown: $(BUILD_DIR)/6_final.odb scripts/area_breakdown.py
 	status=0; \
 	$(PYTHON) scripts/area_breakdown.py --build $(BUILD_DIR) --hold-limit $(HOLD_CELL_LIMIT) \
@@ -245,15 +268,15 @@ power-sources: $(BUILD_DIR)/2_floorplan.odb scripts/power_sources.py
 # 125 MHz layout, which the stages above rebuild from this checkout.
 ECO_DIR := build/$(DESIGN)_eco
 ECO_SDC_FILE := constraints/$(CONSTRAINTS)_eco.func.sdc
-ECO_ROUNDS := 1
-ECO_SETUP_MARGIN := 0.05
-ECO_HOLD_MARGIN := 0.08
-ECO_FILL_SHARE := 0.001
-ECO_REPAIR_ROUNDS := 3
-ECO_SHARE_LIMIT := 0.03
+ECO_ROUNDS ?= 1
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.08
+ECO_FILL_SHARE ?= 0.001
+ECO_REPAIR_ROUNDS ?= 3
+ECO_SHARE_LIMIT ?= 0.03
 # Sign-off extracts the slow corner at maximum RC, with 12% more capacitance
 # than the kit's rules, so the rounds extract with rules scaled to match.
-ECO_RC_SCALE := 1.12
+ECO_RC_SCALE ?= 1.12
 ECO_RCX_RULES := $(ECO_DIR)/rcx_slow.rules
 export ECO_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FILL_SHARE ECO_REPAIR_ROUNDS ECO_REPAIR ECO_RCX_RULES
 
@@ -267,7 +290,8 @@ define eco_round
 $(ECO_DIR)/stamps/eco$(1): $(2) $(ECO_RCX_RULES) FORCE
 	@mkdir -p $(ECO_DIR)/stamps
 	@$(STAMP) $$@ --files $(2) $(ECO_RCX_RULES) $(ECO_SDC_FILE) $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl \
-	  flow/reports.tcl flow/timing.tcl flow/eco.tcl $(ECO_REPAIR) --values $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+	  flow/reports.tcl flow/timing.tcl flow/eco.tcl flow/via_resistance.tcl $(ECO_REPAIR) --values $(ECO_SETUP_MARGIN) \
+	  $(ECO_HOLD_MARGIN) $(EXTRACT_LEF_VIAS) \
 	  $(ECO_FILL_SHARE) $(ECO_REPAIR_ROUNDS) $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS)
 
 $(ECO_DIR)/7_eco$(1).odb: $(ECO_DIR)/stamps/eco$(1)
@@ -407,6 +431,33 @@ eco-views: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds $(VIEW_RULES) $(VIEW_SC
 
 handoff: views eco-views
 
+# both blocks in one chip: the base views of the three-lane and the four-lane block read together, netlists, LEF
+# abstracts and Liberty models into one OpenROAD session and the GDS files into one layout, each view set as its
+# manifest gives it
+TWO_BLOCKS_DIR := build/two_blocks
+THREE_LANE_VIEWS := build/a818_xcvr/handoff
+FOUR_LANE_VIEWS := build/a818_xcvr4/handoff
+# port bits of each block, from the interface specification (Ports, Four-lane configuration)
+THREE_LANE_PORTS := 681
+FOUR_LANE_PORTS := 868
+configured_outline = $(shell sed -n 's/^OUTLINE := //p' configs/$(1).mk)
+
+.PHONY: two-blocks
+two-blocks: scripts/two_blocks.py scripts/two_blocks.tcl scripts/two_blocks_gds.py
+	rm -rf $(TWO_BLOCKS_DIR)
+	$(PYTHON) scripts/two_blocks.py --work $(TWO_BLOCKS_DIR) \
+	  --block a818_xcvr $(THREE_LANE_PORTS) $(call configured_outline,a818_xcvr) $(THREE_LANE_VIEWS) \
+	  --block a818_xcvr4 $(FOUR_LANE_PORTS) $(call configured_outline,a818_xcvr4) $(FOUR_LANE_VIEWS)
+	status=0; \
+	WORK_DIR=$(TWO_BLOCKS_DIR) $(VIEWER) scripts/two_blocks.tcl > $(TWO_BLOCKS_DIR)/timer.log 2>&1 \
+	  || { status=1; grep -q '^two blocks: FAIL' $(TWO_BLOCKS_DIR)/timer.log || tail -5 $(TWO_BLOCKS_DIR)/timer.log; }; \
+	grep '^two blocks' $(TWO_BLOCKS_DIR)/timer.log || true; \
+	$(PYTHON_EXE) scripts/two_blocks_gds.py --work $(TWO_BLOCKS_DIR) > $(TWO_BLOCKS_DIR)/layout.log 2>&1 \
+	  || { status=1; grep -q '^two blocks: FAIL' $(TWO_BLOCKS_DIR)/layout.log || tail -5 $(TWO_BLOCKS_DIR)/layout.log; }; \
+	cat $(TWO_BLOCKS_DIR)/layout.log; \
+	[ $$status = 0 ] && echo "two blocks: PASS" || echo "two blocks: FAIL"; \
+	exit $$status
+
 # worst setup paths at the slow corner and worst hold paths at the fast one, by mode, on the hand-off parasitics
 PATH_COUNT := 5
 WORST_PATHS_DIR = $(1)/reports/worst_paths
@@ -469,7 +520,7 @@ RTL_IN_ORDER := $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILE
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 .PHONY: checks scan-shift reset-x reset-isolation gds-layers idle-power model test-model ci ci-layout signoff \
-  signoff-revisions signoff-base
+  signoff-three-lane signoff-levels
 
 checks: scan-shift reset-x reset-isolation gds-layers idle-power clock-report
 
@@ -584,35 +635,33 @@ ci-layout:
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,constrained,exceptions,sdc,slack \
 	  --out build/ci_layout_$(DESIGN)
 
-# every level from a clean checkout to GDS, then the whole sign-off of each, the project's checks on each and the
-# hand-off views; every part runs, and the target fails if any part failed
-# The three-lane block is rebuilt with its revision and compared with release 1.1. The four-lane block has no
-# revision yet, so only its base is signed off.
+# the four-lane base and revision from a clean checkout to GDS, the whole sign-off of each, the project's checks on
+# each, the hand-off views, the worst-path tables, the area breakdown and the power tables; then the three-lane
+# block rebuilt and compared with release 1.1. Every part runs, and the target fails if any part failed.
 signoff:
 	status=0; \
-	$(MAKE) DESIGN=a818_xcvr signoff-revisions || status=1; \
+	$(MAKE) DESIGN=a818_xcvr4 signoff-levels || status=1; \
+	$(MAKE) DESIGN=a818_xcvr route gds eco || status=1; \
 	$(MAKE) release-compare || status=1; \
-	$(MAKE) DESIGN=a818_xcvr4 signoff-base || status=1; \
 	exit $$status
 
-# The project's checks, the ECO round and the hand-off views run beside the base's sign-off run, which reads only the
-# base's final layout; the two sign-off runs go one after the other for memory.
-signoff-revisions: route gds
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & base_run=$$!; \
-	$(MAKE) -k checks equivalence eco eco-checks eco-equivalence handoff || status=1; \
-	wait $$base_run || status=1; \
-	cat $(SIGNOFF_OUT).log; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) -k worst-paths area-breakdown power-groups eco-power-groups || status=1; \
-	exit $$status
+# the three-lane base and revision, each signed off whole with the bench of this checkout
+signoff-three-lane:
+	$(MAKE) DESIGN=a818_xcvr signoff-levels
 
-# the base alone, with the project's checks after the sign-off run for memory
-signoff-base: route gds
+# One sign-off run at a time, with nothing large beside it: a four-lane run held 40 GB of the machine's 47 at its
+# peak. Each run's time and peak memory go beside its log.
+run_signoff = /usr/bin/time -v -o $(2).time signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) > $(2).log 2>&1; \
+  result=$$?; cat $(2).log; grep -E "Elapsed|Maximum resident" $(2).time; exit $$result
+
+signoff-levels: route gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
-	cat $(SIGNOFF_OUT).log; \
+	$(MAKE) eco || status=1; \
+	( $(call run_signoff,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT)) ) || status=1; \
 	$(MAKE) -k checks equivalence area-breakdown power-groups || status=1; \
+	( $(call run_signoff,signoff/$(DESIGN)_eco.toml,$(SIGNOFF_ECO_OUT)) ) || status=1; \
+	$(MAKE) -k eco-checks eco-equivalence eco-power-groups handoff || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	exit $$status
 
 clean:

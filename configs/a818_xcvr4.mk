@@ -19,3 +19,11 @@ MIRROR_LANES := 1
 # lane taps and root gate branches placed ahead of the core_clk tree
 CLOCK_SPINE_SCRIPT := flow/clock_spine.tcl
 CLOCK_SPINE_CELL := sg13g2_buf_16
+
+# spare cells for a later metal-only change, about 1% of the cells
+SPARE_SCRIPT := flow/spares.tcl
+
+# Extraction on routed wires takes the technology LEF's via resistances, as
+# sign-off's does. The four-lane core_clk trunk is long enough for the
+# difference to hide hold misses at the fast corner (run 23).
+EXTRACT_LEF_VIAS := 1

@@ -32,10 +32,14 @@ proc add_clock_buffer {name driver_net x y sinks} {
 # lane taps on the port net
 set port_net [[$block findBTerm core_clk] getNet]
 set lane_sinks {}
+set spare_sinks {}
+set tap_x {}
 foreach term [clock_sinks $port_net] {
   set name [string map {\\ {}} [[$term getInst] getName]]
   if {[regexp {u_lane\[(\d+)\]} $name -> lane]} {
     dict lappend lane_sinks $lane $term
+  } elseif {[regexp {^spare_lane(\d+)_} $name -> lane]} {
+    dict lappend spare_sinks $lane $term
   }
 }
 set gate_cells {}
@@ -45,8 +49,20 @@ dict for {lane sinks} $lane_sinks {
   set x [expr {[tcl::mathop::+ {*}[lmap gate $gates { microns [lindex [$gate getLocation] 0] }]] / 2.0}]
   set y [expr {[tcl::mathop::+ {*}[lmap gate $gates { microns [lindex [$gate getLocation] 1] }]] / 2.0 + 8.0}]
   add_clock_buffer "clock_tap_lane$lane" $port_net $x $y $sinks
+  dict set tap_x $lane $x
   lappend gate_cells {*}$gates
   puts [format "clock spine: lane %d tap at (%.1f, %.1f) for %d sinks" $lane $x $y [llength $sinks]]
+}
+
+# Spare flops hang on a tap of their own in their band's centre, since on the
+# lane's tap their tree across the band put the root gates, and every tree
+# behind them, 0.23 ns later (run 24 at the tree stage).
+dict for {lane sinks} $spare_sinks {
+  set ys [lmap term $sinks { microns [lindex [[$term getInst] getLocation] 1] }]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  add_clock_buffer "clock_tap_spare_lane$lane" $port_net [dict get $tap_x $lane] $y $sinks
+  puts [format "clock spine: lane %d spare tap at (%.1f, %.1f) for %d sinks" $lane [dict get $tap_x $lane] $y \
+    [llength $sinks]]
 }
 
 # one branch per side of the centre column at each root gate

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/timing.tcl
+source flow/via_resistance.tcl
 
 # one round of the ECO to 130 MHz, on the database of the round before
 set round $::env(ECO_ROUND)
@@ -13,6 +14,7 @@ read_constraints 0.0
 read_shift_mode
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
 keep_sram_hold_margin
+restore_via_resistances
 
 # the start, on wires extracted as sign-off reads the slow corner
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES) -for_timing

@@ -17,6 +17,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # constants from nearby tie cells, not through buffer trees
 regroup_ties $::env(TIE_GROUP_SIZE)
 
+# spare cells, ahead of the chains that take their flops
+if {$::env(SPARE_SCRIPT) ne ""} {
+  source $::env(SPARE_SCRIPT)
+}
+
 stitch_scan_chains
 
 # a buffer at every port that switches, then design rules and setup against

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/timing.tcl
+source flow/via_resistance.tcl
 
 read_db $build_dir/5_global_route.odb
 set ::clock_tree_built 1
@@ -24,6 +25,7 @@ detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -verbose 1
 if {$::env(ROUTED_REPAIR) ne ""} {
   read_constraints $::env(SETUP_MARGIN)
   read_shift_mode
+  restore_via_resistances
   source $::env(ROUTED_REPAIR)
   read_constraints 0.0
   read_shift_mode
@@ -33,6 +35,7 @@ check_antennas -report_file $build_dir/reports/6_route_antennas.rpt
 save_stage 6_final
 
 # timing on extracted wires
+restore_via_resistances
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_stage_timing 6_final
 report_clock_arrivals 6_final

@@ -13,6 +13,9 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LOCKUP = re.compile(r"^sg13g2_dllrq")
 BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 TEST_MODE_GATE = re.compile(r"^sg13g2_and2")
+SPARE = re.compile(r"^spare_lane(\d+)_(\d+)_")
+SPARE_MIX = {"sg13g2_nand2": 2, "sg13g2_nor2": 2, "sg13g2_inv": 2, "sg13g2_mux2": 1, "sg13g2_xor2": 1,
+             "sg13g2_a21oi": 1, "sg13g2_sdfrbpq": 1}
 
 
 def read_lef_sizes(paths):
@@ -67,6 +70,8 @@ def main():
     parser.add_argument("--bank-channel", type=float, required=True)
     parser.add_argument("--signal-layers", required=True)
     parser.add_argument("--supply-top-layer", required=True)
+    parser.add_argument("--spare-distance", type=float, default=0.0,
+                        help="largest distance in um from the placement area to a spare group, 0 for none")
     args = parser.parse_args()
 
     report = Report()
@@ -378,6 +383,67 @@ def main():
         report.check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
     missing = len(scan_flops - visited)
     report.check(missing == 0, f"every scan flop on a chain ({missing} not)")
+
+    # spare cells
+    groups = defaultdict(list)
+    for name, (master, x, y, orientation) in components.items():
+        match = SPARE.match(name.replace("\\", ""))
+        if match and x is not None and master in sizes:
+            width, height = sizes[master]
+            groups[(int(match.group(1)), int(match.group(2)))].append((master, x + width / 2, y + height / 2))
+    if args.spare_distance <= 0:
+        report.check(not groups, f"no spare cells in this configuration ({len(groups)} groups)")
+    else:
+        report.check(len(groups) > 0, f"{len(groups)} spare groups")
+        mix = defaultdict(int)
+        incomplete = []
+        outside = []
+        centres = []
+        for (lane, index), cells in sorted(groups.items()):
+            kinds = defaultdict(int)
+            for master, _, _ in cells:
+                kinds[re.sub(r"_\d+$", "", master)] += 1
+                mix[master] += 1
+            if any(kinds[kind] != count for kind, count in SPARE_MIX.items()):
+                incomplete.append(f"lane {lane} group {index}")
+            x = sum(cell[1] for cell in cells) / len(cells)
+            y = sum(cell[2] for cell in cells) / len(cells)
+            centres.append((x, y))
+            if min(args.lanes - 1, max(0, math.floor((core_top - y) / band))) != lane:
+                outside.append(f"lane {lane} group {index}")
+        report.check(not incomplete, f"every spare group holds its ten cells ({', '.join(incomplete[:4])})")
+        report.check(not outside, f"every spare group in its lane's band ({', '.join(outside[:4])})")
+        spare_area = sum(sizes[master][0] * sizes[master][1] * count for master, count in mix.items())
+        print(f"     spare cells: {sum(mix.values())}, {spare_area:.0f} um2, "
+              + ", ".join(f"{count} {master}" for master, count in sorted(mix.items())))
+        # largest distance from the placement area (the rows, cut around the SRAMs, where no placement blockage
+        # covers any of their height), sampled every 10 um along every row, to a group's centre
+        bucket = 100.0
+        buckets = defaultdict(list)
+        for x, y in centres:
+            buckets[(int(x // bucket), int(y // bucket))].append((x, y))
+        farthest = (0.0, None)
+        step = 10.0
+        for row_x, row_y, sites, site_width in rows:
+            y = row_y + row_height / 2
+            x = row_x + step / 2
+            while x < row_x + sites * site_width:
+                if not any(box[0] <= x <= box[2] and box[1] < row_y + row_height and box[3] > row_y for box in hard):
+                    nearest = math.inf
+                    reach = 0
+                    while (nearest == math.inf or nearest > reach * bucket) and reach <= 40:
+                        reach += 1
+                        for i in range(int(x // bucket) - reach, int(x // bucket) + reach + 1):
+                            for j in range(int(y // bucket) - reach, int(y // bucket) + reach + 1):
+                                for gx, gy in buckets.get((i, j), ()):
+                                    nearest = min(nearest, math.hypot(gx - x, gy - y))
+                    if nearest > farthest[0]:
+                        farthest = (nearest, (x, y))
+                x += step
+        where = f" at ({farthest[1][0]:.0f}, {farthest[1][1]:.0f})" if farthest[1] else ""
+        report.check(farthest[0] <= args.spare_distance,
+                     f"every point of the placement area within {args.spare_distance:.0f} um of a spare group "
+                     f"(farthest {farthest[0]:.1f} um{where})")
 
     if report.failures:
         print(f"floorplan check: {len(report.failures)} failures")
