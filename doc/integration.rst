@@ -7,7 +7,8 @@ from the base's routed database by the ECO round of ``make eco``, at 130 MHz (7.
 sign-off configuration, ``signoff/a818_xcvr.toml`` and ``signoff/a818_xcvr_eco.toml``. Release 1.1 signs off the base
 at core_clk 8.0 ns and the revision at 7.692 ns, and the results of its runs are in the README. Its clock trees and
 every stage after them differ from release 1.0's, so its views replace release 1.0's in full. The ports, registers
-and reset behaviour are given in the interface specification.
+and reset behaviour are given in the interface specification. The four-lane block ``a818_xcvr4`` is described in
+section Four-lane block.
 
 Outline and pins
 ----------------
@@ -169,3 +170,320 @@ netlist at the slow corner for the latest arrivals, and within 2 ps for the earl
 outputs of both revisions. On release 1.0's slow model without the two derate commands the latest arrivals lay 0.14 to
 0.24 ns early and the earliest as much late, and the check failed. The model
 leaves out the path exceptions given with ``-through`` or ``-to``, among them the 7.5 ns bounds between the clocks.
+
+Four-lane block
+---------------
+
+``a818_xcvr4`` is the top module that holds ``a818_xcvr`` with ``LANES = 4`` as ``u_xcvr`` and nothing else, so every
+instance name in its netlist, SPEF and resolved constraints starts with ``u_xcvr.``. ``make DESIGN=a818_xcvr4`` builds
+it into ``build/a818_xcvr4``, and ``signoff/a818_xcvr4.toml`` judges it. Its clocks, modes, port names, port budgets,
+resets and register map are those of the three-lane block, with every per-lane bus four lanes wide (interface
+specification, section Ports). The figures of this section come from run 23, the block's first full pass, and each
+names it. Run 23 is not signed off, since its whole sign-off failed on mutants and record, and its figures will be
+replaced by those of the run that closes the block. The 130 MHz revision ``a818_xcvr4_eco`` is not built yet, so
+every figure here is the base's at core_clk 8.0 ns.
+
+Four-lane outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 2346.08 x 3051.56 um (run 23). Signal pins are on Metal3 on the west and east edges and on
+Metal2 on the north and south edges, by interface as in the three-lane block. The core is cut into four lane bands of
+equal height, lane 0 at the north, and adjacent bands are mirrored. Lanes 0 and 2 have their TX pins in the upper half
+of their band and their RX pins in the lower half, and lanes 1 and 3 the other way round. ``a818_xcvr4.pins.csv`` of
+the hand-off gives each pin's edge, layer and position.
+
+.. list-table:: Pins by edge, run 23
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - west
+     - ``s_pix_*`` and ``m_pix_*`` of every lane
+     - 428
+   * - east
+     - ``ser_tx_data`` and ``ser_rx_data`` of every lane, ``link_clk`` at the middle of the edge (y 1525.86 um)
+     - 321
+   * - north
+     - ``core_clk`` at the middle of the edge (x 1173.12 um), and ``csr_*``, ``reg_clk``, ``rst_core_n``,
+       ``rst_link_n`` and ``rst_reg_n`` between x 773 and 1128 um
+     - 85
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, between x 774 and 1573 um
+     - 34
+
+.. list-table:: Lane pins on the west and east edges, height above the south edge in um, run 23
+   :header-rows: 1
+
+   * - lane
+     - west TX (52 pins)
+     - west RX (55 pins)
+     - east TX (40 pins)
+     - east RX (40 pins)
+   * - 0
+     - 2681.28 to 2818.20
+     - 2414.16 to 2640.12
+     - 2778.72 to 2992.08
+     - 2535.96 to 2640.12
+   * - 1
+     - 1840.44 to 1883.28
+     - 1924.44 to 2052.96
+     - 1545.60 to 1717.80
+     - 1924.44 to 2027.76
+   * - 2
+     - 1166.76 to 1209.60
+     - 1081.08 to 1126.44
+     - 1166.76 to 1367.52
+     - 788.76 to 908.04
+   * - 3
+     - 231.84 to 369.60
+     - 409.92 to 747.60
+     - 33.60 to 277.20
+     - 409.92 to 517.44
+
+The TX pins of a lane are ``s_pix_*`` on the west edge and ``ser_tx_data`` on the east edge, its RX pins ``m_pix_*``
+and ``ser_rx_data``. Lane k holds bits [48k+47 : 48k] of the pixel data buses, bits [40k+39 : 40k] of the SerDes buses
+and bit k of every other per-lane port.
+
+Four-lane power
+~~~~~~~~~~~~~~~
+
+The grid is built as the three-lane block's, with Metal1 rails, horizontal Metal5 straps, vertical TopMetal1 straps
+as the VDD and VSS pins, and nothing on TopMetal2. The top level feeds it as it feeds the three-lane block, from
+TopMetal2 straps across the TopMetal1 straps, one strap of each net every 100 um with the nets interleaved. Over the
+larger outline that gives 1,426 VDD and 1,410 VSS feed points (``signoff/a818_xcvr4.power.toml``).
+
+.. list-table:: Static IR drop at sign-off, run 23
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - limit
+   * - VDD
+     - 0.202% (2.42 mV)
+     - 2.5%
+   * - VSS
+     - 0.050% (0.60 mV)
+     - 2.5%
+
+The workload power of run 23 is 274.48 mW at the typical corner.
+
+Four-lane clocks
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Clock latency, run 23
+   :header-rows: 1
+
+   * - clock
+     - period
+     - latency at the slow corner (maximum RC)
+     - latency at the fast corner (minimum RC)
+   * - ``core_clk``
+     - 8.0 ns
+     - mean 2.515 ns, insertion delay 2.885 ns
+     - mean 1.163 ns, insertion delay 1.323 ns
+   * - ``link_clk``
+     - 9.411 ns, from the SerDes, asynchronous to the others
+     - mean 2.520 ns
+     - mean 1.124 ns
+   * - ``reg_clk``
+     - 20.0 ns, asynchronous to the others
+     - mean 2.664 ns
+     - mean 1.153 ns
+
+The means and insertion delays are defined as for the three-lane block (section Clocks). The means come from the
+resolved constraints of run 23's views and the insertion delays from ``make DESIGN=a818_xcvr4 clock-report`` on run 23.
+The pixel-port registers of run 23 lie within 0.151 ns (slow) and 0.093 ns (fast) of their mean. The core_clk tree
+gets a tap in each lane and a branch on each side of each root gate before the tree builder runs, and the link_clk and
+reg_clk trees are delayed at their roots to core_clk's arrival, as in the three-lane block. Every tree is built inside
+the block.
+
+Four-lane port budgets and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets and the reset rules are those of sections Port budgets and Resets, from the same constraints. The
+resolved constraints of the hand-off give the budgets of run 23 against the clock at the port at each corner.
+
+Four-lane scan
+~~~~~~~~~~~~~~
+
+Scan works as in the three-lane block (section Scan). Run 23 holds 32,498 flops on 16 chains of 2,031 or 2,032 flops,
+from ``scan_in[i]`` to ``scan_out[i]``, with two lockup latches, ``scan_lockup_11_0`` and ``scan_lockup_14_1``.
+``make DESIGN=a818_xcvr4 scan-shift`` shifted a pattern through every chain of run 23's final netlist. Spare flops
+on the chains would change these lengths.
+
+Four-lane spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+Run 23 holds no spare cells. **Placeholder:** the count and mix of the spare cells and the way a metal-only change
+reaches them are given here once the run that adds them is done.
+
+Four-lane views
+~~~~~~~~~~~~~~~
+
+``make DESIGN=a818_xcvr4 handoff`` writes the views of the base into ``build/a818_xcvr4/handoff``
+(``make DESIGN=a818_xcvr4 views``) and those of the 130 MHz revision into ``build/a818_xcvr4_eco/handoff``
+(``make DESIGN=a818_xcvr4 eco-views``). The files are those of section Views, named ``a818_xcvr4`` in place of
+``a818_xcvr``, and are written in the same way, each timing model in a session that holds its corner alone. The LEF
+macro, the Liberty cell, the GDS top cell and the netlist module are all named ``a818_xcvr4``, and the Liberty
+libraries ``a818_xcvr4_slow`` and ``a818_xcvr4_fast``.
+
+.. list-table:: Manifest of the base's views, run 23
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256, first 16 digits
+   * - ``a818_xcvr4.def``
+     - 228,089,396
+     - 67910aaed7cfe9a4
+   * - ``a818_xcvr4.func.fast.sdc``
+     - 203,802
+     - 02300c3646bc7203
+   * - ``a818_xcvr4.func.slow.sdc``
+     - 203,816
+     - 69ca10e6ee1219b5
+   * - ``a818_xcvr4.gds``
+     - 238,263,058
+     - a0f39f538187db19
+   * - ``a818_xcvr4.lef``
+     - 1,170,671
+     - 307dbd608f5f0344
+   * - ``a818_xcvr4.pins.csv``
+     - 45,698
+     - 4059631ddc807814
+   * - ``a818_xcvr4.shift.fast.sdc``
+     - 203,950
+     - 5ca87b8b9019a128
+   * - ``a818_xcvr4.shift.slow.sdc``
+     - 203,951
+     - 330c1da12e228b47
+   * - ``a818_xcvr4.v``
+     - 35,615,074
+     - 1f324d868e5aa7e0
+   * - ``a818_xcvr4_fast.lib``
+     - 2,842,702
+     - d6903e6f5c0e4c56
+   * - ``a818_xcvr4_fast.spef``
+     - 226,064,500
+     - bee7b3f6f629dbe6
+   * - ``a818_xcvr4_slow.lib``
+     - 2,823,160
+     - e6de773fee1ee677
+   * - ``a818_xcvr4_slow.spef``
+     - 225,923,357
+     - 7c1be45c447e7834
+
+The timing models are checked against the netlist as in section Views, on 414 outputs. ``scan_out`` is constant in
+the functional mode and not timed. On run 23 the slow model's latest arrival at ``csr_rdata[30]`` lay 12 ps after the
+netlist's, over the 10 ps tolerance, so ``make DESIGN=a818_xcvr4 views`` stopped at that check. The fast corner's
+check and the manifest above were then made by the recipe's own commands, run by hand. Run 23's views are therefore
+not a hand-off, and the check stays as it is.
+
+.. list-table:: Timing models against the netlist, model minus netlist, run 23
+   :header-rows: 1
+
+   * - model, arrival
+     - range
+     - worst output
+     - result
+   * - ``a818_xcvr4_slow.lib``, latest
+     - 0 to +12 ps
+     - ``csr_rdata[30]``
+     - fail
+   * - ``a818_xcvr4_slow.lib``, earliest
+     - -3 to +2 ps
+     - ``csr_rdata[12]``
+     - pass
+   * - ``a818_xcvr4_fast.lib``, latest
+     - 0 to +3 ps
+     - ``csr_rdata[1]``
+     - pass
+   * - ``a818_xcvr4_fast.lib``, earliest
+     - -3 to +1 ps
+     - ``csr_rdata[20]``
+     - pass
+
+On run 23 the path to ``csr_rdata[30]`` runs from its register through a ``sg13g2_buf_2`` into the
+``sg13g2_buf_1`` output buffer, whose input sees a 1.08 ns transition. One more output, ``csr_rdata[24]``, lies at
+10 ps. Why the model departs from the netlist on these outputs has not been established.
+
+Both blocks in one chip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make two-blocks`` reads the base views of both blocks together, as a chip that holds both reads them, each view set
+as its manifest gives it (``THREE_LANE_VIEWS`` and ``FOUR_LANE_VIEWS``, by default ``build/a818_xcvr/handoff`` and
+``build/a818_xcvr4/handoff``). One OpenROAD session links both netlists under one top, before the Liberty models are
+read, and reads both LEF abstracts and the Liberty models of both corners. One KLayout session reads both GDS files
+into one layout, in which a cell already read keeps its first definition, and places both top cells in a chip cell.
+The check fails unless it finds two distinct cells, each once in every view, with the port bits of the interface
+specification, the outline of its configuration, the supply pins VDD and VSS, and the pin names of its pin order. It
+also fails where a cell that both GDS files hold, a standard cell or one of the SRAM's, differs between them, since the
+chip's layout holds each such cell once.
+
+.. list-table:: Both blocks in one chip, release 1.1's three-lane base with run 23's four-lane base
+   :header-rows: 1
+
+   * - view
+     - ``a818_xcvr``
+     - ``a818_xcvr4``
+   * - netlist module
+     - 681 ports
+     - 868 ports
+   * - LEF macro
+     - 2033.60 x 2643.32 um, 681 signal pins
+     - 2346.08 x 3051.56 um, 868 signal pins
+   * - Liberty cell, slow and fast library
+     - 681 pins
+     - 868 pins
+   * - GDS top cell
+     - 2033.60 x 2643.32 um, 681 signal labels
+     - 2346.08 x 3051.56 um, 868 signal labels
+
+The 217 cells that both GDS files hold besides their top cells were equal. With the four-lane views renamed to
+``a818_xcvr`` in place of the four-lane set, the check failed. The netlists did not link, the second LEF added no
+library since one of its name was already loaded, the Liberty cell ``a818_xcvr`` stood in four libraries, and the
+layout held one top cell.
+
+Differences from the three-lane block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``a818_xcvr``, release 1.1
+     - ``a818_xcvr4``, run 23
+   * - outline
+     - 2033.60 x 2643.32 um
+     - 2346.08 x 3051.56 um
+   * - port bits
+     - 681
+     - 868
+   * - lane bands
+     - three, TX pins above RX pins in every band
+     - four, mirrored in pairs
+   * - instance names
+     - from the transceiver
+     - under ``u_xcvr.``
+   * - flops on the 16 chains
+     - 24,418, 1,526 or 1,527 a chain
+     - 32,498, 2,031 or 2,032 a chain
+   * - core_clk insertion delay, slow and fast
+     - 2.851 and 1.364 ns
+     - 2.885 and 1.323 ns
+   * - core_clk mean latency, slow and fast
+     - 2.391 and 1.070 ns
+     - 2.515 and 1.163 ns
+   * - static IR drop, VDD
+     - 0.098%
+     - 0.202%
+   * - workload power, typical corner
+     - 201.73 mW
+     - 274.48 mW
+   * - timing models against the netlist
+     - within 10 ps on 319 outputs
+     - 414 outputs, slow latest 12 ps on ``csr_rdata[30]`` (fail)
+   * - revisions
+     - base and 130 MHz revision, signed off
+     - base only, not signed off
