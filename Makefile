@@ -89,6 +89,8 @@ ROUTED_HOLD_MARGIN ?= 0.08
 ROUTE_THREADS ?= 8
 # 1: extraction on routed wires takes the technology LEF's via resistances
 EXTRACT_LEF_VIAS ?= 0
+# bound in ns on the edge into each output port's last cell, where a configuration sets one
+PORT_DRIVER_SLEW ?=
 
 export DESIGN LANES BUILD_DIR THREADS PLATFORM_DIR TECH_LEF STDCELL_LEF SRAM_LEF STDCELL_SLOW_LIB SRAM_SLOW_LIB
 export STDCELL_FAST_LIB SRAM_FAST_LIB TIE_GROUP_SIZE
@@ -96,7 +98,7 @@ export SDC_FILE SETUP_MARGIN UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHA
 export CENTRE_COLUMN PLACE_DENSITY SIGNAL_LAYERS SIGNOFF_SDC_DIR SIGNOFF_SDC_HELPER
 export SHIFT_SDC_FILE CLOCK_MAX_SKEW CLOCK_ALIGN_CELL CLOCK_ALIGN_ROUTING CLOCK_TRUNK_LAYERS SRAM_CLOCK_EARLY
 export HOLD_MARGIN HOLD_UNCERTAINTY SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_THREADS ROUTED_REPAIR ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
-export EXTRACT_LEF_VIAS
+export EXTRACT_LEF_VIAS PORT_DRIVER_SLEW
 export LAYOUT_SETTINGS SYNTH_PARAMETERS HIER_PREFIX MIRROR_LANES CLOCK_SPINE_SCRIPT CLOCK_SPINE_CELL SPARE_SCRIPT SPARE_DISTANCE
 
 STAMP = $(PYTHON) scripts/stamp.py
@@ -120,7 +122,7 @@ gds: $(BUILD_DIR)/6_final.gds
 SHARED_SETTINGS := SETUP_MARGIN UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_HALO BANK_CHANNEL CENTRE_COLUMN \
   PLACE_DENSITY TIE_GROUP_SIZE SIGNAL_LAYERS SUPPLY_TOP_LAYER SPARE_SCRIPT SPARE_DISTANCE SPARE_DISTANCE_LIMIT \
   CLOCK_MAX_SKEW CLOCK_ALIGN_CELL CLOCK_ALIGN_ROUTING CLOCK_TRUNK_LAYERS SRAM_CLOCK_EARLY HOLD_MARGIN HOLD_UNCERTAINTY \
-  SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTE_THREADS EXTRACT_LEF_VIAS \
+  SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTE_THREADS EXTRACT_LEF_VIAS PORT_DRIVER_SLEW \
   CLOCK_SPINE_SCRIPT CLOCK_SPINE_CELL MIRROR_LANES OUTLINE ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_FILL_SHARE \
   ECO_REPAIR_ROUNDS ECO_SHARE_LIMIT ECO_RC_SCALE
 $(BUILD_DIR)/settings.txt: FORCE
@@ -148,8 +150,9 @@ $(BUILD_DIR)/stamps/cts: $(BUILD_DIR)/3_place.odb FORCE
 
 $(BUILD_DIR)/stamps/global_route: $(BUILD_DIR)/4_cts.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl \
-	  flow/global_route.tcl --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
-	  $(HOLD_UNCERTAINTY) $(SRAM_HOLD_MARGIN) $(ROUTE_SETUP_MARGIN)
+	  flow/global_route.tcl $(if $(PORT_DRIVER_SLEW),flow/port_drivers.tcl) --values $(SIGNAL_LAYERS) \
+	  $(CLOCK_TRUNK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(SRAM_HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) \
+	  $(PORT_DRIVER_SLEW)
 
 $(BUILD_DIR)/stamps/route: $(BUILD_DIR)/5_global_route.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl \
@@ -608,32 +611,128 @@ power-groups: scripts/power_groups.py
 eco-power-groups: scripts/power_groups.py
 	$(call power_groups,$(ECO_DIR),$(SIGNOFF_ECO_OUT),the revision)
 
-# CI: the four-lane block in full, and the three-lane block by its bench and by its synthesis against release 1.1's
-# netlist; each job's time goes to build/ci_times.txt
+# route check
+# The flow stops after detailed routing on a router violation, an unrouted or partly routed signal net, or negative
+# setup or hold slack in either mode, unless signoff/pending has a row DESIGN:route_drc, DESIGN:route_nets or
+# DESIGN:route_slack for it. The slack is read on each corner extracted from the DEF as the hand-off views extract it,
+# with the kit's rules scaled as sign-off scales them. ROUTE_CHECK_FROM, ROUTE_CHECK_LAYOUT
+# and the constraints variables point the check at another layout or other constraints, and it runs again only when
+# one of its inputs changes.
+ROUTE_CHECK_FROM ?= $(BUILD_DIR)
+ROUTE_CHECK_LAYOUT ?= $(ROUTE_CHECK_FROM)/6_final.odb
+ROUTE_CHECK_DIR ?= $(BUILD_DIR)/route_check
+ROUTE_CHECK_SDC ?= $(SDC_FILE)
+ROUTE_CHECK_SHIFT_SDC ?= $(SHIFT_SDC_FILE)
+ROUTE_CHECK_PENDING ?= signoff/pending
+ROUTE_CHECK_INPUTS = $(ROUTE_CHECK_LAYOUT) $(ROUTE_CHECK_FROM)/6_final.def $(ROUTE_CHECK_FROM)/reports/6_route_drc.rpt $(ROUTE_CHECK_FROM)/logs/6_route.log \
+  $(ROUTE_CHECK_SDC) $(ROUTE_CHECK_SHIFT_SDC) $(ROUTE_CHECK_PENDING) $(VIEW_RULES) $(LAYOUT_LIBRARIES) flow/setup.tcl \
+  flow/views.tcl scripts/route_check.tcl scripts/route_check.py
+
+.PHONY: route-check
+route gds: route-check
+$(BUILD_DIR)/6_final.gds: | route-check
+route-check: $(ROUTE_CHECK_DIR)/passed
+
+$(ROUTE_CHECK_DIR)/inputs: $(ROUTE_CHECK_LAYOUT) $(VIEW_RULES) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --files $(ROUTE_CHECK_INPUTS)
+
+$(ROUTE_CHECK_DIR)/passed: $(ROUTE_CHECK_DIR)/inputs
+	@rm -f $@ $(ROUTE_CHECK_DIR)/*.rpt $(ROUTE_CHECK_DIR)/*.txt $(ROUTE_CHECK_DIR)/*.spef
+	status=0; extractions=""; \
+	for corner in slow fast; do \
+	  BUILD_DIR=$(ROUTE_CHECK_FROM) VIEWS_DIR=$(ROUTE_CHECK_DIR) VIEW_CORNER=$$corner VIEW_STEP=parasitics \
+	    VIEW_RCX_RULES=$(VIEW_RULES_DIR)/rcx_$$corner.rules $(VIEWER) flow/views.tcl \
+	    > $(ROUTE_CHECK_DIR)/extract_$$corner.log 2>&1 & extractions="$$extractions $$!"; \
+	done; \
+	for extraction in $$extractions; do wait $$extraction || status=1; done; \
+	if [ $$status = 0 ]; then \
+	  ROUTE_CHECK_LAYOUT=$(ROUTE_CHECK_LAYOUT) ROUTE_CHECK_DIR=$(ROUTE_CHECK_DIR) ROUTE_CHECK_SDC=$(ROUTE_CHECK_SDC) \
+	    ROUTE_CHECK_SHIFT_SDC=$(ROUTE_CHECK_SHIFT_SDC) ROUTE_CHECK_SPEF_slow=$(ROUTE_CHECK_DIR)/$(DESIGN)_slow.spef \
+	    ROUTE_CHECK_SPEF_fast=$(ROUTE_CHECK_DIR)/$(DESIGN)_fast.spef \
+	    $(LAYOUT) scripts/route_check.tcl > $(ROUTE_CHECK_DIR)/route_check.log 2>&1 || status=$$?; \
+	else \
+	  echo "route check: extraction failed, see $(ROUTE_CHECK_DIR)/extract_*.log" > $(ROUTE_CHECK_DIR)/route_check.log; \
+	fi; \
+	rm -f $(ROUTE_CHECK_DIR)/*.spef; \
+	$(PYTHON) scripts/route_check.py --design $(DESIGN) --drc-report $(ROUTE_CHECK_FROM)/reports/6_route_drc.rpt \
+	  --route-log $(ROUTE_CHECK_FROM)/logs/6_route.log --work $(ROUTE_CHECK_DIR) --session-status $$status \
+	  --session-log $(ROUTE_CHECK_DIR)/route_check.log --pending $(ROUTE_CHECK_PENDING) \
+	  --report $(ROUTE_CHECK_DIR)/route_check.txt
+	touch $@
+
+# CI: the four-lane block in full, and the three-lane block by its bench and by its synthesis and routed DEF against
+# release 1.1's
+# The jobs run side by side as targets of one make -k, each with its log in build/ci_logs and its time in
+# build/ci_times.txt, after the jobs that it needs. The target fails at the end if any job failed or could not run,
+# and prints the tail of each failed job's log.
+# Cores of the 15: the four-lane mutants, the longest job, take 6; the four-lane flow takes 6 and the three-lane flow
+# 3 beside them. The short jobs at the start and the sign-off jobs after placement and routing take 1 to 3 more for
+# a few minutes. The three-lane synthesis keeps the 8 threads of release 1.1's build.
 CI_TIMES := build/ci_times.txt
-ci_job = start=$$(date +%s); if $(2); then status=0; else status=1; fi; \
-  echo "ci job $(1): $$(( $$(date +%s) - start )) s$$( [ $$status = 0 ] || echo ', failed')" | tee -a $(CI_TIMES); \
-  exit $$status
+CI_LOGS := build/ci_logs
+CI_MUTANT_CORES := 6
+CI_FOUR_LANE_THREADS := 6
+CI_THREE_LANE_THREADS := 3
+CI_SIGNOFF_CORES := 2
+CI_LAYOUT_CORES := 3
+CI_CHECK_THREADS := 2
+CI_JOBS := model-tests three-lane-bench three-lane-synthesis three-lane-flow four-lane-bench four-lane-placement \
+  four-lane-early-signoff four-lane-floorplan-check four-lane-reset-isolation four-lane-route four-lane-gds \
+  four-lane-equivalence four-lane-layout-signoff
+CI_FOUR_LANE = $(MAKE) -S -j1 DESIGN=a818_xcvr4 THREADS=$(CI_FOUR_LANE_THREADS) ROUTE_THREADS=$(CI_FOUR_LANE_THREADS)
+CI_THREE_LANE = $(MAKE) -S -j1 DESIGN=a818_xcvr THREADS=$(CI_THREE_LANE_THREADS) ROUTE_THREADS=$(CI_THREE_LANE_THREADS)
+
+# each job's command, and the jobs that it needs
+CI_RUN_model-tests = $(MAKE) -S -j1 test-model
+CI_RUN_three-lane-bench = signoff run signoff/a818_xcvr.toml -j $(CI_SIGNOFF_CORES) --only lock$(,)design$(,)bench \
+  --out build/ci_bench_a818_xcvr
+CI_RUN_three-lane-synthesis = $(MAKE) -S -j1 DESIGN=a818_xcvr synth release-compare-synth
+CI_RUN_three-lane-flow = $(CI_THREE_LANE) route && $(PYTHON) scripts/release_compare.py --hashes $(RELEASE_HASHES) \
+  --build build --files $(RELEASE_SYNTH) a818_xcvr/6_final.def
+CI_RUN_four-lane-bench = signoff run signoff/a818_xcvr4.toml -j $(CI_MUTANT_CORES) \
+  --only lock$(,)design$(,)bench$(,)coverage$(,)mutants --out build/ci_bench_a818_xcvr4
+CI_RUN_four-lane-placement = $(CI_FOUR_LANE) place
+CI_RUN_four-lane-early-signoff = signoff run signoff/a818_xcvr4.toml -j $(CI_SIGNOFF_CORES) \
+  --early build/a818_xcvr4/3_place.def --out build/ci_early_a818_xcvr4
+CI_RUN_four-lane-floorplan-check = $(CI_FOUR_LANE) check-floorplan
+CI_RUN_four-lane-reset-isolation = $(MAKE) -S -j1 DESIGN=a818_xcvr4 CHECK_THREADS=$(CI_CHECK_THREADS) reset-isolation
+CI_RUN_four-lane-route = $(CI_FOUR_LANE) route
+CI_RUN_four-lane-gds = $(CI_FOUR_LANE) gds
+CI_RUN_four-lane-equivalence = $(CI_FOUR_LANE) equivalence
+CI_RUN_four-lane-layout-signoff = $(MAKE) -S -j1 DESIGN=a818_xcvr4 ci-layout
+
+ci-job-three-lane-flow: ci-job-three-lane-synthesis
+ci-job-four-lane-early-signoff ci-job-four-lane-floorplan-check ci-job-four-lane-route: ci-job-four-lane-placement
+ci-job-four-lane-gds ci-job-four-lane-equivalence ci-job-four-lane-layout-signoff: ci-job-four-lane-route
+
+.PHONY: $(addprefix ci-job-,$(CI_JOBS))
+$(addprefix ci-job-,$(CI_JOBS)): ci-job-%:
+	@start=$$(date +%s); echo "ci job $*: started"; \
+	if ( $(CI_RUN_$*) ) > $(CI_LOGS)/$*.log 2>&1; then status=0; else status=1; fi; \
+	echo "ci job $*: $$(( $$(date +%s) - start )) s$$( [ $$status = 0 ] || echo ', failed')" | tee -a $(CI_TIMES); \
+	exit $$status
 
 ci:
-	@mkdir -p build
-	rm -f $(CI_TIMES)
-	$(call ci_job,model tests,$(MAKE) test-model)
-	$(call ci_job,three-lane bench,signoff run signoff/a818_xcvr.toml --only lock$(,)design$(,)bench --out build/ci_bench_a818_xcvr)
-	$(call ci_job,three-lane synthesis,$(MAKE) DESIGN=a818_xcvr synth release-compare-synth)
-	$(call ci_job,four-lane bench,signoff run signoff/a818_xcvr4.toml --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
-	  --out build/ci_bench_a818_xcvr4)
-	$(call ci_job,four-lane flow,$(MAKE) DESIGN=a818_xcvr4 route gds)
-	$(call ci_job,four-lane early sign-off,signoff run signoff/a818_xcvr4.toml --early build/a818_xcvr4/3_place.def \
-	  --out build/ci_early_a818_xcvr4)
-	$(call ci_job,four-lane reset isolation,$(MAKE) DESIGN=a818_xcvr4 reset-isolation)
-	$(call ci_job,four-lane floorplan check,$(MAKE) DESIGN=a818_xcvr4 check-floorplan)
-	$(call ci_job,four-lane layout sign-off,$(MAKE) DESIGN=a818_xcvr4 ci-layout)
-	$(call ci_job,four-lane equivalence,$(MAKE) DESIGN=a818_xcvr4 equivalence)
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_TIMES) $(CI_LOGS)/*.log
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_JOBS)) $(addprefix ci-job-,$(CI_JOBS)) || status=1; \
+	for job in $(CI_JOBS); do \
+	  grep -q "^ci job $$job: " $(CI_TIMES) || { echo "ci job $$job: not run, a job that it needs failed" >> $(CI_TIMES); status=1; }; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all$$( [ $$status = 0 ] || echo ', failed')" >> $(CI_TIMES); \
+	for job in $(CI_JOBS); do \
+	  if grep -q "^ci job $$job: .*, failed$$" $(CI_TIMES); then \
+	    echo "== last lines of $(CI_LOGS)/$$job.log"; tail -n 30 $(CI_LOGS)/$$job.log; fi; \
+	done; \
+	cat $(CI_TIMES); \
+	exit $$status
 
+# sign-off's layout checks that neither the route check nor the early sign-off makes
+# The slow routing check, and slack and constraints on sign-off's own extraction, stay in the whole sign-off.
 ci-layout:
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,constrained,exceptions,sdc,slack \
-	  --out build/ci_layout_$(DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_LAYOUT_CORES) --only placement,macros,grid,antenna --out build/ci_layout_$(DESIGN)
 
 # the four-lane base and revision from a clean checkout to GDS, the whole sign-off of each, the project's checks on
 # each, the hand-off views, the worst-path tables, the area breakdown and the power tables; then the three-lane
