@@ -27,3 +27,8 @@ SPARE_SCRIPT := flow/spares.tcl
 # sign-off's does. The four-lane core_clk trunk is long enough for the
 # difference to hide hold misses at the fast corner (run 23).
 EXTRACT_LEF_VIAS := 1
+
+# The pixel and register ports cross up to half the die to their pins, and the
+# slow edges into their last cells took the timing model 13 ps from the
+# netlist (run 24).
+PORT_DRIVER_SLEW := 0.4

@@ -32,6 +32,11 @@ global_route -congestion_report_file $build_dir/reports/5_global_route_congestio
 estimate_parasitics -global_routing
 free_test_inputs
 repair_design -case_ports -cap_margin 30 -slew_margin 20
+if {$::env(PORT_DRIVER_SLEW) ne ""} {
+  source flow/port_drivers.tcl
+  estimate_parasitics -global_routing
+  upsize_port_drivers $::env(PORT_DRIVER_SLEW)
+}
 read_constraints $::env(SETUP_MARGIN)
 read_shift_mode
 keep_sram_hold_margin
