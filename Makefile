@@ -522,10 +522,10 @@ BENCH_DEFINES := -DA818_LANES=$(LANES)
 RTL_IN_ORDER := $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-.PHONY: checks scan-shift reset-x reset-isolation gds-layers idle-power model test-model ci ci-layout signoff \
+.PHONY: checks scan-shift reset-x reset-isolation clock-gates gds-layers idle-power model test-model ci ci-layout signoff \
   signoff-three-lane signoff-levels
 
-checks: scan-shift reset-x reset-isolation gds-layers idle-power clock-report
+checks: scan-shift reset-x reset-isolation clock-gates gds-layers idle-power clock-report
 
 $(CHECK_DIR)/$(DESIGN).v: $(CHECK_LAYOUT) scripts/write_netlist.tcl
 	@mkdir -p $(CHECK_DIR)
@@ -544,6 +544,26 @@ reset-x:
 	grep -q '^XCHECK PASS' $(CHECK_DIR)/reset_x.log
 
 # the bench with the reset isolation checks of design-review case C2, which look inside the RTL
+# clock gates: the bench asserts each lane's root gate enables low while the lane is idle, disabled or drained, on the
+# RTL, since the checks reach into the design by name
+CLOCK_GATES_DIR := $(CHECK_DIR)/clock_gates
+CLOCK_GATES_TESTS := idle counters cuts
+
+clock-gates:
+	@mkdir -p $(CLOCK_GATES_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DCLOCK_GATE_CHECKS \
+	  $(BENCH_DEFINES) --x-initial unique --x-assign unique --top-module a818_tb -o bench --Mdir $(CLOCK_GATES_DIR)/obj -Itb \
+	  -j $(CHECK_THREADS) $(CELL_MODELS) $(SRAM_MODELS) $(RTL_IN_ORDER) $(filter-out tb/a818_tb.sv,$(BENCH_FILES)) \
+	  tb/tb_clock_gates.sv tb/a818_tb.sv > $(CLOCK_GATES_DIR)/build.log 2>&1 \
+	  || { tail -20 $(CLOCK_GATES_DIR)/build.log; exit 1; }
+	for test in $(CLOCK_GATES_TESTS); do \
+	  $(CLOCK_GATES_DIR)/obj/bench +verilator+seed+1 +test=$$test +period_ns=8 > $(CLOCK_GATES_DIR)/$$test.log 2>&1 \
+	    || { tail -5 $(CLOCK_GATES_DIR)/$$test.log; exit 1; }; \
+	  grep '^clock gates\|^BENCH' $(CLOCK_GATES_DIR)/$$test.log; \
+	  grep -qx 'BENCH PASS' $(CLOCK_GATES_DIR)/$$test.log || exit 1; \
+	  ! grep -q 'BENCH FAIL\|%Error\|ERROR' $(CLOCK_GATES_DIR)/$$test.log || exit 1; \
+	done
+
 RESET_ISOLATION_DIR := $(CHECK_DIR)/reset_isolation
 RESET_ISOLATION_TESTS := resets registers
 

@@ -4,7 +4,8 @@ Project checks
 The sign-off command judges timing, layout, power, the bench and equivalence. Four targets of the specification lie
 outside it and are checked by the project's own scripts: scan shift through every chain, known control outputs after
 reset, no TopMetal2 in the block, and the idle power ratio. A fifth checks the isolation of the crossing resets, which
-sign-off does not judge. ``make checks`` runs all five and the clock report. Each check writes one result
+sign-off does not judge, and a sixth that each lane's clock trees stop when it has no work. ``make checks`` runs all
+six and the clock report. The route check (below) stops the flow after detailed routing. Each check writes one result
 line, exits non-zero on a miss, and also fails when it cannot run (a missing file, a line that it does not understand,
 a tool that stops, or a run that prints nothing to judge).
 
@@ -110,6 +111,36 @@ core_clk``).
 ::
 
    make reset-isolation
+
+Clock gates
+-----------
+
+The idle power target rests on each lane's core_clk and link_clk trees stopping when the lane has no work. The
+top-level testbench built with ``CLOCK_GATE_CHECKS`` defined adds ``tb/tb_clock_gates.sv``, which reads the root gate
+enables of every lane by name and fails the run when a TX or RX core_clk enable, or the TX link_clk enable, is high
+where the design specification (Clock trees and power grid) stops the tree: in the idle window of ``test=idle``, on
+lanes left disabled or drained in ``test=cuts``, and after each disable of ``test=counters``. It also fails a run that
+sampled no such cycle. The checks reach inside the design, so they stay out of the bench that sign-off runs on
+netlists and mutants. ``make clock-gates`` builds the bench in Verilator for the lane count of ``DESIGN`` and runs the
+three tests, each of which must end with ``BENCH PASS``.
+
+::
+
+   make clock-gates DESIGN=a818_xcvr4
+
+Route check
+-----------
+
+``make route-check`` runs after every detailed route, and ``make route`` and ``make gds`` depend on it. It fails on a
+violation in the router's report, on a last violation count in the router's log other than 0, on a signal net of two
+or more pins without wires, on a driver without parasitics, and on negative setup slack at the slow corner or hold
+slack at the slow or fast corner in either mode, unless ``signoff/pending`` lists the failure under
+``DESIGN:route_drc``, ``DESIGN:route_nets`` or ``DESIGN:route_slack``. A pending row that covers no failure fails the
+check too. Each corner is extracted from the DEF with the kit's rules scaled as sign-off scales them, as the hand-off
+views are, and both modes are timed with the sign-off constraints. Drivers without a load (open spare outputs, unread
+input ports) have nothing to extract and are left out of the parasitics count. The worst slack of each mode and corner
+goes to ``build/DESIGN/route_check/route_check.txt``. Run record r19 gives the check against sign-off's slack and its
+failures on planted faults.
 
 TopMetal2 in the GDS
 --------------------

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had the requirements and the plan alone. Each finding below
 gives the failing case, its severity, the fix that the design took, and the test or run that covers it. Findings R1 to
 R10 come from the first review. C1 to C5 come from a second reading of the plan, each of which held for the plan as it
-then stood. D1 to D5 come from a review of the four-lane configuration. Bench runs are named by their plusargs in
+then stood. D1 to D5 come from a review of the four-lane configuration, and E1 to E7 from a review of the plan's
+closure and release sections after the four-lane block's first full pass. Bench runs are named by their plusargs in
 design.json.
 
 .. list-table::
@@ -163,3 +164,54 @@ design.json.
        A GDS that differs only in its library and structure times passes on a second SHA-256 taken with those times
        set to zero.
      - that comparison, ``make release-compare`` (run record r18)
+   * - E1
+     - With sign-off's layout checks out of CI, a routed four-lane layout with router violations, an unrouted net or
+       negative routed slack would pass CI, since the route step exits 0 whatever its reports hold.
+     - serious
+     - A route check after detailed routing (``make route-check``, ``scripts/route_check.tcl`` and
+       ``scripts/route_check.py``), which ``route`` and ``gds`` depend on, fails on a violation in the router's report
+       or the last count of its log, a signal net without wires, a driver without parasitics, and negative setup or
+       hold slack in either mode at either corner, unless ``signoff/pending`` lists it. Only sign-off's slow routing
+       check leaves CI.
+     - the check seen to fail once on a bad input of each kind (run record r19), and CI's time per job
+   * - E2
+     - A four-lane setting in ``configs/a818_xcvr4.mk`` is overwritten by the Makefile, and the same value set in the
+       Makefile moves release 1.1, while CI checks the three-lane block only at synthesis.
+     - serious
+     - Every setting that a configuration may change is a default (``?=``), and ``build/<design>/settings.txt``
+       records the settings of each run. CI builds the three-lane flow to its routed DEF and compares the netlist and
+       DEF with release 1.1, beside the four-lane mutants.
+     - the CI job ``three-lane-flow`` and the settings of run 24 (run record r19)
+   * - E3
+     - Spare flops off the scan chains fail the floorplan and scan shift checks, and a spare flop put to use later
+       could not be reached by scan.
+     - serious
+     - The spare flops are scan flops, stitched into the 16 chains by location, and clocked from a core_clk tap of
+       their own lane band before the tree is built.
+     - the floorplan check, scan shift, clock report and idle power on the four-lane layout with spares (run record r19)
+   * - E4
+     - The functional change planned after release 2.0 would break the frozen levels' bench and could not reach the
+       130 MHz revision, whose rounds are proved equal to the frozen RTL.
+     - serious
+     - The RTL change and its tests go in a patch applied to a copy, with their own sign-off configuration, a
+       metal-only frozen check and equivalence with the patched synthesis, on both four-lane revisions.
+     - not yet covered, since the change follows release 2.0
+   * - E5
+     - The three-lane levels would no longer be signed off while the shared bench changes, since the comparison with
+       release 1.1 proves the layout and not the bench.
+     - serious
+     - ``make signoff-three-lane`` runs the whole sign-off of ``a818_xcvr`` and then ``a818_xcvr_eco`` with the bench
+       of the checkout, one at a time, in a session of its own.
+     - not yet covered: that run belongs to release 2.0
+   * - E6
+     - The ECO loses 0.308 ns on each core_clk path (8.0 - 7.692 ns with the 0.24 ns uncertainty kept), so R8's
+       0.3 ns margin is 8 ps short.
+     - minor
+     - The base's record counts the endpoints under 0.308 ns at sign-off.
+     - that count in run record r19 (2 endpoints), and the ECO round's size (454 cells, 0.24%)
+   * - E7
+     - The plan's section on the four-lane clock trees described a spine that was not built.
+     - minor
+     - The specification's section Clock trees of the four-lane configuration describes the tree as built, with the
+       lane taps, the root gate branches and the spare taps.
+     - run record r17 and the clock report of every run

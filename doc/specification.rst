@@ -379,8 +379,8 @@ utilization in its log.
 Scan
 ~~~~
 
-The scan scheme is that of the three-lane block. The 32,498 scan flops are on 16 chains of 2,031 to 2,032 flops, with 2
-lockup latches.
+The scan scheme is that of the three-lane block. The 32,700 scan flops, 202 of them spare flops, are on 16 chains of
+2,043 to 2,044 flops, with 2 lockup latches (run 24).
 
 Clock trees
 ~~~~~~~~~~~
@@ -391,8 +391,9 @@ lanes, and each TX gate's tree east to the framer and back west to the pixel inp
 therefore placed before the tree is built (``flow/clock_spine.tcl``). Each lane has a buf_16 tap in the centre column
 at the height of its root gates, which takes that lane's share of the port net, its two root gates and the ungated
 registers of the lane. Each root gate drives one buf_16 for each side of the centre column, so the sinks west and east
-of the column get trees of their own. The tree builder buffers the port's net down to the taps with buf_16 stages on
-Metal4 and Metal5 and balances all branches behind them.
+of the column get trees of their own. The spare flops of each lane band have a buf_16 tap of their own (section Spare
+cells). The tree builder buffers the port's net down to the taps with buf_16 stages on Metal4 and Metal5 and balances
+all branches behind them.
 
 The tree is designed from a split of release 1.1's routed tree: 0.822 ns of trunk to the farthest root gate, 2,015 um
 from the pin (0.408 ns/mm), and up to 1.954 ns behind a root gate. Lane 3's gates stand 2,791 um from the pin, so with
@@ -400,21 +401,68 @@ that gate-to-leaf delay the trunk may take 0.348 ns/mm to meet 3.0 ns. A buf_16 
 minimum-width wires. The kit's extraction rules hold one width for Metal4 and Metal5, so wider wires earn nothing at
 sign-off, and the trunk keeps the minimum width.
 
-.. list-table:: core_clk of the first four-lane pass (run 23), slow corner, maximum RC
+.. list-table:: core_clk of the first four-lane pass (run 23) and of the pass with spare cells (run 24), slow corner,
+   maximum RC
    :header-rows: 1
 
    * - figure
-     - value
+     - run 23
+     - run 24
    * - trunk to the farthest root gates (lane 3)
      - 1.088 ns over 2,795 um (0.389 ns/mm)
+     - 1.115 ns over 2,798 um
    * - root gate to its latest leaf
      - 1.47 to 1.63 ns
+     - 1.47 to 1.77 ns
    * - insertion delay (limit 3.0 ns)
      - 2.885 ns slow, 1.323 ns fast
+     - 2.846 ns slow, 1.316 ns fast
    * - sinks nearest the south-west and south-east core corners
      - 2.571 and 2.628 ns
+     - 2.559 and 2.581 ns (spare flops)
    * - pixel port registers from their mean (flow's bound 0.3 ns)
      - 0.151 ns slow, 0.093 ns fast
+     - 0.219 ns slow, 0.079 ns fast
 
 The link_clk and reg_clk trees are delayed at their roots to core_clk's mean register arrival, as in the three-lane
 block. Run record r17 gives the split, the attempts at the tree stage and the routed trial.
+
+Spare cells
+~~~~~~~~~~~
+
+The four-lane block carries spare cells, so that a later functional change can be made in metal alone. The three-lane
+block has none. A group holds ten cells with the drive strengths of the block's typical logic, and the tie cells that
+hold its inputs.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 2 each
+   * - sg13g2_mux2_1, sg13g2_xor2_1, sg13g2_a21oi_1
+     - 1 each
+   * - sg13g2_sdfrbpq_1, scan flop with reset
+     - 1
+   * - sg13g2_tielo, holding the 19 gate and data inputs low
+     - 3
+   * - sg13g2_tiehi, holding the flop's reset inactive
+     - 1
+
+The groups are created after global placement (``flow/spares.tcl``). Each goes to the point of the placement area
+farthest from every group placed so far, or to the nearest point with room beside it, until every point of the
+placement area is within 135 um of a group. The placement area is the rows, cut around the SRAMs, where no placement
+blockage covers any of their height. A group stands side by side in one row and is FIRM, so that legalizing moves the
+cells around it. The gates and ties are dont_touch and their outputs are open.
+
+The spare flops are scan flops on the 16 chains, stitched by location with the rest, and clocked from core_clk. Each
+lane band's spare flops hang on a buf_16 tap of their own on the port net, in the centre column at their mean height.
+On the lane's own tap, their tree across the band put the lane's root gates, and every tree behind them, 0.23 ns later
+at the tree stage (run 24). A flop that a later change puts to use is reached by scan and needs no new clock wiring.
+The flops are left free of dont_touch, since the tree builder cannot reconnect a dont_touch flop.
+
+A metal-only change reaches a spare by breaking the tie connection of the inputs it needs and wiring them, and its
+output, on the existing layers above the cells. Both four-lane revisions hold the same spares, and an ECO round to
+130 MHz leaves them alone. The floorplan check holds every point of the placement area within 150 um of a group's
+centre, sampled every 10 um along every row.

@@ -27,6 +27,7 @@ CLASSES = [
     ("ports", "port buffers (input*, output*)"),
     ("ties", "tie cells added"),
     ("antenna", "antenna cells"),
+    ("spare", "spare cells and their ties (spare_*)"),
     ("other", "other added cells"),
 ]
 LABELS = dict(CLASSES)
@@ -35,6 +36,8 @@ NAMED = [
     (re.compile(r"^scan_lockup_"), "lockup"),
     (re.compile(r"^scan_out_(gate|buffer)_"), "scan_out"),
     (re.compile(r"^clk(buf|load|inv)_"), "clock"),
+    (re.compile(r"^clock_(tap|branch)_"), "clock"),
+    (re.compile(r"^spare_lane\d+_"), "spare"),
     (re.compile(r"^hold\d+$"), "hold"),
     (re.compile(r"^rebuffer\d+$"), "rebuffer"),
     (re.compile(r"^(remap|split)\d+$"), "remap"),
