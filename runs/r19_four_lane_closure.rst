@@ -235,3 +235,26 @@ The three-lane block
 After the changes of this record, the three-lane base and revision were rebuilt from synthesis (after the place,
 route and ECO changes) and again from global route (after the port drivers). Both times ``make release-compare``
 passed: netlist and routed DEF of both revisions byte for byte release 1.1's, GDS files equal but for their times.
+
+Mutant survivors
+----------------
+
+The bench of commit 952c8b6 catches 26 of 30 and 16 of 20 in control logic at four lanes, and 26 of 30 and 14 of 20 at
+three. Survivors 3, 11, 17, 26 and control 95, 97, 99 and 104 remain at four lanes.
+
+- 3, 11 and 17: ``make mutant-equivalence`` proved none (``tools/README.rst``). 3 differed from a power-up state of the
+  crossing resets' flops, which have no reset pin, and which the block's reset may rule out; 11 and 17 were undecided
+  after 794 s.
+- 11 may be caught by a test from the interface specification's section Resets, which says that ``rst_reg_n`` sends
+  the reset configuration to both domains at once: with TX running, commit a change that the pixel input takes at the
+  next ``s_pix_tuser``, pulse ``rst_reg_n`` before the framer reaches that line's header so that the forced update
+  disables the framer alone, enable and commit again, pulse ``rst_reg_n`` once more while lines are queued, and check
+  that no frame leaves ``ser_tx_data`` after that reset. It is not yet written.
+- 17 looks equivalent: ``next_show`` is cleared during the flush once ``running`` falls, 2 to 3 core_clk cycles after
+  the receive enable drops, and the handshake keeps the flush on for longer.
+- 26 keeps an RX core_clk tree running. ``make clock-gates`` catches it, but its checks reach into the design by
+  name, so sign-off's bench, which also runs on netlists and mutants, cannot hold them.
+- 95 makes the deframer's busy term idle-high, visible only in clock gating. 97 needs a frame past the line end, which
+  the RTL counts in ``RX_HEADER_ERRORS`` and the reference model as a sequence error, so the expected count is not
+  settled. 99 is recomputed from inputs already in reset. 104 needs a frame of at least 8,192 beats.
+

@@ -28,3 +28,5 @@ release 1.1 revision,2026-12-26,3,GDS (ECO round 1 on run 21),107191,,,,,,82.5,"
 run 22,2026-12-26,4,detailed route (clock trial),142774,+0.579,0,+0.067,none,0,82.5,"clock report only: core_clk insertion 2.821 ns slow, 1.251 ns fast; pixel port registers within 0.284 ns",r17_four_lane_clock_trial.rst
 run 23,2026-12-26,4,GDS,142774,+0.579,0,+0.067,none,0,82.5,"whole run: SIGNOFF FAIL, 28 passed, mutants and record failed (both pending); setup +0.040, hold +0.000, 274.48 mW, 3,409,049 um2; insertion 2.885 ns; 1,625 hold cells",r18_four_lane_first_pass.rst
 run 21 rebuilt,2026-12-26,3,GDS (rebuilt from synthesis; DEF as release 1.1's),107191,+0.632,0,+0.067,none,0,82.5,"whole run with the four-lane bench changes: SIGNOFF PASS, 30 passed, record 20 of 20; 201.73 mW",r18_four_lane_first_pass.rst
+run 24,2026-12-26,4,GDS and ECO round (spares; routed extraction with the LEF's via resistances),142774,+0.380,0,+0.109,none,0,83.5,"timing checks only: setup +0.194, hold +0.096; ECO 454 cells (0.24%), setup +0.226 at 7.692 ns; views' model 13 ps off at s_pix_tready[1]",r19_four_lane_closure.rst
+run 25,2026-12-26,4,GDS and ECO round (port drivers resized at global route),142774,+0.542,0,+0.078,none,0,83.2,"whole run with --record: SIGNOFF FAIL, 28 passed, gatesim failed (bench race, fixed after); setup +0.135, hold +0.057, 279.40 mW, 3,453,487 um2; insertion 2.792 ns; 1,750 hold cells; ECO 83 cells (0.04%)",r20_four_lane_signoff.rst

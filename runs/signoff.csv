@@ -17,6 +17,24 @@ a818_xcvr,setup_slack_ns,0.062344
 a818_xcvr,synth_cells,115005
 a818_xcvr,timed_endpoints,137542
 a818_xcvr,wire_length_um,7.80202e+06
+a818_xcvr4,bench_idle_from_ns,21126
+a818_xcvr4,bench_idle_to_ns,37120
+a818_xcvr4,bench_lane_mpixel_s,137.37
+a818_xcvr4,bench_power_from_ns,135240
+a818_xcvr4,bench_power_to_ns,164872
+a818_xcvr4,cell_area_um2,3.45349e+06
+a818_xcvr4,core_area_um2,7.04141e+06
+a818_xcvr4,die_area_um2,7.1592e+06
+a818_xcvr4,excepted_endpoints,6150
+a818_xcvr4,exceptions,8
+a818_xcvr4,hold_slack_ns,0.056735
+a818_xcvr4,max_delays_ns,7.5
+a818_xcvr4,period_ns,8
+a818_xcvr4,power_mw,279.396
+a818_xcvr4,setup_slack_ns,0.134581
+a818_xcvr4,synth_cells,153615
+a818_xcvr4,timed_endpoints,183453
+a818_xcvr4,wire_length_um,1.07774e+07
 a818_xcvr_eco,bench_idle_from_ns,17286
 a818_xcvr_eco,bench_idle_to_ns,33280
 a818_xcvr_eco,bench_lane_mpixel_s,137.37

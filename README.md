@@ -11,8 +11,8 @@ the housekeeping clock configures the lanes and reads their status.
 The block is built with `LANES = 3`, the lane count that brings the synthesized size nearest the planned 110,000 cells
 (see Size below). It is delivered in two revisions with one outline, pin order, clock tree and power grid: the base,
 core_clk at 125 MHz (8.0 ns), and the ECO revision at 130 MHz (7.692 ns), made from the base's routed database by one
-scripted ECO round. A four-lane configuration, `a818_xcvr4`, is built from the same RTL and is at its first full pass
-(see Four-lane configuration).
+scripted ECO round. A four-lane configuration, `a818_xcvr4`, is built from the same RTL and is in closure (see Four-lane
+configuration).
 
 ![Routed layout of run 21, the base of release 1.1](runs/layout.png)
 
@@ -50,23 +50,37 @@ builds it into `build/a818_xcvr4`, and `signoff/a818_xcvr4.toml` judges it. Its 
 register map are those of the three-lane block, with each per-lane bus four lanes wide and lane 3's registers at 0x800.
 The bench takes its lane count from the define `A818_LANES`, which `designs/a818_xcvr4.json` sets to 4.
 
-It is at its first full pass, with its figures from commit 6b165f1 (run 23), and it is not signed off. It is
-synthesized (153,631 cells, 142,774 without buffers and ties), its outline is fixed at 2346.08 x 3051.56 um, it is
-routed to GDS, and its whole sign-off ran in both modes: 28 checks passed, and mutants and record failed, both listed in
-`signoff/pending`. Setup slack is +0.040 ns, hold slack +0.000 ns (82 fs, shift mode at the fast corner), the core_clk
-insertion delay 2.885 ns and workload power 274.48 mW. The project's checks passed on its layout where they were run
-(`runs/r18_four_lane_first_pass.rst`). Its ECO revision to 130 MHz, its closure, its hand-off views and its release
-follow.
+It is in closure and not yet signed off. Its figures are from run 25, built with the flow of commit fd1c968 and the
+bench of commit 952c8b6 (`runs/r19_four_lane_closure.rst`, `runs/r20_four_lane_signoff.rst`):
 
-![Routed layout of run 23, the first full pass of the four-lane block](runs/layout_a818_xcvr4.png)
+- The base at 125 MHz: the whole sign-off with `--record` gave SIGNOFF FAIL, 28 passed, with gatesim failed alone. A
+  counter check that the bench gained in this closure raced frames in flight from random starts at gate level. The
+  bench is fixed (commit 96df1ec) and passes on the RTL at both lane counts, but the base has not had a whole run
+  since. Setup slack is +0.135 ns, hold slack +0.057 ns, workload power 279.40 mW, IR drop 0.091%, and one core_clk
+  endpoint lies under the ECO's loss of 0.308 ns.
+- The revision `a818_xcvr4_eco` at 130 MHz (`signoff/a818_xcvr4_eco.toml`, layout `build/a818_xcvr4_eco`): one ECO round
+  changed 83 cells (0.04%) with no flop added; sign-off's timing checks read setup +0.225 ns at 7.692 ns and hold
+  +0.057 ns. Its whole sign-off is recorded in `runs/r20_four_lane_signoff.rst`.
+- The base carries 202 spare-cell groups (2,828 cells with their ties, 35,185 um2), every point of the placement area
+  within 137.4 um of one, with the spare flops on the 16 chains.
+- The run 23 hold miss came from the flow's extraction, which took a tenth of the LEF's via resistance; the four-lane
+  flow now extracts routed wires with the LEF's values.
+- core_clk insertion delay is 2.792 ns slow and 1.287 ns fast, at a spare flop of lane 1 (the latest functional sink
+  is at 2.778 ns). The idle ratio is 0.111 (limit 0.15).
+- The project's checks pass on the base: scan shift, four-state reset, reset isolation, clock gates, idle power,
+  TopMetal2, the floorplan check with the spare distance, the clock report, the area breakdown (1,750 hold cells),
+  power by group and equivalence. The hand-off views of both revisions are built and their timing models are within
+  8 ps of the netlist.
+
+![Routed layout of run 25, the four-lane base with its spare cells](runs/layout_a818_xcvr4.png)
 
 The floorplan has four mirrored lane bands, with both SRAM pairs of a band side by side at its outer edge, and the
 core_clk tree gets a tap per lane and a branch per side of each root gate before the tree builder runs
 (`runs/r16_four_lane_synthesis.rst`, `runs/r17_four_lane_clock_trial.rst`). These steps are switched on by
 `configs/a818_xcvr4.mk` alone, and the three-lane block still rebuilds to release 1.1's netlist and routed DEF of both
-revisions byte for byte, with GDS files that differ only in their times (`make release-compare`). A new whole sign-off
-of the rebuilt three-lane base with the new bench gave SIGNOFF PASS (30 passed, record 20 of 20); the revision's was not
-run again.
+revisions byte for byte, with GDS files that differ only in their times (`make release-compare`, passed after the
+flow changes of run 25). The three-lane levels have not been signed off whole with this closure's bench; `make
+signoff-three-lane` does that, and it belongs to release 2.0.
 
 ## Targets and results
 
@@ -137,7 +151,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: reference model tests; for the three-lane block `signoff run --only lock,design,bench` and its synthesis against release 1.1's netlist; for the four-lane block `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed routing at full size, the early sign-off on the placed database, the reset isolation bench, the floorplan check, sign-off's layout and timing checks, and the equivalence check; each job's time goes to `build/ci_times.txt` |
+| `make ci` | the test command, its jobs side by side, each after the jobs that it needs: reference model tests; for the three-lane block `signoff run --only lock,design,bench`, its synthesis against release 1.1's netlist, and its flow to the routed DEF against release 1.1's netlist and DEF; for the four-lane block `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed routing with the route check, the early sign-off on the placed database, the reset isolation bench, the floorplan check, sign-off's placement, macros, grid and antenna checks, and the equivalence check; each job's log goes to `build/ci_logs` and its time to `build/ci_times.txt` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage each, each redone only when its inputs' content changed; `DESIGN=a818_xcvr4` for the four-lane block |
 | `make release-compare` | the rebuilt three-lane netlist, routed DEF and GDS of both revisions against release 1.1's SHA-256 (`runs/release_1_1.sha256.csv`) |
 | `make clock-report`, `make clock-budget` | core_clk insertion delay and pixel-port skew at each corner; the tree split into its trunk and the trees behind the root gates |
@@ -146,25 +160,42 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make handoff` | both revisions' views into `build/a818_xcvr/handoff` and `build/a818_xcvr_eco/handoff`: GDS, netlist, LEF abstract, DEF, pin order, SPEF and Liberty at the slow and fast corners, stand-alone SDC of each mode at each corner, the ECO change list and a manifest, and each timing model's output arrivals against the netlist (`doc/integration.rst`, Views) |
 | `make area-breakdown` | the base's standard cells by class against synthesis; fails above 3,000 hold cells |
 | `make power-groups`, `make eco-power-groups` | a sign-off run's workload power by group and by clock, from that run's instance power |
-| `make signoff` | the whole three-lane flow from a clean checkout to GDS, the ECO included, then `signoff run` of both revisions, the project's checks on each, the hand-off views, the worst-path tables, the area breakdown and the power tables, the comparison with release 1.1, and then the four-lane base with its sign-off and checks; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | the four-lane base and revision from a clean checkout to GDS, the whole sign-off of each one after the other, the project's checks on each, the hand-off views, the worst-path tables, the area breakdown and the power tables; then the three-lane block rebuilt and compared with release 1.1; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff-three-lane` | the whole sign-off of the three-lane base and then its revision, with the bench of the checkout |
+| `make route-check` | after detailed routing, fails on a router violation, a net without wires or parasitics, or negative setup or hold slack in either mode unless `signoff/pending` lists it; `route` and `gds` depend on it |
+| `make clock-gates` | the bench's assertions that each lane's root clock gate enables are low while the lane is idle, disabled or drained (RTL) |
+| `make two-blocks` | the three-lane and four-lane views read into one session, as two distinct cells |
+| `make mutant-equivalence` | equivalence jobs for the four-lane mutant survivors 3, 11 and 17 (none proved, see `tools/README.rst`) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make picture` | the layout picture |
 
 ## Open items and known weaknesses
 
-For the three-lane block nothing stands in `signoff/pending`. The four-lane block's rows there are its mutant bars and
-its missing record. These are known and not closed:
+Nothing stands in `signoff/pending`. These are known and not closed:
 
-- Four-lane block: the mutant draw at four lanes catches 24 of 30 (bar 26) and 13 of 20 in control logic (bar 14); the
-  same bench meets both bars at three lanes. Hold slack is +0.000 ns in shift mode at the fast corner and setup slack
-  +0.040 ns. The whole sign-off took 1 h 42 min on a shared machine, against the 60 to 65 minutes planned. Its hand-off
-  views, its ECO revision and a `--record` run are not done.
-- The bench's counters test now stops each lane's structure check just before that lane is disabled, because the
-  disable may cut an hsync short; at three lanes that check had passed by the lanes' timing, so the bench checks a little
-  less there than in release 1.1.
+- Four-lane base: its whole sign-off (run 25) failed gatesim on a bench race that is now fixed, and it has not had a
+  whole run since. The release runs, the record run from a clean checkout of `make signoff` and the
+  three-lane whole sign-off with this bench (`make signoff-three-lane`) are not run.
+- CI: `make ci` now runs its jobs side by side and adds the three-lane flow, but it has not yet run whole in a fresh
+  clone, so its time is not known; the last whole run (commit 6b165f1) took 98 minutes.
+- Mutants: at four lanes survivors 3, 11, 17, 26, 95, 97, 99 and 104 remain. Equivalence jobs for 3, 11 and 17 proved
+  none: 3 differed from a power-up state that the real reset may rule out, 11 and 17 were undecided at 900 s. For 11 a
+  test with two register resets around a pending configuration update is described in `runs/r19_four_lane_closure.rst`
+  and not yet written. 26 is caught by `make clock-gates`, which reaches into the design and so stays out of sign-off's bench. At
+  three lanes the control draw meets its bar with 14 of 20 and no margin.
+- The frame-cut sweep can count a cut of another frame as a cut after word 3, and the specification does not say how a
+  cut frame is padded before its EOFa, so the padding is not checked. The bench's RX_FRAMES reading ahead of a lost
+  container header is bounded to two frames, not exact.
+- Spare cells: 202 groups against the plan's about 180, since the strips between the SRAMs need their own; the spare
+  flops of lane 1 are the latest core_clk sinks, 14 ps after the latest functional one, and their free-running taps
+  raise the idle ratio from 0.096 (run 23) to 0.111.
+- The route check reads hold within 3 ps of sign-off on run 24 and 25 and setup within 29 ps; the flow's stage
+  summaries time only the first functional scene.
 - With the bench's lane-count define, a test was tried in which a source restarts in mid-container and the next
   container header has a CRC error; the RTL then shows the old container's short first line in the next frame, where the
   bench's model expects zeros. The interface specification does not say which is right, and the test was not kept.
+
+Three-lane block (release 1.1):
 
 - The base's hold slack at sign-off is +0.011 ns and its setup slack +0.062 ns, against +0.070 and +0.130 ns in release
   1.0. The worst setup path is lane 2's TX framer word select into `out_data`, and the worst hold path a scan-chain step
@@ -183,10 +214,7 @@ its missing record. These are known and not closed:
   the timing models leave out the exceptions given with `-through` or `-to` and need the top level's derates on their
   clock-to-output arcs and clock tree paths, and no typical-corner view is written (`doc/integration.rst`, Views).
 - The ECO round and the flow's repair read the router's own extraction, which held 3.9% more capacitance than
-  sign-off's on run 14, and the flow's database holds a tenth of the kit's via resistances (`tools/README.rst`).
+  sign-off's on run 14, and with a tenth of the LEF's via resistances, which release 1.1 keeps and the four-lane flow
+  no longer uses (`runs/r19_four_lane_closure.rst`).
 - The reference model does not count line frames that arrive outside a container, which the RTL counts in
   `RX_SEQUENCE_ERRORS`; the interface specification is silent on them.
-- CI (`.ci/run`) ran as a whole in a fresh clone of commit 6b165f1, on a machine shared with other runs, and
-  passed in 98 minutes, over three times the 30 minutes it aims at and inside its 180-minute limit: the four-lane bench
-  with coverage and mutants took 24 minutes, the four-lane flow 18 and its layout and timing sign-off checks 45
-  (`runs/r18_four_lane_first_pass.rst`).
