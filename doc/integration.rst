@@ -178,10 +178,10 @@ Four-lane block
 instance name in its netlist, SPEF and resolved constraints starts with ``u_xcvr.``. ``make DESIGN=a818_xcvr4`` builds
 it into ``build/a818_xcvr4``, and ``signoff/a818_xcvr4.toml`` judges it. Its clocks, modes, port names, port budgets,
 resets and register map are those of the three-lane block, with every per-lane bus four lanes wide (interface
-specification, section Ports). The figures of this section come from run 23, the block's first full pass, and each
-names it. Run 23 is not signed off, since its whole sign-off failed on mutants and record, and its figures will be
-replaced by those of the run that closes the block. The 130 MHz revision ``a818_xcvr4_eco`` is not built yet, so
-every figure here is the base's at core_clk 8.0 ns.
+specification, section Ports). Each figure of this section names its run. Those of scan, spare cells and views are
+from run 25, the others from run 23, the block's first full pass. Neither is signed off yet, and the figures will be
+replaced by those of the run that closes the block. The figures are the base's at core_clk 8.0 ns unless they name
+the 130 MHz revision ``a818_xcvr4_eco``.
 
 Four-lane outline and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,16 +307,36 @@ resolved constraints of the hand-off give the budgets of run 23 against the cloc
 Four-lane scan
 ~~~~~~~~~~~~~~
 
-Scan works as in the three-lane block (section Scan). Run 23 holds 32,498 flops on 16 chains of 2,031 or 2,032 flops,
-from ``scan_in[i]`` to ``scan_out[i]``, with two lockup latches, ``scan_lockup_11_0`` and ``scan_lockup_14_1``.
-``make DESIGN=a818_xcvr4 scan-shift`` shifted a pattern through every chain of run 23's final netlist. Spare flops
-on the chains would change these lengths.
+Scan works as in the three-lane block (section Scan). Run 25 holds 32,700 flops, 202 of them spare flops, on 16
+chains of 2,043 or 2,044 flops, from ``scan_in[i]`` to ``scan_out[i]``, with two lockup latches.
+``make DESIGN=a818_xcvr4 scan-shift`` shifted a pattern through every chain of run 25's final netlist.
 
 Four-lane spare cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-Run 23 holds no spare cells. **Placeholder:** the count and mix of the spare cells and the way a metal-only change
-reaches them are given here once the run that adds them is done.
+Both four-lane revisions hold the same 202 spare groups, 2,828 cells with their ties and 35,185 um2 (run 25). Every
+point of the placement area lies within 137.4 um of a group's centre (limit 150 um).
+
+.. list-table:: Spare cells of run 25
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 404 each
+   * - sg13g2_mux2_1, sg13g2_xor2_1, sg13g2_a21oi_1
+     - 202 each
+   * - sg13g2_sdfrbpq_1 (scan flop with reset)
+     - 202
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 606 and 202
+
+Instance names are ``spare_lane<L>_<NNN>_<cell>``, with the lane band of the group. The gates' inputs and the flop's
+data input are tied low and its reset high, and the gates' outputs are open. The gates and ties are dont_touch. Each
+spare flop is on a scan chain and clocked from its band's spare tap on core_clk. A metal-only change reaches a spare by
+cutting the tie connection of each input it needs and wiring that input, and the spare's output, on the layers above
+the cells, so that the base layers stay as released. The design specification (section Spare cells) gives the rule
+by which the groups are placed.
 
 Four-lane views
 ~~~~~~~~~~~~~~~
@@ -328,85 +348,82 @@ Four-lane views
 macro, the Liberty cell, the GDS top cell and the netlist module are all named ``a818_xcvr4``, and the Liberty
 libraries ``a818_xcvr4_slow`` and ``a818_xcvr4_fast``.
 
-.. list-table:: Manifest of the base's views, run 23
+.. list-table:: Manifest of the base's views, run 25
    :header-rows: 1
 
    * - file
      - bytes
      - SHA-256, first 16 digits
    * - ``a818_xcvr4.def``
-     - 228,089,396
-     - 67910aaed7cfe9a4
+     - 230,339,250
+     - 30295afa93437613
    * - ``a818_xcvr4.func.fast.sdc``
-     - 203,802
-     - 02300c3646bc7203
+     - 203,773
+     - 9888578da3ffba4b
    * - ``a818_xcvr4.func.slow.sdc``
-     - 203,816
-     - 69ca10e6ee1219b5
+     - 203,763
+     - 0ed6c1e531fb0dd4
    * - ``a818_xcvr4.gds``
-     - 238,263,058
-     - a0f39f538187db19
+     - 241,236,188
+     - 5350e8bbfa6a27fa
    * - ``a818_xcvr4.lef``
-     - 1,170,671
-     - 307dbd608f5f0344
+     - 1,160,176
+     - fab1c3b67e6d7129
    * - ``a818_xcvr4.pins.csv``
      - 45,698
      - 4059631ddc807814
    * - ``a818_xcvr4.shift.fast.sdc``
-     - 203,950
-     - 5ca87b8b9019a128
+     - 203,946
+     - a45edad707591811
    * - ``a818_xcvr4.shift.slow.sdc``
-     - 203,951
-     - 330c1da12e228b47
+     - 203,950
+     - e7eca875647f0155
    * - ``a818_xcvr4.v``
-     - 35,615,074
-     - 1f324d868e5aa7e0
+     - 35,849,799
+     - dd9d4615b9dd53ce
    * - ``a818_xcvr4_fast.lib``
-     - 2,842,702
-     - d6903e6f5c0e4c56
+     - 2,825,602
+     - dca6d9f20ebbfacc
    * - ``a818_xcvr4_fast.spef``
-     - 226,064,500
-     - bee7b3f6f629dbe6
+     - 228,938,540
+     - dbff21b8d7a75e33
    * - ``a818_xcvr4_slow.lib``
-     - 2,823,160
-     - e6de773fee1ee677
+     - 2,804,930
+     - 8dc684aaa3190521
    * - ``a818_xcvr4_slow.spef``
-     - 225,923,357
-     - 7c1be45c447e7834
+     - 228,792,750
+     - f0dc46092e1a1c31
 
 The timing models are checked against the netlist as in section Views, on 414 outputs. ``scan_out`` is constant in
 the functional mode and not timed. On run 23 the slow model's latest arrival at ``csr_rdata[30]`` lay 12 ps after the
-netlist's, over the 10 ps tolerance, so ``make DESIGN=a818_xcvr4 views`` stopped at that check. The fast corner's
-check and the manifest above were then made by the recipe's own commands, run by hand. Run 23's views are therefore
-not a hand-off, and the check stays as it is.
+netlist's, and on run 24 that at ``s_pix_tready[1]`` 13 ps, over the 10 ps tolerance. The outputs that departed were
+those whose last cell saw an edge of 0.8 to 1.5 ns at its input, from a small buffer at the far end of a wire across
+up to half the die. Since run 25 the flow resizes the buffers and inverters that drive such an edge over 0.4 ns to
+size 8 at global route (``flow/port_drivers.tcl``), and both revisions' models are within tolerance.
 
-.. list-table:: Timing models against the netlist, model minus netlist, run 23
+.. list-table:: Timing models against the netlist, model minus netlist, run 25
    :header-rows: 1
 
    * - model, arrival
-     - range
-     - worst output
+     - base
+     - revision
      - result
    * - ``a818_xcvr4_slow.lib``, latest
-     - 0 to +12 ps
-     - ``csr_rdata[30]``
-     - fail
+     - 0 to +8 ps (``s_pix_tready[2]``)
+     - 0 to +8 ps (``s_pix_tready[2]``)
+     - pass
    * - ``a818_xcvr4_slow.lib``, earliest
-     - -3 to +2 ps
-     - ``csr_rdata[12]``
+     - -2 to +2 ps
+     - -2 to +2 ps
      - pass
    * - ``a818_xcvr4_fast.lib``, latest
      - 0 to +3 ps
-     - ``csr_rdata[1]``
+     - 0 to +3 ps
      - pass
    * - ``a818_xcvr4_fast.lib``, earliest
-     - -3 to +1 ps
-     - ``csr_rdata[20]``
+     - -2 to +1 ps
+     - -2 to +1 ps
      - pass
-
-On run 23 the path to ``csr_rdata[30]`` runs from its register through a ``sg13g2_buf_2`` into the
-``sg13g2_buf_1`` output buffer, whose input sees a 1.08 ns transition. One more output, ``csr_rdata[24]``, lies at
-10 ps. Why the model departs from the netlist on these outputs has not been established.
 
 Both blocks in one chip
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,7 +438,7 @@ specification, the outline of its configuration, the supply pins VDD and VSS, an
 also fails where a cell that both GDS files hold, a standard cell or one of the SRAM's, differs between them, since the
 chip's layout holds each such cell once.
 
-.. list-table:: Both blocks in one chip, release 1.1's three-lane base with run 23's four-lane base
+.. list-table:: Both blocks in one chip, release 1.1's three-lane base with run 25's four-lane base
    :header-rows: 1
 
    * - view
@@ -440,8 +457,8 @@ chip's layout holds each such cell once.
      - 2033.60 x 2643.32 um, 681 signal labels
      - 2346.08 x 3051.56 um, 868 signal labels
 
-The 217 cells that both GDS files hold besides their top cells were equal. With the four-lane views renamed to
-``a818_xcvr`` in place of the four-lane set, the check failed. The netlists did not link, the second LEF added no
+The 218 cells that both GDS files hold besides their top cells were equal (217 with run 23's views). With run 23's
+four-lane views renamed to ``a818_xcvr`` in place of the four-lane set, the check failed. The netlists did not link, the second LEF added no
 library since one of its name was already loaded, the Liberty cell ``a818_xcvr`` stood in four libraries, and the
 layout held one top cell.
 
