@@ -130,7 +130,7 @@ design.json.
        the kit's tables, and the first four-lane run is a routed trial.
      - the clock trial's clock report on the extracted database at the slow corner and maximum RC, with the latency to
        the sinks at the south corners (run record r17), and the clock report after the tree stage and on the routed
-       database of every later run
+       database of every later run (run 25: 2.792 ns slow, run record r19)
    * - D2
      - Two full-size flows in CI, 267,618 synthesized cells together, cannot stay near 30 minutes.
      - serious
@@ -146,14 +146,15 @@ design.json.
      - Sign-off is expected to take 60 to 65 minutes, and the sign-off configuration sets its patience to match. If a
        check cannot finish, the fallback is a hardened lane.
      - the first whole sign-off of the routed four-lane database, with each check's run time and peak memory (run
-       record r18)
+       record r18: 1 h 42 min, 40.1 GB), and that of run 25 (run record r20: 1 h 18 min, 41.3 GB)
    * - D4
      - The four-lane views would carry the three-lane block's name.
      - minor
      - A top module ``a818_xcvr4``, after which every view is named. ``a818_xcvr`` is unchanged, and only the bench
        reads the lane-count define.
-     - the four-lane bench, which fails without its define (run record r16); both view sets read into one session as
-       two distinct cells, to be run, since the four-lane hand-off views follow closure
+     - the four-lane bench, which fails without its define (run record r16); ``make two-blocks``, which reads release
+       1.1's views and run 25's four-lane views into one session as two distinct cells and failed on run 23's
+       four-lane views renamed to ``a818_xcvr`` (``doc/integration.rst``, Both blocks in one chip)
    * - D5
      - The released block is checked only at synthesis, and a four-lane step in a shared script would move the
        three-lane tree.
@@ -163,7 +164,7 @@ design.json.
        netlist, the routed DEF and the GDS recorded from release 1.1's manifests in ``runs/release_1_1.sha256.csv``.
        A GDS that differs only in its library and structure times passes on a second SHA-256 taken with those times
        set to zero.
-     - that comparison, ``make release-compare`` (run record r18)
+     - that comparison, ``make release-compare`` (run record r18, and after runs 24 and 25, run record r19)
    * - E1
      - With sign-off's layout checks out of CI, a routed four-lane layout with router violations, an unrouted net or
        negative routed slack would pass CI, since the route step exits 0 whatever its reports hold.
