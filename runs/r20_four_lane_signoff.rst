@@ -77,4 +77,33 @@ sign-off's. The worst-path tables of both modes at both corners are ``runs/r20_w
 Revision, 130 MHz
 -----------------
 
-Started at the end of the base's run.
+``signoff run signoff/a818_xcvr4_eco.toml --record`` started at the end of the base's run, with the bench fix, and was
+killed by the machine's out-of-memory handler after 1 h 5 min, when memory in use reached 46.7 GB of 47. Its largest
+process held 20.9 GB, and the revision's idle power check and a mutants run of the bench shared the machine. Every
+check that had ended by then passed: lock, design, size, bench, placement, structure, antenna, grid, coverage, equiv,
+crossings, macros, parasitics, electrical, corners, slack, frozen (5 of 5), exceptions, clocks, constrained, sdc,
+mutants, gatesim (20 of 20, the random starts included) and power. Routing, lvs, drc, rtl, ir, goals and record did not
+end, so the run gave no verdict and wrote no record. A second whole run was started alone.
+
+.. list-table:: Checks of the revision's first run in the order they ended, with the time since the run began (s)
+   :header-rows: 1
+
+   * - checks
+     - ended at
+   * - lock, design, size, bench, placement, structure
+     - 0 to 216
+   * - antenna, grid, coverage, equiv, crossings, macros
+     - 353 to 1,018
+   * - parasitics, electrical, corners, slack
+     - 1,470 to 1,513
+   * - frozen
+     - 2,314
+   * - exceptions, clocks, constrained, sdc
+     - 3,333 to 3,342
+   * - mutants, gatesim, power
+     - 3,609 to 3,736
+
+The revision's gate-level runs passing from random starts show the bench fix on a four-lane netlist. The base's
+gate-level check was not run again: a ``--only gatesim`` run of the base and a three-lane mutants run with the fixed
+bench were stopped, unfinished, to keep memory for the revision's sign-off. A four-lane mutants run with the fixed bench
+(``--only mutants``) gave 26 of 30 and 16 of 20, as before the fix.

@@ -60,7 +60,9 @@ bench of commit 952c8b6 (`runs/r19_four_lane_closure.rst`, `runs/r20_four_lane_s
   endpoint lies under the ECO's loss of 0.308 ns.
 - The revision `a818_xcvr4_eco` at 130 MHz (`signoff/a818_xcvr4_eco.toml`, layout `build/a818_xcvr4_eco`): one ECO round
   changed 83 cells (0.04%) with no flop added; sign-off's timing checks read setup +0.225 ns at 7.692 ns and hold
-  +0.057 ns. Its whole sign-off is recorded in `runs/r20_four_lane_signoff.rst`.
+  +0.057 ns. Its first whole sign-off, with the bench fix, was killed by the machine's out-of-memory handler after
+  1 h 5 min, with every check that had ended passed, gatesim from random starts among them; a second whole run was
+  started alone (`runs/r20_four_lane_signoff.rst`).
 - The base carries 202 spare-cell groups (2,828 cells with their ties, 35,185 um2), every point of the placement area
   within 137.4 um of one, with the spare flops on the 16 chains.
 - The run 23 hold miss came from the flow's extraction, which took a tenth of the LEF's via resistance; the four-lane
@@ -174,7 +176,8 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 Nothing stands in `signoff/pending`. These are known and not closed:
 
 - Four-lane base: its whole sign-off (run 25) failed gatesim on a bench race that is now fixed, and it has not had a
-  whole run since. The release runs, the record run from a clean checkout of `make signoff` and the
+  whole run since. Neither four-lane level has a SIGNOFF PASS yet, and a whole four-lane run needs the machine to
+  itself: one that shared it was killed at 46.7 GB. The release runs, the record run from a clean checkout of `make signoff` and the
   three-lane whole sign-off with this bench (`make signoff-three-lane`) are not run.
 - CI: `make ci` now runs its jobs side by side and adds the three-lane flow, but it has not yet run whole in a fresh
   clone, so its time is not known; the last whole run (commit 6b165f1) took 98 minutes.
