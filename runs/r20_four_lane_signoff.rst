@@ -83,7 +83,9 @@ process held 20.9 GB, and the revision's idle power check and a mutants run of t
 check that had ended by then passed: lock, design, size, bench, placement, structure, antenna, grid, coverage, equiv,
 crossings, macros, parasitics, electrical, corners, slack, frozen (5 of 5), exceptions, clocks, constrained, sdc,
 mutants, gatesim (20 of 20, the random starts included) and power. Routing, lvs, drc, rtl, ir, goals and record did not
-end, so the run gave no verdict and wrote no record. A second whole run was started alone.
+end, so the run gave no verdict and wrote no record. A second whole run, started alone, ended after 12 minutes (lock
+to coverage passed) when the session's shell was restarted and its processes with it. The revision has no whole run
+yet.
 
 .. list-table:: Checks of the revision's first run in the order they ended, with the time since the run began (s)
    :header-rows: 1
@@ -107,3 +109,12 @@ The revision's gate-level runs passing from random starts show the bench fix on 
 gate-level check was not run again: a ``--only gatesim`` run of the base and a three-lane mutants run with the fixed
 bench were stopped, unfinished, to keep memory for the revision's sign-off. A four-lane mutants run with the fixed bench
 (``--only mutants``) gave 26 of 30 and 16 of 20, as before the fix.
+
+Project checks on the revision
+------------------------------
+
+``make DESIGN=a818_xcvr4 eco-checks`` passed scan shift (16 chains, 32,700 flops), four-state reset, reset isolation,
+clock gates and TopMetal2 on the revision's layout, and ``make eco-changes`` counted 83 cells changed (0.04%, limit 3%)
+and no flop added. Its idle power check was stopped with the shell restart above, and was run again with the clock
+report and the equivalence check (below, where they ended).
+

@@ -194,6 +194,14 @@ Nothing stands in `signoff/pending`. These are known and not closed:
   raise the idle ratio from 0.096 (run 23) to 0.111.
 - The route check reads hold within 3 ps of sign-off on run 24 and 25 and setup within 29 ps; the flow's stage
   summaries time only the first functional scene.
+- RTL question found by a probe: the bench's `test=reset_in_commit` (in the bench, in no run of the design files, a
+  listed miss) commits a configuration that the pixel input takes at its next `s_pix_tuser`, then pulses `rst_reg_n`
+  before the framer reaches that line. Two microseconds later, with CTRL reading 0, every lane's `s_pix_tready` is
+  still 1, and after a second commit no container comes within 40 us (BENCH FAIL, 4 errors, three lanes). The interface
+  specification's section Resets says that `rst_reg_n` sends the reset configuration to both domains at once and
+  disables every lane. From reading the RTL, not proved, `tx_path`'s `pixel_seen`, `framer_seen` and `taken_wait` are
+  reset only by the core reset, so a pixel input that has taken the commit refuses the forced update. The RTL is frozen,
+  and the question stays open with the two below. The test does not catch survivor 11.
 - With the bench's lane-count define, a test was tried in which a source restarts in mid-container and the next
   container header has a CRC error; the RTL then shows the old container's short first line in the next frame, where the
   bench's model expects zeros. The interface specification does not say which is right, and the test was not kept.
