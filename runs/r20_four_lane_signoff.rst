@@ -115,6 +115,9 @@ Project checks on the revision
 
 ``make DESIGN=a818_xcvr4 eco-checks`` passed scan shift (16 chains, 32,700 flops), four-state reset, reset isolation,
 clock gates and TopMetal2 on the revision's layout, and ``make eco-changes`` counted 83 cells changed (0.04%, limit 3%)
-and no flop added. Its idle power check was stopped with the shell restart above, and was run again with the clock
-report and the equivalence check (below, where they ended).
+and no flop added. Its idle power check was stopped with the shell restart above and run again. Run again after it,
+``make DESIGN=a818_xcvr4 eco-equivalence`` proved the revision's routed netlist equal to the RTL (EQUIVALENT), and
+the clock report on the revision's layout passed with the base's figures, as the frozen tree should give: 2.792 ns
+slow, 1.287 ns fast, pixel port registers within 0.198 ns and 0.092 ns of their mean. The revision's idle power check
+at 7.692 ns had not ended at this record's commit, so the revision's idle ratio is not measured yet.
 

@@ -71,8 +71,10 @@ bench of commit 952c8b6 (`runs/r19_four_lane_closure.rst`, `runs/r20_four_lane_s
   is at 2.778 ns). The idle ratio is 0.111 (limit 0.15).
 - The project's checks pass on the base: scan shift, four-state reset, reset isolation, clock gates, idle power,
   TopMetal2, the floorplan check with the spare distance, the clock report, the area breakdown (1,750 hold cells),
-  power by group and equivalence. The hand-off views of both revisions are built and their timing models are within
-  8 ps of the netlist.
+  power by group and equivalence. On the revision they pass for scan shift, four-state reset, reset isolation, clock
+  gates, TopMetal2, the clock report, the ECO change count and equivalence; its idle power check at 7.692 ns has not
+  ended yet. The hand-off views of both revisions are built and their timing models are within 8 ps of the netlist;
+  `make two-blocks` passes with release 1.1's views.
 
 ![Routed layout of run 25, the four-lane base with its spare cells](runs/layout_a818_xcvr4.png)
 
