@@ -788,3 +788,4 @@ clean:
 
 include tools/checks.mk
 include tools/equivalence.mk
+include tools/mutant_equivalence.mk
