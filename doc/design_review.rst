@@ -138,7 +138,7 @@ design.json.
        sign-off, the floorplan check and the equivalence of the routed netlist. It checks the three-lane block by
        sign-off's design and bench checks and by comparing its synthesis with release 1.1's netlist through a recorded
        SHA-256.
-     - CI's time per job (run record r18)
+     - CI's time per job (run record r18), and CI's whole time at commit af35019, 2,068 s (run record r21)
    * - D3
      - The four-lane block, 153,615 standard cells, is above the capacity stated for one-level sign-off, about
        150,000 cells at 130 nm.
@@ -146,7 +146,9 @@ design.json.
      - Sign-off is expected to take 60 to 65 minutes, and the sign-off configuration sets its patience to match. If a
        check cannot finish, the fallback is a hardened lane.
      - the first whole sign-off of the routed four-lane database, with each check's run time and peak memory (run
-       record r18: 1 h 42 min, 40.1 GB), and that of run 25 (run record r20: 1 h 18 min, 41.3 GB)
+       record r18: 1 h 42 min, 40.1 GB), that of run 25 (run record r20: 1 h 18 min, 41.3 GB), and run 25's
+       SIGNOFF PASS of both levels, each alone on the machine (run record r21: base 1 h 48 min, 41.4 GB; revision
+       2 h 3 min, 44.5 GB)
    * - D4
      - The four-lane views would carry the three-lane block's name.
      - minor
@@ -209,7 +211,8 @@ design.json.
        0.3 ns margin is 8 ps short.
      - minor
      - The base's record counts the endpoints under 0.308 ns at sign-off.
-     - that count in run record r19 (2 endpoints), and the ECO round's size (454 cells, 0.24%)
+     - that count in run record r19 (run 24: 2 endpoints; run 25: 1), and the ECO round's size (run 24: 454 cells,
+       0.24%; run 25: 83 cells, 0.04%), with the revision's SIGNOFF PASS at 7.692 ns (run record r21)
    * - E7
      - The plan's section on the four-lane clock trees described a spine that was not built.
      - minor

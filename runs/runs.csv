@@ -30,3 +30,4 @@ run 23,2026-12-26,4,GDS,142774,+0.579,0,+0.067,none,0,82.5,"whole run: SIGNOFF F
 run 21 rebuilt,2026-12-26,3,GDS (rebuilt from synthesis; DEF as release 1.1's),107191,+0.632,0,+0.067,none,0,82.5,"whole run with the four-lane bench changes: SIGNOFF PASS, 30 passed, record 20 of 20; 201.73 mW",r18_four_lane_first_pass.rst
 run 24,2026-12-26,4,GDS and ECO round (spares; routed extraction with the LEF's via resistances),142774,+0.380,0,+0.109,none,0,83.5,"timing checks only: setup +0.194, hold +0.096; ECO 454 cells (0.24%), setup +0.226 at 7.692 ns; views' model 13 ps off at s_pix_tready[1]",r19_four_lane_closure.rst
 run 25,2026-12-26,4,GDS and ECO round (port drivers resized at global route),142774,+0.542,0,+0.078,none,0,83.2,"whole run with --record: SIGNOFF FAIL, 28 passed, gatesim failed (bench race, fixed after); setup +0.135, hold +0.057, 279.40 mW, 3,453,487 um2; insertion 2.792 ns; 1,750 hold cells; ECO 83 cells (0.04%)",r20_four_lane_signoff.rst
+run 25 (make signoff),2026-12-27,4,sign-off of run 25's GDS and ECO round (stages kept),142774,+0.542,0,+0.078,none,0,83.2,"whole runs with --record: base SIGNOFF PASS, 28 passed (1 h 48 min, 41.4 GB); revision SIGNOFF PASS, 29 passed (2 h 3 min, 44.5 GB), setup +0.225 at 7.692 ns, hold +0.057, 285.99 mW; idle 0.111 and 0.109",r21_four_lane_signoff_pass.rst

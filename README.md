@@ -11,8 +11,8 @@ the housekeeping clock configures the lanes and reads their status.
 The block is built with `LANES = 3`, the lane count that brings the synthesized size nearest the planned 110,000 cells
 (see Size below). It is delivered in two revisions with one outline, pin order, clock tree and power grid: the base,
 core_clk at 125 MHz (8.0 ns), and the ECO revision at 130 MHz (7.692 ns), made from the base's routed database by one
-scripted ECO round. A four-lane configuration, `a818_xcvr4`, is built from the same RTL and is in closure (see Four-lane
-configuration).
+scripted ECO round. A four-lane configuration, `a818_xcvr4`, is built from the same RTL; both of its revisions are
+signed off and its release, 2.0, is not yet made (see Four-lane configuration).
 
 ![Routed layout of run 21, the base of release 1.1](runs/layout.png)
 
@@ -50,31 +50,34 @@ builds it into `build/a818_xcvr4`, and `signoff/a818_xcvr4.toml` judges it. Its 
 register map are those of the three-lane block, with each per-lane bus four lanes wide and lane 3's registers at 0x800.
 The bench takes its lane count from the define `A818_LANES`, which `designs/a818_xcvr4.json` sets to 4.
 
-It is in closure and not yet signed off. Its figures are from run 25, built with the flow of commit fd1c968 and the
-bench of commit 952c8b6 (`runs/r19_four_lane_closure.rst`, `runs/r20_four_lane_signoff.rst`):
+Both levels are signed off on run 25's layout, and release 2.0 is not yet made. The figures are from run 25, built
+with the flow of commit fd1c968, and from `make signoff SIGNOFF_FLAGS=--record` at commit af35019, which judged run
+25's layouts with the bench of that commit (`runs/r19_four_lane_closure.rst`, `runs/r20_four_lane_signoff.rst`,
+`runs/r21_four_lane_signoff_pass.rst`):
 
-- The base at 125 MHz: the whole sign-off with `--record` gave SIGNOFF FAIL, 28 passed, with gatesim failed alone. A
-  counter check that the bench gained in this closure raced frames in flight from random starts at gate level. The
-  bench is fixed (commit 96df1ec) and passes on the RTL at both lane counts, but the base has not had a whole run
-  since. Setup slack is +0.135 ns, hold slack +0.057 ns, workload power 279.40 mW, IR drop 0.091%, and one core_clk
+- The base at 125 MHz: SIGNOFF PASS, 28 passed, in 1 h 48 min with 41.4 GB of the machine's memory at its peak.
+  Setup slack is +0.135 ns, hold slack +0.057 ns, workload power 279.40 mW, IR drop 0.091%, and one core_clk
   endpoint lies under the ECO's loss of 0.308 ns.
-- The revision `a818_xcvr4_eco` at 130 MHz (`signoff/a818_xcvr4_eco.toml`, layout `build/a818_xcvr4_eco`): one ECO round
-  changed 83 cells (0.04%) with no flop added; sign-off's timing checks read setup +0.225 ns at 7.692 ns and hold
-  +0.057 ns. Its first whole sign-off, with the bench fix, was killed by the machine's out-of-memory handler after
-  1 h 5 min, with every check that had ended passed, gatesim from random starts among them; a second whole run was
-  started alone (`runs/r20_four_lane_signoff.rst`).
+- The revision `a818_xcvr4_eco` at 130 MHz (`signoff/a818_xcvr4_eco.toml`, layout `build/a818_xcvr4_eco`): one ECO
+  round changed 83 cells (0.04%) with no flop added. SIGNOFF PASS, 29 passed with its frozen check (5 of 5) and
+  goals (5 of 5), in 2 h 3 min with 44.5 GB at its peak: setup slack +0.225 ns at 7.692 ns, hold slack
+  +0.057 ns, workload power 285.99 mW at 7.692 ns, IR drop 0.095%.
 - The base carries 202 spare-cell groups (2,828 cells with their ties, 35,185 um2), every point of the placement area
   within 137.4 um of one, with the spare flops on the 16 chains.
 - The run 23 hold miss came from the flow's extraction, which took a tenth of the LEF's via resistance; the four-lane
   flow now extracts routed wires with the LEF's values.
 - core_clk insertion delay is 2.792 ns slow and 1.287 ns fast, at a spare flop of lane 1 (the latest functional sink
-  is at 2.778 ns). The idle ratio is 0.111 (limit 0.15).
+  is at 2.778 ns). The idle ratio is 0.111 for the base and 0.109 for the revision at 7.692 ns (limit 0.15).
 - The project's checks pass on the base: scan shift, four-state reset, reset isolation, clock gates, idle power,
   TopMetal2, the floorplan check with the spare distance, the clock report, the area breakdown (1,750 hold cells),
   power by group and equivalence. On the revision they pass for scan shift, four-state reset, reset isolation, clock
-  gates, TopMetal2, the clock report, the ECO change count and equivalence; its idle power check at 7.692 ns has not
-  ended yet. The hand-off views of both revisions are built and their timing models are within 8 ps of the netlist;
-  `make two-blocks` passes with release 1.1's views.
+  gates, TopMetal2, idle power, the clock report, the ECO change count and equivalence. The hand-off views of both
+  revisions are built and their timing models are within 8 ps of the netlist; `make two-blocks` passes with release
+  1.1's views.
+- CI (`make ci`, its jobs side by side) passed whole at commit af35019 in 2,068 s, against 98 minutes before its jobs
+  ran side by side; the time of each job was not read from that run.
+- Not yet run: the record run from an empty build folder, which rebuilds the four-lane block from its RTL, the release
+  runs of release 2.0, and the three-lane whole sign-off with this bench (`make signoff-three-lane`).
 
 ![Routed layout of run 25, the four-lane base with its spare cells](runs/layout_a818_xcvr4.png)
 
@@ -177,12 +180,16 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
 Nothing stands in `signoff/pending`. These are known and not closed:
 
-- Four-lane base: its whole sign-off (run 25) failed gatesim on a bench race that is now fixed, and it has not had a
-  whole run since. Neither four-lane level has a SIGNOFF PASS yet, and a whole four-lane run needs the machine to
-  itself: one that shared it was killed at 46.7 GB. The release runs, the record run from a clean checkout of `make signoff` and the
-  three-lane whole sign-off with this bench (`make signoff-three-lane`) are not run.
-- CI: `make ci` now runs its jobs side by side and adds the three-lane flow, but it has not yet run whole in a fresh
-  clone, so its time is not known; the last whole run (commit 6b165f1) took 98 minutes.
+- Four-lane release 2.0: the record run from an empty build folder, which rebuilds the four-lane block from its RTL in
+  `make signoff`, and the release runs of both levels are not run. The sign-off runs of record r21 judged run 25's
+  layouts from kept stages. A whole four-lane sign-off needs the machine to itself: the revision's held 44.5 GB of 47 at its peak,
+  and one that shared the machine was killed at 46.7 GB. The three-lane whole sign-off with this bench (`make
+  signoff-three-lane`) is not run.
+- `make signoff` of record r21 was stopped after the revision's sign-off to land the session, so the hand-off views,
+  the worst-path tables and the three-lane rebuild with `make release-compare` did not run in it; they ran on the same
+  layouts in records r19 and r20. The revision's reset isolation and clock gates checks, which run the RTL, ran only
+  for the base.
+- CI: each job's time in a fresh clone is not recorded; the whole of CI took 2,068 s at commit af35019.
 - Mutants: at four lanes survivors 3, 11, 17, 26, 95, 97, 99 and 104 remain. Equivalence jobs for 3, 11 and 17 proved
   none: 3 differed from a power-up state that the real reset may rule out, 11 and 17 were undecided at 900 s. For 11 a
   test with two register resets around a pending configuration update is described in `runs/r19_four_lane_closure.rst`
