@@ -582,6 +582,26 @@ reset-isolation:
 	  ! grep -q 'BENCH FAIL\|%Error\|ERROR' $(RESET_ISOLATION_DIR)/$$test.log || exit 1; \
 	done
 
+# the sign-off bench in Verilator, one run per test of BENCH_TESTS, for work on single tests; sign-off runs the
+# design file's whole list
+BENCH_RUN_DIR ?= $(CHECK_DIR)/bench
+BENCH_TESTS ?= workload
+BENCH_SEED ?= 1
+
+.PHONY: bench-tests
+bench-tests:
+	@mkdir -p $(BENCH_RUN_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  $(BENCH_DEFINES) --x-initial unique --x-assign unique --top-module a818_tb -o bench --Mdir $(BENCH_RUN_DIR)/obj -Itb \
+	  -j $(CHECK_THREADS) $(CELL_MODELS) $(SRAM_MODELS) $(RTL_IN_ORDER) $(BENCH_FILES) > $(BENCH_RUN_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_RUN_DIR)/build.log; exit 1; }
+	status=0; for test in $(BENCH_TESTS); do \
+	  $(BENCH_RUN_DIR)/obj/bench +verilator+seed+$(BENCH_SEED) +test=$$test $(BENCH_PLUSARGS) \
+	    > $(BENCH_RUN_DIR)/$$test.log 2>&1; \
+	  if grep -qx 'BENCH PASS' $(BENCH_RUN_DIR)/$$test.log && ! grep -q 'BENCH FAIL\|%Error' $(BENCH_RUN_DIR)/$$test.log; \
+	  then echo "$$test: BENCH PASS"; else echo "$$test: FAILED"; tail -5 $(BENCH_RUN_DIR)/$$test.log; status=1; fi; \
+	done; exit $$status
+
 gds-layers:
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(CHECK_GDS) --top $(DESIGN) \
