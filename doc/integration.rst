@@ -86,7 +86,7 @@ Resets
 
 The three resets, ``rst_core_n``, ``rst_link_n`` and ``rst_reg_n``, are asynchronous and active low, and each must be
 held for at least 120 ns while all three clocks run. They may be asserted in any order and overlap. A domain's ports
-take their reset values from the third edge of its clock after its reset pin falls, and leave them from the third
+take their reset values from the second edge of its clock after its reset pin falls, and leave them from the third
 edge after it rises; a reset of one domain alone leaves the others running, with the crossings to it idle.
 
 Scan

@@ -211,8 +211,7 @@ The line length is set by ``TX_PIXELS``, not by ``s_pix_tlast``.
 - A beat with ``s_pix_tuser`` in the middle of a line closes that line as short, counts it, and starts a new frame with
   itself as the first beat.
 - ``s_pix_tready`` is 0 while the TX line buffer has no room for the next word and while the lane's TX clock tree is
-  stopped. The first beat after an idle period is therefore offered at least two cycles before it is accepted, and it is
-  never lost.
+  stopped, so the first beat after the tree has stopped may wait two cycles, and it is never lost.
 
 Link words
 ----------
@@ -299,11 +298,11 @@ A frame is SOF, six header words, the payload, one CRC word and EOF. At least si
      -
      -
 
-R_CTL, D_ID, CS_CTL, S_ID, TYPE, DF_CTL, OX_ID and RX_ID come from the lane's registers. F_CTL is 0x380000 in the last
-frame of a container (first of sequence cleared, last of sequence and end of sequence set) and 0x300000 otherwise. SEQ_ID
-is the container count modulo 256. SEQ_CNT is the frame's number within its container, 0 for the container header frame.
-The parameter word of a line frame is the line number in bits [31:16] and the byte offset of the frame's payload within
-its line in bits [15:0]; it is 0 in the container header frame.
+R_CTL, D_ID, CS_CTL, S_ID, TYPE, DF_CTL, OX_ID and RX_ID come from the lane's registers. F_CTL is 0x380000 in the frame
+that ends with EOFt (first sequence, last sequence and end sequence set) and 0x300000 in every other frame (first
+sequence and last sequence set). SEQ_ID is the container count modulo 256. SEQ_CNT is the frame's number within its
+container, 0 for the container header frame. The parameter word of a line frame is the line number in bits [31:16] and
+the byte offset of the frame's payload within its line in bits [15:0]; it is 0 in the container header frame.
 
 The CRC word is the CRC-32 of Fibre Channel (polynomial 0x04C11DB7, preset to all ones, bit-reflected, and complemented)
 over the header and payload bytes in transmission order. Its value equals ``zlib.crc32`` of those bytes, and it is sent
@@ -313,8 +312,8 @@ Container header
 ~~~~~~~~~~~~~~~~
 
 Each video frame is one container. Its first frame starts with SOFi3 and carries the container header (object 0) as a
-22-word payload. Line frames start with SOFn3 and carry video (object 2). The last line frame of a container ends with
-EOFt, every other frame with EOFn.
+22-word payload. Line frames start with SOFn3 and carry video (object 2). The last frame of line ``TX_LINES`` - 1 ends
+with EOFt, every other frame with EOFn.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +346,7 @@ A 1920-pixel RGB888 line at F = 1920 is three frames of 489 words each, which wi
 words, or 13.98 us. A 1080p60 line period is 14.81 us.
 
 Lines that arrive after ``TX_LINES`` lines of a frame and before the next ``s_pix_tuser`` are accepted and dropped
-without frames, so EOFt always closes the last line of a container.
+without frames, so EOFt closes line ``TX_LINES`` - 1. A container that the next ``s_pix_tuser`` ends early has no EOFt.
 
 If the link side runs out of words inside a frame, the frame is closed with EOFa and counted in ``TX_ABORTS``. When TX is
 disabled, a frame in progress is closed with EOFa and the TX line buffer is emptied.
@@ -806,7 +805,7 @@ Resets
 
 Each domain has an active-low reset. Every clock runs while a reset is asserted: each reset pin is taken through two
 flops of its domain's clock, both when it is asserted and when it is released, so that no register of a running domain
-ever changes between two edges of its own clock. A domain's registers and ports take their reset values from the third
+ever changes between two edges of its own clock. A domain's registers and ports take their reset values from the second
 edge of its clock after its reset pin falls, and leave them from the third edge after it rises.
 
 .. list-table::
@@ -857,12 +856,12 @@ any order and overlap.
   The register side then sends the last committed configuration again, which takes effect at once.
 - ``rst_reg_n`` returns every register to its reset value and sends that configuration to both domains at once, which
   disables every lane. A frame in progress is closed with EOFa, and the line buffers are emptied.
-- From the third reg_clk edge after ``rst_reg_n`` falls until it is released, ``csr_ack`` is 0 and no request is taken. A
+- From the second reg_clk edge after ``rst_reg_n`` falls until it is released, ``csr_ack`` is 0 and no request is taken. A
   request raised during the reset, or in the first cycle after it, is taken once the register side is out of reset.
 - A counter read whose snapshot is lost to a reset of the counting domain waits, and is taken again once that domain is
   out of reset. It then returns 0 counts plus any counted since. ``csr_ack`` follows.
-- From the third core_clk edge after ``rst_core_n`` falls until it is released, ``s_pix_tready``, ``m_pix_*`` and the
-  status it owns are 0. From the third link_clk edge after ``rst_link_n`` falls, ``ser_tx_data`` is 0, and after the
+- From the second core_clk edge after ``rst_core_n`` falls until it is released, ``s_pix_tready``, ``m_pix_*`` and the
+  status it owns are 0. From the second link_clk edge after ``rst_link_n`` falls, ``ser_tx_data`` is 0, and after the
   reset the link side sends IDLE.
 
 Requests that meet
