@@ -208,8 +208,8 @@ The line length is set by ``TX_PIXELS``, not by ``s_pix_tlast``.
   padded with zero bytes to its W words and counted in ``TX_SHORT_LINES``. When P/2 beats have arrived without
   ``s_pix_tlast``, the line is closed, the beats up to and including the next ``s_pix_tlast`` are accepted and discarded,
   and the line is counted in ``TX_LONG_LINES``.
-- A beat with ``s_pix_tuser`` in the middle of a line closes that line as short, counts it, and starts a new frame with
-  itself as the first beat.
+- A beat with ``s_pix_tuser`` always starts a frame with itself as the first beat, also among the discarded beats of a
+  long line. In the middle of a line it closes that line as short and counts it.
 - ``s_pix_tready`` is 0 while the TX line buffer has no room for the next word and while the lane's TX clock tree is
   stopped, so the first beat after the tree has stopped may wait two cycles, and it is never lost.
 
@@ -365,23 +365,29 @@ disparity error in a window of at most 16 words, and then searched for again. A 
 ``SYNC_LOSSES`` counts each loss.
 
 Each character is decoded with its running disparity. A code that is not valid for either disparity counts in
-``CODE_ERRORS``, and a valid code of the wrong disparity in ``DISPARITY_ERRORS``. Only frames, from SOF to EOF, pass to
-the core domain. IDLE and every other ordered set between frames is dropped. An IDLE, an SOF, a loss of synchronization
-or RX disable inside a frame aborts that frame, and the frame that such an SOF starts is dropped too. A word with a code
-or disparity error, or with an ordered set or K character other than a delimiter, makes its frame bad.
+``CODE_ERRORS``, and a valid code of the wrong disparity in ``DISPARITY_ERRORS``, both only while synchronization is
+held. Alignment, decoding, ``RX_SYNC`` and the receiver's link counters work whether RX is enabled or not, and only
+frames are dropped while it is disabled.
+
+Only frames, from SOF to EOF, pass to the core domain. IDLE and every other ordered set between frames is dropped. Only
+the ordered sets of the table are delimiters. An EOFa, an IDLE, an SOF, a loss of synchronization or RX disable inside a
+frame aborts that frame, and the frame that such an SOF starts is dropped too. A word with a code or disparity error, or
+with an ordered set or K character other than a delimiter, makes its frame bad, and a frame that begins with another SOF
+is not received.
 
 Frame checking
 ~~~~~~~~~~~~~~
 
-A frame is good when it has no code error, its CRC is right, R_CTL, D_ID and TYPE equal ``RX_HDR_DID`` and
-``RX_HDR_TYPE``, its payload is 22 words (container header) or at most 2,112 bytes (line frame), and it ends with EOFn or
-EOFt. Any other frame is discarded and counted: in ``CRC_ERRORS`` for a CRC or code error, in ``RX_HEADER_ERRORS`` for a
-header or size mismatch, and not at all for an aborted frame. A discarded frame's payload is never shown.
+A frame is good when it has no bad word, its CRC is right, R_CTL, D_ID and TYPE equal ``RX_HDR_DID`` and
+``RX_HDR_TYPE``, its payload is 22 words (container header) or at most 2,112 bytes (line frame), and it ends with EOFn
+or EOFt. Any other frame is discarded and counted: in ``CRC_ERRORS`` for a CRC error or a bad word (code or disparity
+error, ordered set or K character other than a delimiter), in ``RX_HEADER_ERRORS`` for a header or size mismatch, and
+not at all for an aborted frame. A discarded frame's payload is never shown.
 
-The receiver is in one of two states. Until a good container header has arrived it discards line frames. A good
-container header starts a container: its SEQ_ID becomes the container's, the line then expected is line 0 at offset 0,
-and the timing generator takes the container's arrival. A good line frame is handled by its SEQ_ID, line number N and
-offset O against the container's SEQ_ID, the expected line E and the expected offset X:
+The receiver is in one of two states. Until a good container header has arrived it discards line frames and counts them
+in ``RX_SEQUENCE_ERRORS``. A good container header starts a container: its SEQ_ID becomes the container's, the line then
+expected is line 0 at offset 0, and the timing generator takes the container's arrival. A good line frame is handled by
+its SEQ_ID, line number N and offset O against the container's SEQ_ID, the expected line E and the expected offset X:
 
 .. list-table::
    :header-rows: 1
@@ -404,11 +410,12 @@ offset O against the container's SEQ_ID, the expected line E and the expected of
 The header is checked before the payload arrives, and payload is written only for a frame of the container's SEQ_ID
 whose line and offset are at or ahead of the expectation, so a bad frame never lands on committed data. A line is closed
 when its last word has been committed, or when a later line's frame arrives. It is closed as good only if each of its
-frames was committed. A container ends at a container header, at a line frame of another SEQ_ID, or when no container
-header has arrived for two output frame periods and ``LOCK_WINDOW`` beats. The line in progress is then closed as bad,
-and lines of that container that never arrived are shown as zero pixels and counted in ``RX_UNDERFLOWS``. Bad lines are counted in ``RX_BAD_LINES``, and their pixels are shown
-as zero. A line's payload becomes readable only after every frame of it has passed its CRC, so the output of line n
-starts at least one line period after line n began to arrive.
+frames was committed. A container ends at a good container header, at a line frame of another SEQ_ID, or when no
+container header has arrived for two output frame periods and ``LOCK_WINDOW`` beats. The line in progress is then closed
+as bad, and lines of that container that never arrived are shown as zero pixels and counted in ``RX_UNDERFLOWS``.
+Disabling RX ends a container without counting its unfinished lines. Bad lines are counted in ``RX_BAD_LINES``, and
+their pixels are shown as zero. A line's payload becomes readable only after every frame of it has passed its CRC, so
+the output of line n starts at least one line period after line n began to arrive.
 
 Frame words pass from the link domain to the core domain through a FIFO of 16 words, which the core side empties at
 one word a core_clk cycle, so it fills only while core_clk runs below the link word rate. A frame word that finds the
@@ -422,10 +429,15 @@ the FIFO empties, and every frame whose SOF finds room is received as above.
 Line buffer
 ~~~~~~~~~~~
 
-Each direction holds 1,024 words of 64 bits. A received line occupies W consecutive words, lines follow each other
-around the buffer, and a line's words are freed as they are shown. A frame whose payload would overwrite a word that has
-not yet been shown is discarded, its line is closed as bad, and ``RX_OVERFLOWS`` counts it. An output line whose data has
-not arrived when it must start is shown as zero pixels and counted in ``RX_UNDERFLOWS``.
+Each direction holds 1,024 words of 64 bits. A received line occupies W consecutive words, and lines follow each other
+around the buffer. A line takes its W words from its first committed frame, and a line of which no frame was committed
+takes none. A good line's words are freed as they are shown, and a bad line's words when its output starts.
+
+A frame whose payload would overwrite a word that has not yet been shown is discarded and counted in ``RX_OVERFLOWS``.
+It closes its line as bad and moves the expectation to the next line, so later frames of that line are behind it.
+
+A line whose output starts before its last word is committed shows zero pixels and counts in ``RX_UNDERFLOWS``. It still
+closes, and counts in ``RX_BAD_LINES`` if bad, by the rules above.
 
 Timing regeneration
 ~~~~~~~~~~~~~~~~~~~
@@ -453,21 +465,28 @@ strobe the horizontal count h runs from 0 to ``H_TOTAL`` - 1 and then advances t
    * - ``m_pix_tlast``
      - that cycle for the last active beat of a line
 
-The sync and enable outputs change only in strobe cycles and hold between them. Active line v - ``V_ACTIVE_START``
-shows received line v - ``V_ACTIVE_START`` of the current container. Active beats beyond ``RX_PIXELS`` / 2 in a line,
-and active lines at or above ``RX_LINES``, show zero pixels. A beat that is not accepted (``m_pix_tready`` 0 in
-its cycle) is dropped and counted in ``OUT_DROPS``, and the timing goes on unchanged, so the compositor must keep
-``m_pix_tready`` at 1.
+The sync and enable outputs change only in strobe cycles and hold between them. Active line v - ``V_ACTIVE_START`` shows
+received line v - ``V_ACTIVE_START`` of the current container. In an output frame that no container header started, a
+line already shown shows zero pixels and counts in ``RX_UNDERFLOWS``, and a line that arrived after its output had
+started is shown with its data if it arrived after the output of the last active line of the previous frame had started.
+Active beats beyond ``RX_PIXELS`` / 2 in a line, and active lines at or above ``RX_LINES``, show zero pixels. A beat
+that is not accepted (``m_pix_tready`` 0 in its cycle) is dropped and counted in ``OUT_DROPS``, and the timing goes on
+unchanged, so the compositor must keep ``m_pix_tready`` at 1.
 
-At each container arrival the raster position p = v x ``H_TOTAL`` + h is compared with ``LOCK_OFFSET``. The error
-e = p - ``LOCK_OFFSET`` is wrapped into a signed value between minus and plus half the frame. If the lane is not locked
-and e is outside plus or minus ``LOCK_WINDOW``, the raster is set to ``LOCK_OFFSET``, the loop's integrator is cleared,
-the increment returns to ``NCO_NOMINAL``, and the lane is locked from the next container. Otherwise the integrator adds e, and the increment becomes
-``NCO_NOMINAL`` - e x 2^``KP_SHIFT`` - integrator x 2^``KI_SHIFT``, limited to the range of 32-bit unsigned numbers.
-``LOCK_WINDOW`` must exceed the loop's settling error, or the lane jumps again every few containers.
-``STATUS.RX_LOCKED`` is 1 while the error of the last container was within the window and a container arrived within the
-last two output frame periods and ``LOCK_WINDOW`` beats. The raster and its outputs run while RX is enabled and a
-container arrived within that time. Otherwise the outputs are 0.
+A container arrives when its header frame's checks end. At the clock table's periods this is within nine link_clk cycles
+and six core_clk cycles (133 ns) of the link_clk edge that takes in the last character of its EOF at ``ser_rx_data``. At
+each container arrival the raster position p = v x ``H_TOTAL`` + h is compared with ``LOCK_OFFSET``. The error e = p -
+``LOCK_OFFSET`` is wrapped into a signed value between minus and plus half the frame. If the lane is not locked and e is
+outside plus or minus ``LOCK_WINDOW``, the raster is set to ``LOCK_OFFSET``, the loop's integrator is cleared, and the
+increment returns to ``NCO_NOMINAL``. Otherwise the integrator adds e, and the increment becomes ``NCO_NOMINAL`` - e x
+2^``KP_SHIFT`` - integrator x 2^``KI_SHIFT``, limited to the range of 32-bit unsigned numbers. A set lands at most three
+beats behind the arrival's position, and the outputs follow the raster from the first strobe after it. ``LOCK_WINDOW``
+must exceed the loop's settling error, or the lane jumps again every few containers.
+
+The lane is locked while the last container's error was within plus or minus ``LOCK_WINDOW``, so after a set the next
+container sets the raster again if its error is still outside the window. ``STATUS.RX_LOCKED`` is 1 while the lane is
+locked and a container arrived within the last two output frame periods and ``LOCK_WINDOW`` beats. The raster and its
+outputs run while RX is enabled and a container arrived within that time. Otherwise the outputs are 0.
 
 Registers
 ---------
@@ -549,7 +568,8 @@ Configuration registers are written in any order and take effect together on a c
 values at its next frame start (a beat with ``s_pix_tuser`` at the packer, and the next container header at the framer),
 the receiver at the next good container header, and either at once while it is disabled in its current or its new
 values. Until then the lane works with its previous configuration, and ``COMMIT`` reads as 1. A commit while another is
-pending is carried out after it. Reads of configuration registers return the written value.
+pending is carried out after it. After a commit of new H or V timing the outputs are free until ``RX_LOCKED`` is 1
+again. Reads of configuration registers return the written value.
 
 .. list-table::
    :header-rows: 1
@@ -583,7 +603,7 @@ pending is carried out after it. Reads of configuration registers return the wri
      - ``TX_LINES``
      - RW
      - 1080
-     - [11:0] active lines per frame
+     - [11:0] active lines per frame, 1 to 4095
    * - 0x014
      - ``TX_FRAME_BYTES``
      - RW
@@ -704,7 +724,8 @@ Lane status and interrupts
      - ``STATUS``
      - RO
      - 0
-     - [0] ``RX_SYNC``, [1] ``RX_LOCKED``, [2] ``TX_ACTIVE`` (a container header was sent since TX was last enabled)
+     - [0] ``RX_SYNC``, [1] ``RX_LOCKED``, [2] ``TX_ACTIVE`` (TX is enabled and a container header was sent since it
+       was enabled)
    * - 0x104
      - ``IRQ_ENABLE``
      - RW
@@ -714,8 +735,8 @@ Lane status and interrupts
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] sync lost, [1] lock lost, [2] CRC error, [3] RX overflow, [4] RX underflow, [5] output beat dropped,
-       [6] TX line length error, [7] TX abort, [8] RX header or sequence error
+     - [0] sync lost, [1] lock lost (``RX_LOCKED`` fell), [2] CRC error, [3] RX overflow, [4] RX underflow,
+       [5] output beat dropped, [6] TX line length error, [7] TX abort, [8] RX header or sequence error
 
 Each ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 to it. An event in the same reg_clk cycle as the
 clearing write leaves the bit set. Lane k's interrupt request, bit k of ``IRQ_LANES``, is the OR of ``IRQ_STATUS`` and
@@ -774,7 +795,7 @@ value, however late ``csr_ack`` comes.
    * - 0x1B0
      - ``CRC_ERRORS``
      - core
-     - frames discarded for a CRC or code error
+     - frames discarded for a CRC error or a bad word
    * - 0x1B4
      - ``RX_HEADER_ERRORS``
      - core
@@ -782,7 +803,7 @@ value, however late ``csr_ack`` comes.
    * - 0x1B8
      - ``RX_SEQUENCE_ERRORS``
      - core
-     - good frames discarded for their line or offset
+     - good line frames discarded for their SEQ_ID, line or offset, or outside a container
    * - 0x1BC
      - ``RX_BAD_LINES``
      - core
@@ -849,13 +870,15 @@ The minimum length of 120 ns covers the clear of the slowest side (113 ns) and t
 partner; a shorter pulse may leave a crossing with one side cleared and the other not. The resets may be asserted in
 any order and overlap.
 
-- A reset of one domain alone leaves the other domains running. Their side of each shared FIFO or handshake holds its port
-  idle until both sides are out of reset: the framer waits, the link side sends IDLE, the receiver's link side drops
-  frames, and the register side waits for a snapshot or update that the reset cleared.
+- A reset of one domain alone leaves the other domains running. Their side of each shared FIFO or handshake holds its
+  port idle until both sides are out of reset: the framer waits, the link side sends IDLE, the receiver's link side
+  drops frames, and the register side waits for a snapshot or update that the reset cleared. A frame on the link when
+  the core side isolates is closed with EOFa and counted in ``TX_ABORTS``.
 - When the core or link domain leaves reset, its configuration copies hold reset values, so TX and RX are disabled there.
   The register side then sends the last committed configuration again, which takes effect at once.
 - ``rst_reg_n`` returns every register to its reset value and sends that configuration to both domains at once, which
-  disables every lane. A frame in progress is closed with EOFa, and the line buffers are emptied.
+  disables every lane within 1 us of the pin's fall. A frame in progress is closed with EOFa, and the line buffers are
+  emptied.
 - From the second reg_clk edge after ``rst_reg_n`` falls until it is released, ``csr_ack`` is 0 and no request is taken. A
   request raised during the reset, or in the first cycle after it, is taken once the register side is out of reset.
 - A counter read whose snapshot is lost to a reset of the counting domain waits, and is taken again once that domain is
