@@ -247,7 +247,7 @@ Ordered sets begin with K28.5 and are written below in transmission order.
      - K28.5 D21.4 D21.3 D21.3, or K28.5 D21.5 D21.3 D21.3
      - end of the last frame of a container
    * - EOFa
-     - K28.5 D21.4 D21.4 D21.4, or K28.5 D21.5 D21.4 D21.4
+     - K28.5 D21.4 D21.7 D21.7, or K28.5 D21.5 D21.7 D21.7
      - end of an aborted frame
 
 The first form of an EOF is sent when the running disparity before its K28.5 is negative, and the second when it is
@@ -305,8 +305,9 @@ container, 0 for the container header frame. The parameter word of a line frame 
 the byte offset of the frame's payload within its line in bits [15:0]; it is 0 in the container header frame.
 
 The CRC word is the CRC-32 of Fibre Channel (polynomial 0x04C11DB7, preset to all ones, bit-reflected, and complemented)
-over the header and payload bytes in transmission order. Its value equals ``zlib.crc32`` of those bytes, and it is sent
-as a word, most significant byte first.
+over the header and payload bytes in transmission order. Its value equals ``zlib.crc32`` of those bytes. Unlike the
+other words it is sent least significant byte first, so its first character carries bits [7:0] of the ``zlib.crc32``
+value and character k bits [8k+7 : 8k].
 
 Container header
 ~~~~~~~~~~~~~~~~
@@ -346,7 +347,8 @@ A 1920-pixel RGB888 line at F = 1920 is three frames of 489 words each, which wi
 words, or 13.98 us. A 1080p60 line period is 14.81 us.
 
 Lines that arrive after ``TX_LINES`` lines of a frame and before the next ``s_pix_tuser`` are accepted and dropped
-without frames, so EOFt closes line ``TX_LINES`` - 1. A container that the next ``s_pix_tuser`` ends early has no EOFt.
+without frames, however many there are, so EOFt closes line ``TX_LINES`` - 1. A container that the next ``s_pix_tuser``
+ends early has no EOFt.
 
 If the link side runs out of words inside a frame, the frame is closed with EOFa and counted in ``TX_ABORTS``. When TX is
 disabled, a frame in progress is closed with EOFa and the TX line buffer is emptied.
@@ -373,7 +375,7 @@ Only frames, from SOF to EOF, pass to the core domain. IDLE and every other orde
 the ordered sets of the table are delimiters. An EOFa, an IDLE, an SOF, a loss of synchronization or RX disable inside a
 frame aborts that frame, and the frame that such an SOF starts is dropped too. A word with a code or disparity error, or
 with an ordered set or K character other than a delimiter, makes its frame bad, and a frame that begins with another SOF
-is not received.
+is not received. K28.5 D21.4 D21.4 D21.4 (FC's EOFdt) is not a delimiter of this block.
 
 Frame checking
 ~~~~~~~~~~~~~~
@@ -410,12 +412,12 @@ its SEQ_ID, line number N and offset O against the container's SEQ_ID, the expec
 The header is checked before the payload arrives, and payload is written only for a frame of the container's SEQ_ID
 whose line and offset are at or ahead of the expectation, so a bad frame never lands on committed data. A line is closed
 when its last word has been committed, or when a later line's frame arrives. It is closed as good only if each of its
-frames was committed. A container ends at a good container header, at a line frame of another SEQ_ID, or when no
-container header has arrived for two output frame periods and ``LOCK_WINDOW`` beats. The line in progress is then closed
-as bad, and lines of that container that never arrived are shown as zero pixels and counted in ``RX_UNDERFLOWS``.
-Disabling RX ends a container without counting its unfinished lines. Bad lines are counted in ``RX_BAD_LINES``, and
-their pixels are shown as zero. A line's payload becomes readable only after every frame of it has passed its CRC, so
-the output of line n starts at least one line period after line n began to arrive.
+frames was committed. A container ends at a good container header, at a line frame of another SEQ_ID, or at the
+container time-out (section Timing regeneration). The line in progress is then closed as bad, and lines of that
+container that never arrived are shown as zero pixels and counted in ``RX_UNDERFLOWS``. Disabling RX ends a container
+without counting its unfinished lines. Bad lines are counted in ``RX_BAD_LINES``, and their pixels are shown as zero. A
+line's payload becomes readable only after every frame of it has passed its CRC, so the output of line n starts at least
+one line period after line n began to arrive.
 
 Frame words pass from the link domain to the core domain through a FIFO of 16 words, which the core side empties at
 one word a core_clk cycle, so it fills only while core_clk runs below the link word rate. A frame word that finds the
@@ -431,10 +433,14 @@ Line buffer
 
 Each direction holds 1,024 words of 64 bits. A received line occupies W consecutive words, and lines follow each other
 around the buffer. A line takes its W words from its first committed frame, and a line of which no frame was committed
-takes none. A good line's words are freed as they are shown, and a bad line's words when its output starts.
+takes none. Every line that fits in the 1,024 words is kept, however short and however many. A good line's words are
+freed as they are shown, and a bad line's words when its output starts. The words of a line that can no longer be shown
+are freed at the next good container header, at the container time-out or when RX is disabled, and those of a line whose
+output slot has passed at the next output start of a later line.
 
-A frame whose payload would overwrite a word that has not yet been shown is discarded and counted in ``RX_OVERFLOWS``.
-It closes its line as bad and moves the expectation to the next line, so later frames of that line are behind it.
+Only a frame whose payload would overwrite a word that has not yet been shown is discarded for room, and it is counted
+in ``RX_OVERFLOWS``. It closes its line as bad and moves the expectation to the next line, so later frames of that line
+are behind it.
 
 A line whose output starts before its last word is committed shows zero pixels and counts in ``RX_UNDERFLOWS``. It still
 closes, and counts in ``RX_BAD_LINES`` if bad, by the rules above.
@@ -469,24 +475,29 @@ The sync and enable outputs change only in strobe cycles and hold between them. 
 received line v - ``V_ACTIVE_START`` of the current container. In an output frame that no container header started, a
 line already shown shows zero pixels and counts in ``RX_UNDERFLOWS``, and a line that arrived after its output had
 started is shown with its data if it arrived after the output of the last active line of the previous frame had started.
-Active beats beyond ``RX_PIXELS`` / 2 in a line, and active lines at or above ``RX_LINES``, show zero pixels. A beat
-that is not accepted (``m_pix_tready`` 0 in its cycle) is dropped and counted in ``OUT_DROPS``, and the timing goes on
-unchanged, so the compositor must keep ``m_pix_tready`` at 1.
+Active beats beyond ``RX_PIXELS`` / 2 in a line, and active lines at or above ``RX_LINES``, show zero pixels, and those
+lines are not counted in ``RX_UNDERFLOWS``. A beat that is not accepted (``m_pix_tready`` 0 in its cycle) is dropped and
+counted in ``OUT_DROPS``, and the timing goes on unchanged, so the compositor must keep ``m_pix_tready`` at 1.
 
 A container arrives when its header frame's checks end. At the clock table's periods this is within nine link_clk cycles
 and six core_clk cycles (133 ns) of the link_clk edge that takes in the last character of its EOF at ``ser_rx_data``. At
 each container arrival the raster position p = v x ``H_TOTAL`` + h is compared with ``LOCK_OFFSET``. The error e = p -
-``LOCK_OFFSET`` is wrapped into a signed value between minus and plus half the frame. If the lane is not locked and e is
-outside plus or minus ``LOCK_WINDOW``, the raster is set to ``LOCK_OFFSET``, the loop's integrator is cleared, and the
-increment returns to ``NCO_NOMINAL``. Otherwise the integrator adds e, and the increment becomes ``NCO_NOMINAL`` - e x
-2^``KP_SHIFT`` - integrator x 2^``KI_SHIFT``, limited to the range of 32-bit unsigned numbers. A set lands at most three
-beats behind the arrival's position, and the outputs follow the raster from the first strobe after it. ``LOCK_WINDOW``
-must exceed the loop's settling error, or the lane jumps again every few containers.
+``LOCK_OFFSET`` is wrapped into a signed value between minus and plus half the frame. If the raster is stopped, or the
+lane is not locked and e is outside plus or minus ``LOCK_WINDOW``, the raster is set to ``LOCK_OFFSET``, the loop's
+integrator is cleared, and the increment returns to ``NCO_NOMINAL``. Otherwise the integrator adds e, and the increment
+becomes ``NCO_NOMINAL`` - e x 2^``KP_SHIFT`` - integrator x 2^``KI_SHIFT``, limited to the range of 32-bit unsigned
+numbers. A set lands at most three beats behind the arrival's position, and the outputs follow the raster from the first
+strobe after it. ``LOCK_WINDOW`` must exceed the loop's settling error, or the lane jumps again every few containers.
 
-The lane is locked while the last container's error was within plus or minus ``LOCK_WINDOW``, so after a set the next
-container sets the raster again if its error is still outside the window. ``STATUS.RX_LOCKED`` is 1 while the lane is
-locked and a container arrived within the last two output frame periods and ``LOCK_WINDOW`` beats. The raster and its
-outputs run while RX is enabled and a container arrived within that time. Otherwise the outputs are 0.
+A container that arrives while the raster is stopped starts it at ``LOCK_OFFSET`` from that arrival and leaves the lane
+unlocked. From then on the lane is locked while the last container's error was within plus or minus ``LOCK_WINDOW``, so
+after a set the next container sets the raster again if its error is still outside the window. ``STATUS.RX_LOCKED`` is 1
+while the lane is locked and the raster runs.
+
+The container time-out comes when no container has arrived for two output frame periods (2 x ``H_TOTAL`` x ``V_TOTAL``
+beats) plus ``LOCK_WINDOW`` beats, counted from the last arrival, whatever ``LOCK_OFFSET``. At the time-out the
+container ends, the raster and its outputs stop, and ``RX_LOCKED`` falls. The raster and its outputs run from a
+container arrival until the time-out or until RX is disabled. Otherwise the outputs are 0.
 
 Registers
 ---------
@@ -567,9 +578,12 @@ Configuration registers are written in any order and take effect together on a c
 ``COMMIT``. The commit copies every configuration register into the core and link domains. The transmitter takes the new
 values at its next frame start (a beat with ``s_pix_tuser`` at the packer, and the next container header at the framer),
 the receiver at the next good container header, and either at once while it is disabled in its current or its new
-values. Until then the lane works with its previous configuration, and ``COMMIT`` reads as 1. A commit while another is
-pending is carried out after it. After a commit of new H or V timing the outputs are free until ``RX_LOCKED`` is 1
-again. Reads of configuration registers return the written value.
+values. Until then the lane works with its previous configuration, and ``COMMIT`` reads as 1. A commit while an earlier
+one is pending replaces it in each direction that has not yet taken it, and since it copies every configuration
+register, no written value is lost. A commit that disables a direction is therefore taken there at once, whatever is
+pending. A receiver whose source has changed its D_ID is moved to the new D_ID by a commit that disables RX and then a
+commit that enables it with the new ``RX_HDR_DID``. After a commit of new H or V timing the outputs are free until
+``RX_LOCKED`` is 1 again. Reads of configuration registers return the written value.
 
 .. list-table::
    :header-rows: 1
@@ -877,8 +891,8 @@ any order and overlap.
 - When the core or link domain leaves reset, its configuration copies hold reset values, so TX and RX are disabled there.
   The register side then sends the last committed configuration again, which takes effect at once.
 - ``rst_reg_n`` returns every register to its reset value and sends that configuration to both domains at once, which
-  disables every lane within 1 us of the pin's fall. A frame in progress is closed with EOFa, and the line buffers are
-  emptied.
+  disables every lane within 1 us of the pin's fall, whatever a commit was doing. A frame in progress is closed with
+  EOFa, and the line buffers are emptied.
 - From the second reg_clk edge after ``rst_reg_n`` falls until it is released, ``csr_ack`` is 0 and no request is taken. A
   request raised during the reset, or in the first cycle after it, is taken once the register side is out of reset.
 - A counter read whose snapshot is lost to a reset of the counting domain waits, and is taken again once that domain is
@@ -898,7 +912,8 @@ Requests that meet
    * - A configuration register is written while the lane uses it
      - nothing changes in the lane until ``COMMIT``, and then at the next frame start as above
    * - ``COMMIT`` is written while a commit is pending
-     - the second commit is carried out after the first, with the register values at the time it is carried out
+     - the later commit replaces the pending one in each direction that has not yet taken it, with the register values
+       at the later write
    * - A counter's snapshot is taken in the cycle of an increment
      - the increment is in the snapshot if it was counted before the snapshot cycle, otherwise in the next snapshot
    * - An event sets an ``IRQ_STATUS`` bit in the cycle of a write that clears it

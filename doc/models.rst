@@ -111,10 +111,12 @@ in this order. Each fix is part of the specification's deframer rules.
    committed, every frame of container 1 is lost, and line 0 of container 2
    (the same SEQ_ID modulo 2) arrives and is released as good into container
    0. With an 8-bit SEQ_ID the same happens when every frame of 255 containers
-   is lost. Now, when no good container header has arrived for 1.5 frame
-   periods, the deframer closes the remaining lines as bad and returns to
-   WAIT_CONTAINER. The model fires this timeout before the framer sends the
-   header of the container after next.
+   is lost. Now the deframer closes the remaining lines as bad and returns to
+   WAIT_CONTAINER at the container time-out (interface specification, section
+   Timing regeneration). The model fires this timeout before the framer sends
+   the header of the container after next. The design's time-out comes
+   ``LOCK_WINDOW`` beats after that header's slot, which is safe because the
+   design's SEQ_ID repeats only after 256 containers.
 #. A bad frame wrote over committed data. In the trace the container header
    arrives, frame (0, 0) is committed, and frame (0, 1) arrives with a bad CRC
    and a header that reads (0, 0). Its payload was written speculatively into

@@ -180,11 +180,12 @@ Clock gating
 The core_clk tree of each lane direction is gated at its root and runs only while that direction has work. Each gate's
 enable is a flop on the free-running branch: wake or busy of the path, a pending configuration update or counter
 snapshot, or a partner in reset (findings R4 and R5). The RX timing generator and the sync outputs run while the lane's
-video is enabled and a container arrived within the last two frame periods, so vertical blanking never stops them
-(finding R3). The TX encoder's link_clk tree is gated in idle and holds its output register, since an IDLE word is the
-same 40 bits in every cycle. IDLEs are dropped before the RX FIFO, so the core side of an idle receiver is gated. The
-register storage's reg_clk is gated except around an access and a queued commit, while the request register, the status
-synchronizers and the interrupt run on a free-running reg_clk branch.
+video is enabled, from a container arrival until the container time-out (interface specification, section Timing
+regeneration), so vertical blanking never stops them (finding R3). The TX encoder's link_clk tree is gated in idle and
+holds its output register, since an IDLE word is the same 40 bits in every cycle. IDLEs are dropped before the RX FIFO,
+so the core side of an idle receiver is gated. The register storage's reg_clk is gated except around an access and a
+queued commit, while the request register, the status synchronizers and the interrupt run on a free-running reg_clk
+branch.
 
 Floorplan
 ---------
