@@ -220,8 +220,9 @@ A link word is four 8b/10b characters, sent in one link_clk cycle. Character k (
 ``ser_*_data[10k+9 : 10k]`` within the lane's 40 bits, with bit ``10k`` the code bit a (sent first) and bit ``10k+9``
 the code bit j. The encoding is the 8b/10b code of IEEE 802.3 clause 36 (Widmer and Franaszek), with running disparity
 carried from character to character and word to word. Each character encodes one byte of a 32-bit word, most significant
-byte first: character k carries word bits [31 - 8k : 24 - 8k]. Two payload bytes numbered j and j+4 in a 64-bit word are
-therefore sent in the first and the second link word of that payload word, high half first.
+byte first: character k carries word bits [31 - 8k : 24 - 8k]. Two payload bytes numbered j and j+4 in a 64-bit word
+are therefore sent in the first and the second link word of that payload word, high half first. The CRC word is the one
+exception (section Frames).
 
 Ordered sets begin with K28.5 and are written below in transmission order.
 
