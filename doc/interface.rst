@@ -372,11 +372,11 @@ Each character is decoded with its running disparity. A code that is not valid f
 held. Alignment, decoding, ``RX_SYNC`` and the receiver's link counters work whether RX is enabled or not, and only
 frames are dropped while it is disabled.
 
-Only frames, from SOF to EOF, pass to the core domain. IDLE and every other ordered set between frames is dropped. Only
-the ordered sets of the table are delimiters. An EOFa, an IDLE, an SOF, a loss of synchronization or RX disable inside a
-frame aborts that frame, and the frame that such an SOF starts is dropped too. A word with a code or disparity error, or
-with an ordered set or K character other than a delimiter, makes its frame bad, and a frame that begins with another SOF
-is not received. K28.5 D21.4 D21.4 D21.4 (FC's EOFdt) is not a delimiter of this block.
+Only frames, from SOF to EOF, pass to the core domain, and IDLE and every other ordered set between frames is dropped.
+The ordered sets of the table are the only delimiters, so FC's EOFdt (K28.5 D21.4 D21.4 D21.4) is not one. An EOFa, an
+IDLE, an SOF, a loss of synchronization or RX disable inside a frame aborts that frame, and the frame that such an SOF
+starts is dropped too. A word with a code or disparity error, or with an ordered set or K character other than a
+delimiter, makes its frame bad, and a frame that begins with another SOF is not received.
 
 Frame checking
 ~~~~~~~~~~~~~~
