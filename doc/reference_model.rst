@@ -65,7 +65,7 @@ Coverage
    * - timing
      - phase accumulator and beat strobe, h and v counters, sync, data enable, TUSER and TLAST at each strobe, and the
        loop at each container arrival (error wrap, jump when not locked, integrator, increment with its limits, lock
-       status, stop after two frame periods without a container)
+       status, stop after the container time-out)
 
 Test cases
 ----------
@@ -121,6 +121,7 @@ Where the interface specification leaves a case open, the model decides it as fo
 - A line frame whose payload is empty, over 2,112 bytes or not a multiple of 8 bytes is a size error. A frame whose
   offset is not a multiple of 8 or whose payload runs past the line's W words is a sequence error.
 - A good line frame before any container header is counted in ``RX_FRAMES`` and then discarded.
-- The model has no time, so the container timeout of two output frame periods is a call that the caller makes.
+- The model has no time, so the container time-out (interface specification, section Timing regeneration) is a call
+  that the caller makes.
 - At a jump the increment returns to ``NCO_NOMINAL``. The loop is locked while the error of the last container was
   within ``LOCK_WINDOW``. A stopped raster starts from position 0 at the next container.

@@ -351,10 +351,6 @@ three-lane outline that the specification's limits hold.
 The rows begin at the first whole site and row inside the margin, so the placed core holds 801 rows of 4,845 sites, and
 each band is a quarter of their height.
 
-The table of the three-lane outline in the section Floorplan labelled its 2,011,157 um2 as the area without buffers and
-ties. That label was wrong, since the figure includes them, and it is corrected there. The three-lane outline is
-unchanged.
-
 The four-lane outline is a goal of the specification's limits, ``die_area_um2`` between 7,159,000 and 7,160,000 um2.
 The floorplan check also compares the die with the outline fixed for each configuration.
 
