@@ -14,7 +14,7 @@ module rx_deframer
   output logic        config_load,
   output logic        rx_config_taken,
 
-  input  logic        frame_wrap,
+  input  logic        timeout,
   output logic        container_arrival,
   output logic        current_container,
 
@@ -108,8 +108,6 @@ module rx_deframer
   logic [10:0] next_base;
   logic [12:0] word_offset;
   logic [12:0] payload_words;
-  logic [1:0]  wraps;
-  logic        timeout;
   logic [12:0] bad_add;
   logic        overflowed;
   logic        write_issue;
@@ -396,7 +394,10 @@ module rx_deframer
   assign decide_sequence = decide_line_frame & (!in_container | decide_leave | !frame_in_range | frame_behind);
   assign decide_overflow = decide_line_frame & !decide_sequence & overflowed;
   assign decide_commit = decide_line_frame & !decide_sequence & !decide_overflow;
-  assign close_current = (check_container & decide_good) | decide_leave | (timeout & in_container & !check_valid);
+  // The timing generator restarts its time-out a cycle after a good header,
+  // so the time-out is ignored in that cycle.
+  assign close_current = (check_container & decide_good) | decide_leave
+                         | (timeout & in_container & !check_valid & !container_arrival);
   assign bad_line = bad_count != '0;
 
   // lines closed as bad, counted one a cycle
@@ -412,19 +413,6 @@ module rx_deframer
       bad_add = {1'b0, check_gap} + {12'd0, check_complete & check_gap_bad};
     end
   end
-
-  // a container is left when no header came for two output frames
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wraps <= '0;
-    end else if (check_container & decide_good) begin
-      wraps <= '0;
-    end else if (frame_wrap & (wraps != 2'd2)) begin
-      wraps <= wraps + 2'd1;
-    end
-  end
-
-  assign timeout = wraps == 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

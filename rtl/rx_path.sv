@@ -89,7 +89,7 @@ module rx_path
   logic        line_last;
   logic        line_start;
   logic [11:0] line_number;
-  logic        frame_wrap;
+  logic        timeout;
 
   // beats and events
   logic [47:0] beat_data;
@@ -164,7 +164,7 @@ module rx_path
     .rx_config_force   (rx_config_force),
     .config_load       (config_load),
     .rx_config_taken   (rx_config_taken),
-    .frame_wrap        (frame_wrap),
+    .timeout           (timeout),
     .container_arrival (container_arrival),
     .current_container (current_container),
     .flush             (flush),
@@ -255,8 +255,8 @@ module rx_path
     .line_last         (line_last),
     .line_start        (line_start),
     .line_number       (line_number),
-    .frame_wrap        (frame_wrap),
     .running           (running),
+    .timeout           (timeout),
     .locked            (rx_locked)
   );
 

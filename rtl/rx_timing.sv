@@ -16,8 +16,8 @@ module rx_timing
   output logic        line_last,
   output logic        line_start,
   output logic [11:0] line_number,
-  output logic        frame_wrap,
   output logic        running,
+  output logic        timeout,
   output logic        locked
 );
 
@@ -78,8 +78,13 @@ module rx_timing
   logic        strobe;
   logic        recent;
   logic        live;
-  logic [1:0]  wraps;
-  logic [24:0] expiry_position;
+  logic [13:0] timeout_low;
+  logic [13:0] timeout_high;
+  logic [26:0] timeout_beats;
+  logic [12:0] since_low;
+  logic        since_low_full;
+  logic [13:0] since_high;
+  logic [26:0] since_arrival;
   logic [12:0] h;
   logic [11:0] v;
   logic [24:0] position;
@@ -233,9 +238,7 @@ module rx_timing
       h <= '0;
       v <= '0;
       position <= '0;
-      frame_wrap <= 1'b0;
     end else begin
-      frame_wrap <= 1'b0;
       if (raster_set) begin
         h <= set_h;
         v <= set_v;
@@ -246,7 +249,6 @@ module rx_timing
           if (v_end) begin
             v <= '0;
             position <= '0;
-            frame_wrap <= 1'b1;
           end else begin
             v <= v + 12'd1;
             position <= position + 25'd1;
@@ -259,35 +261,53 @@ module rx_timing
     end
   end
 
-  // Two frame periods without a container stop the raster. A container late
-  // by no more than the lock window still counts, so one lost container
-  // does not stop a locked raster.
+  // Two frame periods and the lock window in beats from the last arrival stop
+  // the raster, so one lost container does not stop a locked raster. The
+  // count is checked only once the frame size is derived, because a load
+  // restarts the product from zero. The sum takes its low carry one cycle
+  // later, and the count carries into its high half by a flag set one beat
+  // ahead, so neither has a carry chain of more than 14 bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expiry_position <= '0;
+      timeout_low <= '0;
+      timeout_high <= '0;
     end else begin
-      expiry_position <= {1'b0, lock_offset} + {9'd0, lock_window};
+      timeout_low <= {1'b0, frame_size[11:0], 1'b0} + {1'b0, lock_window[12:0]};
+      timeout_high <= {1'b0, frame_size[24:12]} + {11'd0, lock_window[15:13]} + {13'd0, timeout_low[13]};
     end
   end
+
+  assign timeout_beats = {timeout_high, timeout_low[12:0]};
+  assign since_arrival = {since_high, since_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recent <= 1'b0;
       live <= 1'b0;
-      wraps <= '0;
+      since_low <= '0;
+      since_low_full <= 1'b0;
+      since_high <= '0;
     end else if (!enable) begin
       recent <= 1'b0;
       live <= 1'b0;
-      wraps <= '0;
+      since_low <= '0;
+      since_low_full <= 1'b0;
+      since_high <= '0;
     end else begin
       if (container_arrival) begin
         recent <= 1'b1;
-        wraps <= '0;
+        since_low <= {12'd0, strobe};
+        since_low_full <= 1'b0;
+        since_high <= '0;
       end else begin
-        if (frame_wrap & (wraps != 2'd2)) begin
-          wraps <= wraps + 2'd1;
+        if (strobe & recent) begin
+          since_low <= since_low + 13'd1;
+          since_low_full <= since_low == 13'h1FFE;
+          if (since_low_full) begin
+            since_high <= since_high + 14'd1;
+          end
         end
-        if ((wraps == 2'd2) & (position > expiry_position)) begin
+        if (derived & (since_arrival >= timeout_beats)) begin
           recent <= 1'b0;
         end
       end
@@ -327,6 +347,7 @@ module rx_timing
   end
 
   assign running = live;
+  assign timeout = !recent;
 
   // lock status leaves through a synchronizer, so it comes from one flop
   always_ff @(posedge clk or negedge rst_n) begin
