@@ -104,6 +104,7 @@ module rx_path
   logic        out_drop;
   logic        deframer_busy;
   logic        unpacker_busy;
+  logic        timing_busy;
   logic        output_busy;
 
   rx_aligner u_aligner (
@@ -257,7 +258,8 @@ module rx_path
     .line_number       (line_number),
     .running           (running),
     .timeout           (timeout),
-    .locked            (rx_locked)
+    .locked            (rx_locked),
+    .busy              (timing_busy)
   );
 
   rx_pixel_out u_pixel_out (
@@ -299,7 +301,7 @@ module rx_path
     if (!core_rst_n) begin
       rx_core_busy <= 1'b0;
     end else begin
-      rx_core_busy <= deframer_busy | unpacker_busy | running | output_busy;
+      rx_core_busy <= deframer_busy | unpacker_busy | timing_busy | running | output_busy;
     end
   end
 

@@ -18,7 +18,8 @@ module rx_timing
   output logic [11:0] line_number,
   output logic        running,
   output logic        timeout,
-  output logic        locked
+  output logic        locked,
+  output logic        busy
 );
 
   typedef enum logic [3:0] {
@@ -348,6 +349,10 @@ module rx_timing
 
   assign running = live;
   assign timeout = !recent;
+
+  // the loop sets the raster several cycles after the arrival, and the tree
+  // has to run until then
+  assign busy = container_arrival | (loop_state != LOOP_IDLE);
 
   // lock status leaves through a synchronizer, so it comes from one flop
   always_ff @(posedge clk or negedge rst_n) begin
