@@ -89,7 +89,7 @@ module rx_path
   logic        line_last;
   logic        line_start;
   logic [11:0] line_number;
-  logic        frame_wrap;
+  logic        timeout;
 
   // beats and events
   logic [47:0] beat_data;
@@ -104,6 +104,7 @@ module rx_path
   logic        out_drop;
   logic        deframer_busy;
   logic        unpacker_busy;
+  logic        timing_busy;
   logic        output_busy;
 
   rx_aligner u_aligner (
@@ -164,7 +165,7 @@ module rx_path
     .rx_config_force   (rx_config_force),
     .config_load       (config_load),
     .rx_config_taken   (rx_config_taken),
-    .frame_wrap        (frame_wrap),
+    .timeout           (timeout),
     .container_arrival (container_arrival),
     .current_container (current_container),
     .flush             (flush),
@@ -255,9 +256,10 @@ module rx_path
     .line_last         (line_last),
     .line_start        (line_start),
     .line_number       (line_number),
-    .frame_wrap        (frame_wrap),
     .running           (running),
-    .locked            (rx_locked)
+    .timeout           (timeout),
+    .locked            (rx_locked),
+    .busy              (timing_busy)
   );
 
   rx_pixel_out u_pixel_out (
@@ -299,7 +301,7 @@ module rx_path
     if (!core_rst_n) begin
       rx_core_busy <= 1'b0;
     end else begin
-      rx_core_busy <= deframer_busy | unpacker_busy | running | output_busy;
+      rx_core_busy <= deframer_busy | unpacker_busy | timing_busy | running | output_busy;
     end
   end
 
