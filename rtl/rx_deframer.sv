@@ -118,6 +118,7 @@ module rx_deframer
   // frame check
   logic        check_valid;
   logic        check_crc_bad;
+  logic [31:0] crc_received;
   logic        check_header_bad;
   logic        check_container;
   logic [12:0] check_end_words;
@@ -360,6 +361,9 @@ module rx_deframer
     end
   end
 
+  // the CRC word arrives low byte first
+  assign crc_received = {held_word[7:0], held_word[15:8], held_word[23:16], held_word[31:24]};
+
   // frame check at the EOF
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -373,7 +377,7 @@ module rx_deframer
       check_gap_bad <= 1'b0;
     end else begin
       check_valid <= is_eof & in_frame & active_enable;
-      check_crc_bad <= error_seen | code_error | !held_valid | (crc != held_word);
+      check_crc_bad <= error_seen | code_error | !held_valid | (crc != crc_received);
       check_container <= frame_container;
       check_end_words <= word_offset + {4'b0000, word_index[9:1]} - 13'd3;
       check_complete <= word_offset + {4'b0000, word_index[9:1]} - 13'd3 == {1'b0, line_words};

@@ -141,6 +141,7 @@ module tx_framer (
   logic [1:0]  next_kind;
   logic [31:0] next_data;
   logic [31:0] crc;
+  logic [31:0] crc_word;
 
   assign advance = fifo_write_ready;
 
@@ -620,8 +621,11 @@ module tx_framer (
     .crc    (crc)
   );
 
+  // The CRC word goes out low byte first, unlike every other word, because
+  // Fibre Channel sends it in the bit order of the IEEE 802.3 FCS.
+  assign crc_word = {crc[7:0], crc[15:8], crc[23:16], crc[31:24]};
   assign fifo_write_valid = out_valid;
-  assign fifo_write_word = {out_kind, out_crc ? crc : out_data};
+  assign fifo_write_word = {out_kind, out_crc ? crc_word : out_data};
 
   assign busy = (state != IDLE) | line_valid | !timer_zero | word_valid | out_valid | (read_left != 9'd0) | (read_pending != 4'd0) | prefetch_valid;
 
