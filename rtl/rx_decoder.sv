@@ -44,6 +44,7 @@ module rx_decoder
   localparam logic [7:0] D21_4 = 8'h95;
   localparam logic [7:0] D21_5 = 8'hB5;
   localparam logic [7:0] D21_6 = 8'hD5;
+  localparam logic [7:0] D21_7 = 8'hF5;
   localparam logic [7:0] D22_1 = 8'h36;
   localparam logic [7:0] D22_2 = 8'h56;
 
@@ -283,7 +284,7 @@ module rx_decoder
   assign found_sofn = ordered && lead_positive && (decoded_data[15:0] == {D22_1, D22_1});
   assign found_eofn = ordered && lead_either && (decoded_data[15:0] == {D21_6, D21_6});
   assign found_eoft = ordered && lead_either && (decoded_data[15:0] == {D21_3, D21_3});
-  assign found_eofa = ordered && lead_either && (decoded_data[15:0] == {D21_4, D21_4});
+  assign found_eofa = ordered && lead_either && (decoded_data[15:0] == {D21_7, D21_7});
   assign found_unknown = (|decoded_special) && !(found_idle || found_sofi || found_sofn || found_eofn || found_eoft || found_eofa);
   assign code_error_count = 3'(decoded_code_error[0]) + 3'(decoded_code_error[1]) + 3'(decoded_code_error[2]) + 3'(decoded_code_error[3]);
   assign disparity_error_count = 3'(decoded_disparity_error[0]) + 3'(decoded_disparity_error[1]) + 3'(decoded_disparity_error[2]) + 3'(decoded_disparity_error[3]);

@@ -12,8 +12,8 @@ module tx_encoder (
   import a818_pkg::*;
 
   localparam logic [31:0] IDLE_WORD = 32'hBC95B5B5;
-  localparam logic [31:0] EOFA_WORD = 32'hBC959595;
-  localparam logic [7:0]  D21_4 = 8'h95;
+  localparam logic [31:0] EOFA_WORD = 32'hBC95F5F5;
+  localparam logic [7:0]  D21_7 = 8'hF5;
 
   // 5b/6b and 3b/4b codes for negative disparity, bits in order abcdei and fghj
   function automatic logic [5:0] code6_negative(input logic [4:0] x);
@@ -160,7 +160,7 @@ module tx_encoder (
         issue_data = fifo_word[31:0];
         issue_k = head_kind != TX_KIND_DATA;
         issue_eof = head_is_eof;
-        issue_abort = head_is_eof & (fifo_word[15:8] == D21_4);
+        issue_abort = head_is_eof & (fifo_word[15:8] == D21_7);
       end else begin
         issue_data = EOFA_WORD;
         issue_eof = 1'b1;

@@ -55,7 +55,7 @@ module tx_framer (
   localparam logic [31:0] SOFN3 = 32'hBCB53636;
   localparam logic [31:0] EOFN = 32'hBC95D5D5;
   localparam logic [31:0] EOFT = 32'hBC957575;
-  localparam logic [31:0] EOFA = 32'hBC959595;
+  localparam logic [31:0] EOFA = 32'hBC95F5F5;
 
   // configuration copy
   logic        enable;
