@@ -307,7 +307,9 @@ module tx_framer (
                 state <= PREPARE;
               end else begin
                 is_container <= 1'b0;
-                if (line_number != 16'hFFFF) begin
+                // line_number stops one short of 0xFFFF, so that line_number + 1
+                // cannot wrap to 0 and bring lines past TX_LINES back to frames
+                if (line_number != 16'hFFFE) begin
                   line_number <= line_number + 16'd1;
                 end
                 state <= (container_open & (line_number + 16'd1 < {4'd0, lines})) ? PREPARE : SKIP;
