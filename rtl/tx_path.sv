@@ -225,6 +225,8 @@ module tx_path (
   assign framer_allowed = !taken_wait & !framer_seen & !framer_loaded;
   assign both_loaded = (pixel_seen | pixel_loaded) & (framer_seen | framer_loaded);
 
+  // The marks are kept only while the update is pending. A reset of the register side
+  // drops a half-taken update, and the forced update after it must find both units free.
   always_ff @(posedge core_gclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pixel_seen <= 1'b0;
@@ -238,8 +240,8 @@ module tx_path (
         framer_seen <= 1'b0;
         taken_wait <= 1'b1;
       end else begin
-        pixel_seen <= pixel_seen | pixel_loaded;
-        framer_seen <= framer_seen | framer_loaded;
+        pixel_seen <= tx_config_pending & (pixel_seen | pixel_loaded);
+        framer_seen <= tx_config_pending & (framer_seen | framer_loaded);
         if (!tx_config_pending) begin
           taken_wait <= 1'b0;
         end
