@@ -53,9 +53,11 @@ module a818_lane
   rx_config_t      rx_config;
   logic            tx_config_pending;
   logic            tx_config_force;
+  logic            tx_config_cancel;
   logic            tx_config_taken;
   logic            rx_config_pending;
   logic            rx_config_force;
+  logic            rx_config_cancel;
   logic            rx_config_taken;
   logic            link_rx_enable;
   logic            core_snapshot_pending;
@@ -160,10 +162,12 @@ module a818_lane
     .tx_config             (tx_config),
     .tx_config_pending     (tx_config_pending),
     .tx_config_force       (tx_config_force),
+    .tx_config_cancel      (tx_config_cancel),
     .tx_config_taken       (tx_config_taken),
     .rx_config             (rx_config),
     .rx_config_pending     (rx_config_pending),
     .rx_config_force       (rx_config_force),
+    .rx_config_cancel      (rx_config_cancel),
     .rx_config_taken       (rx_config_taken),
     .core_snapshot_pending (core_snapshot_pending),
     .tx_core_events        (tx_core_events),
@@ -203,6 +207,7 @@ module a818_lane
     .tx_config         (tx_config),
     .tx_config_pending (tx_config_pending),
     .tx_config_force   (tx_config_force),
+    .tx_config_cancel  (tx_config_cancel),
     .tx_config_taken   (tx_config_taken),
     .tx_core_events    (tx_core_events),
     .tx_link_abort     (tx_link_abort),
@@ -238,6 +243,7 @@ module a818_lane
     .rx_config         (rx_config),
     .rx_config_pending (rx_config_pending),
     .rx_config_force   (rx_config_force),
+    .rx_config_cancel  (rx_config_cancel),
     .rx_config_taken   (rx_config_taken),
     .link_rx_enable    (link_rx_enable),
     .rx_link_events    (rx_link_events),

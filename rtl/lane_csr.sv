@@ -29,10 +29,12 @@ module lane_csr
   output tx_config_t        tx_config,
   output logic              tx_config_pending,
   output logic              tx_config_force,
+  output logic              tx_config_cancel,
   input  logic              tx_config_taken,
   output rx_config_t        rx_config,
   output logic              rx_config_pending,
   output logic              rx_config_force,
+  output logic              rx_config_cancel,
   input  logic              rx_config_taken,
   output logic              core_snapshot_pending,
   input  tx_core_events_t   tx_core_events,
@@ -141,6 +143,12 @@ module lane_csr
   logic       rx_update_request;
   logic       tx_update_busy;
   logic       rx_update_busy;
+  logic       tx_cancel_request;
+  logic       rx_cancel_request;
+  logic       tx_cancel_busy;
+  logic       rx_cancel_busy;
+  logic       tx_cancel_done;
+  logic       rx_cancel_done;
   logic       tx_force_needed;
   logic       rx_force_needed;
   logic       tx_force_held;
@@ -303,7 +311,10 @@ module lane_csr
   // commit
   // A commit copies the written registers into the held copies once no update is in
   // flight. A second commit waits in commit_queued and takes the values of that time.
-  assign commit_launch = commit_queued && !tx_update_busy && !rx_update_busy;
+  // While it waits, it cancels in each direction an update that no unit has begun to take.
+  assign commit_launch = commit_queued && !tx_update_busy && !rx_update_busy && !tx_cancel_busy && !rx_cancel_busy;
+  assign tx_cancel_request = commit_queued && tx_update_busy;
+  assign rx_cancel_request = commit_queued && rx_update_busy;
   assign storage_wake = commit_queued;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
@@ -387,6 +398,38 @@ module lane_csr
     .serve_isolate   (core_reg_core_isolate),
     .pending         (rx_config_pending),
     .done            (rx_config_taken)
+  );
+
+  // cancels into core_clk
+  // A cancel is served once its update is no longer pending, taken or dropped, so the
+  // next update never meets an old cancel.
+  assign tx_cancel_done = !tx_config_pending;
+  assign rx_cancel_done = !rx_config_pending;
+
+  toggle_handshake u_tx_cancel (
+    .request_clk     (reg_clk),
+    .request_rst_n   (core_reg_reg_rst_n),
+    .request_isolate (core_reg_reg_isolate),
+    .request         (tx_cancel_request),
+    .busy            (tx_cancel_busy),
+    .serve_clk       (core_clk),
+    .serve_rst_n     (core_reg_core_rst_n),
+    .serve_isolate   (core_reg_core_isolate),
+    .pending         (tx_config_cancel),
+    .done            (tx_cancel_done)
+  );
+
+  toggle_handshake u_rx_cancel (
+    .request_clk     (reg_clk),
+    .request_rst_n   (core_reg_reg_rst_n),
+    .request_isolate (core_reg_reg_isolate),
+    .request         (rx_cancel_request),
+    .busy            (rx_cancel_busy),
+    .serve_clk       (core_clk),
+    .serve_rst_n     (core_reg_core_rst_n),
+    .serve_isolate   (core_reg_core_isolate),
+    .pending         (rx_config_cancel),
+    .done            (rx_cancel_done)
   );
 
   assign tx_config = tx_held;

@@ -11,6 +11,7 @@ module rx_deframer
   input  rx_config_t  rx_config,
   input  logic        rx_config_pending,
   input  logic        rx_config_force,
+  input  logic        rx_config_cancel,
   output logic        config_load,
   output logic        rx_config_taken,
 
@@ -66,6 +67,7 @@ module rx_deframer
   logic [11:0] line_words_next;
   logic        load_wait;
   logic        load_now;
+  logic        cancelled;
 
   // incoming word
   logic [2:0]  kind;
@@ -165,7 +167,10 @@ module rx_deframer
   assign is_abort = fifo_valid & !is_data & !is_sof & !is_eof;
 
   // configuration load
-  assign load_now = rx_config_pending & !load_wait & (rx_config_force | !active_enable | !rx_config.enable
+  // An update not yet loaded is dropped and answered as taken when the register side
+  // cancels it. A forced update is never cancelled.
+  assign cancelled = rx_config_cancel & rx_config_pending & !rx_config_force & !load_wait;
+  assign load_now = rx_config_pending & !load_wait & !cancelled & (rx_config_force | !active_enable | !rx_config.enable
                     | (decide_good & check_container & active_enable));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -181,7 +186,7 @@ module rx_deframer
       rx_config_taken <= 1'b0;
     end else begin
       config_load <= load_now;
-      rx_config_taken <= config_load;
+      rx_config_taken <= config_load | cancelled;
       if (load_now) begin
         active_enable <= rx_config.enable;
         active_format <= rx_config.format;
@@ -189,6 +194,8 @@ module rx_deframer
         active_lines <= rx_config.lines;
         active_did <= rx_config.hdr_did;
         active_type <= rx_config.hdr_type;
+        load_wait <= 1'b1;
+      end else if (cancelled) begin
         load_wait <= 1'b1;
       end else if (!rx_config_pending) begin
         load_wait <= 1'b0;

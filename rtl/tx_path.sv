@@ -19,6 +19,7 @@ module tx_path (
   input  a818_pkg::tx_config_t       tx_config,
   input  logic                       tx_config_pending,
   input  logic                       tx_config_force,
+  input  logic                       tx_config_cancel,
   output logic                       tx_config_taken,
   output a818_pkg::tx_core_events_t  tx_core_events,
   output logic                       tx_link_abort,
@@ -88,6 +89,8 @@ module tx_path (
   logic        framer_seen;
   logic        taken_wait;
   logic        both_loaded;
+  logic        update_open;
+  logic        cancelled;
 
   tx_pixel_in u_pixel_in (
     .core_clk       (core_clk),
@@ -221,8 +224,13 @@ module tx_path (
   // configuration taken once both copies are loaded
   // A unit is held off between its load and the taken pulse, and again until
   // pending has fallen, so no copy loads twice from one update.
-  assign pixel_allowed = !taken_wait & !pixel_seen & !pixel_loaded;
-  assign framer_allowed = !taken_wait & !framer_seen & !framer_loaded;
+  // An update that neither unit has begun to load is dropped and answered as taken
+  // when the register side cancels it, and both units are held off in that cycle.
+  // A forced update is never cancelled.
+  assign update_open = !taken_wait & !pixel_seen & !pixel_loaded & !framer_seen & !framer_loaded;
+  assign cancelled = tx_config_cancel & tx_config_pending & !tx_config_force & update_open;
+  assign pixel_allowed = !cancelled & !taken_wait & !pixel_seen & !pixel_loaded;
+  assign framer_allowed = !cancelled & !taken_wait & !framer_seen & !framer_loaded;
   assign both_loaded = (pixel_seen | pixel_loaded) & (framer_seen | framer_loaded);
 
   // The marks are kept only while the update is pending. A reset of the register side
@@ -234,8 +242,8 @@ module tx_path (
       taken_wait <= 1'b0;
       tx_config_taken <= 1'b0;
     end else begin
-      tx_config_taken <= both_loaded;
-      if (both_loaded) begin
+      tx_config_taken <= both_loaded | cancelled;
+      if (both_loaded | cancelled) begin
         pixel_seen <= 1'b0;
         framer_seen <= 1'b0;
         taken_wait <= 1'b1;

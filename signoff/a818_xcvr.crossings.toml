@@ -12,8 +12,8 @@ reason = "Gray-coded FIFO pointers, one bit a sync_bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane[*].u_lane.u_csr.u_core_snapshot.request_toggle", "u_lane[*].u_lane.u_csr.u_core_snapshot.served_toggle", "u_lane[*].u_lane.u_csr.u_link_snapshot.request_toggle", "u_lane[*].u_lane.u_csr.u_link_snapshot.served_toggle", "u_lane[*].u_lane.u_csr.u_rx_update.request_toggle", "u_lane[*].u_lane.u_csr.u_rx_update.served_toggle", "u_lane[*].u_lane.u_csr.u_tx_update.request_toggle", "u_lane[*].u_lane.u_csr.u_tx_update.served_toggle"]
-reason = "request and acknowledge toggles of the configuration updates and counter snapshots"
+from = ["u_lane[*].u_lane.u_csr.u_core_snapshot.request_toggle", "u_lane[*].u_lane.u_csr.u_core_snapshot.served_toggle", "u_lane[*].u_lane.u_csr.u_link_snapshot.request_toggle", "u_lane[*].u_lane.u_csr.u_link_snapshot.served_toggle", "u_lane[*].u_lane.u_csr.u_rx_cancel.request_toggle", "u_lane[*].u_lane.u_csr.u_rx_cancel.served_toggle", "u_lane[*].u_lane.u_csr.u_rx_update.request_toggle", "u_lane[*].u_lane.u_csr.u_rx_update.served_toggle", "u_lane[*].u_lane.u_csr.u_tx_cancel.request_toggle", "u_lane[*].u_lane.u_csr.u_tx_cancel.served_toggle", "u_lane[*].u_lane.u_csr.u_tx_update.request_toggle", "u_lane[*].u_lane.u_csr.u_tx_update.served_toggle"]
+reason = "request and acknowledge toggles of the configuration updates, their cancels and the counter snapshots"
 
 [[crossing]]
 scheme = "synchroniser"
