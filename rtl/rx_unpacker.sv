@@ -41,9 +41,11 @@ module rx_unpacker
 
   logic [1:0]  format;
   logic [11:0] beats_per_line;
+  logic [11:0] image_lines;
   logic [3:0]  beat_bytes;
 
   // line resolve
+  logic        in_image;
   logic        resolving;
   logic [11:0] target_line;
   logic        stale;
@@ -85,9 +87,11 @@ module rx_unpacker
     if (!rst_n) begin
       format <= '0;
       beats_per_line <= '0;
+      image_lines <= '0;
     end else if (config_load) begin
       format <= rx_config.format;
       beats_per_line <= rx_config.pixels[12:1];
+      image_lines <= rx_config.lines;
     end
   end
 
@@ -100,7 +104,8 @@ module rx_unpacker
     endcase
   end
 
-  // line status at the start of each active line
+  // line status at the start of each active line below RX_LINES, which alone have statuses
+  assign in_image = line_number < image_lines;
   assign stale = (status_container != current_container) | (status_last_line < target_line);
   assign covers = status_first_line <= target_line;
   assign status_pop = (!running & status_valid)
@@ -132,8 +137,9 @@ module rx_unpacker
           taken_end <= status_end;
         end
       end else if (beat & line_start) begin
-        resolving <= 1'b1;
+        resolving <= in_image;
         target_line <= line_number;
+        next_show <= 1'b0;
         free_to <= taken_end;
       end else if (resolving) begin
         if (status_valid & stale) begin
