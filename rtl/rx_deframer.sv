@@ -16,7 +16,7 @@ module rx_deframer
 
   input  logic        frame_wrap,
   output logic        container_arrival,
-  output logic        current_container,
+  output logic        status_clear,
 
   output logic        flush,
   output logic        write_valid,
@@ -33,7 +33,7 @@ module rx_deframer
   output logic        status_good,
   output logic [10:0] status_base,
   output logic [10:0] status_end,
-  output logic        status_container,
+  output logic [10:0] status_clear_end,
   input  logic        status_pop,
 
   output logic        frame_good,
@@ -51,7 +51,6 @@ module rx_deframer
     logic        good;
     logic [10:0] base;
     logic [10:0] end_ptr;
-    logic        container;
   } line_status_t;
 
   // active configuration
@@ -449,7 +448,6 @@ module rx_deframer
     if (!rst_n) begin
       in_container <= 1'b0;
       container_seq_id <= '0;
-      current_container <= 1'b0;
       expect_line <= '0;
       expect_words <= '0;
       line_bad <= 1'b0;
@@ -483,7 +481,7 @@ module rx_deframer
       if (close_current) begin
         if (in_container & (expect_words != '0)) begin
           push <= 1'b1;
-          push_status <= '{expect_line, expect_line, 1'b0, line_base, next_base, current_container};
+          push_status <= '{expect_line, expect_line, 1'b0, line_base, next_base};
         end
         line_base <= next_base;
         expect_words <= '0;
@@ -493,14 +491,13 @@ module rx_deframer
       if (check_container & decide_good) begin
         in_container <= 1'b1;
         container_seq_id <= frame_seq_id;
-        current_container <= !current_container;
         expect_line <= '0;
       end
 
       // a line frame lost or refused: earlier lines and its own close as bad
       if (decide_overflow) begin
         push <= 1'b1;
-        push_status <= '{expect_line, frame_line[11:0], 1'b0, line_base, next_base, current_container};
+        push_status <= '{expect_line, frame_line[11:0], 1'b0, line_base, next_base};
         line_base <= next_base;
         expect_line <= frame_line[11:0] + 12'd1;
         expect_words <= '0;
@@ -511,17 +508,17 @@ module rx_deframer
         commit_ptr <= plan_start + check_end_words[10:0] - word_offset[10:0];
         if (frame_ahead) begin
           push <= 1'b1;
-          push_status <= '{expect_line, frame_line[11:0] - 12'd1, 1'b0, line_base, next_base, current_container};
+          push_status <= '{expect_line, frame_line[11:0] - 12'd1, 1'b0, line_base, next_base};
         end
         if (check_complete) begin
           second_valid <= frame_ahead;
           if (frame_ahead) begin
             second_status <= '{frame_line[11:0], frame_line[11:0], word_offset == '0, next_base,
-                               next_base + line_words[10:0], current_container};
+                               next_base + line_words[10:0]};
           end else begin
             push <= 1'b1;
             push_status <= '{frame_line[11:0], frame_line[11:0], !line_bad & (word_offset == expect_words),
-                             line_base, line_base + line_words[10:0], current_container};
+                             line_base, line_base + line_words[10:0]};
           end
           line_base <= (frame_ahead ? next_base : line_base) + line_words[10:0];
           expect_line <= frame_line[11:0] + 12'd1;
@@ -537,6 +534,15 @@ module rx_deframer
     end
   end
 
+  // a good container header ends the lines of earlier ones, which are no longer shown
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_clear <= 1'b0;
+    end else begin
+      status_clear <= decide_good & check_container;
+    end
+  end
+
   // status queue to the reader
   // A full queue loses the status, which is counted as an overflow; the reader
   // then shows that line as missing.
@@ -548,7 +554,7 @@ module rx_deframer
       for (int i = 0; i < 4; i++) begin
         queue[i] <= '0;
       end
-    end else if (!active_enable) begin
+    end else if (!active_enable | status_clear) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
@@ -574,9 +580,9 @@ module rx_deframer
   assign status_good = head.good;
   assign status_base = head.base;
   assign status_end = head.end_ptr;
-  assign status_container = head.container;
+  assign status_clear_end = line_base;
 
   assign flush = !active_enable;
-  assign busy = in_frame | check_valid | push | second_valid | bad_line | (queue_count != '0);
+  assign busy = in_frame | check_valid | push | second_valid | bad_line | status_clear | (queue_count != '0);
 
 endmodule

@@ -52,7 +52,7 @@ module rx_path
   // configuration and arrival
   logic        config_load;
   logic        container_arrival;
-  logic        current_container;
+  logic        status_clear;
 
   // line buffer
   logic        flush;
@@ -76,7 +76,7 @@ module rx_path
   logic        status_good;
   logic [10:0] status_base;
   logic [10:0] status_end;
-  logic        status_container;
+  logic [10:0] status_clear_end;
   logic        status_pop;
 
   // raster
@@ -166,7 +166,7 @@ module rx_path
     .rx_config_taken   (rx_config_taken),
     .frame_wrap        (frame_wrap),
     .container_arrival (container_arrival),
-    .current_container (current_container),
+    .status_clear      (status_clear),
     .flush             (flush),
     .write_valid       (write_valid),
     .write_ready       (write_ready),
@@ -181,7 +181,7 @@ module rx_path
     .status_good       (status_good),
     .status_base       (status_base),
     .status_end        (status_end),
-    .status_container  (status_container),
+    .status_clear_end  (status_clear_end),
     .status_pop        (status_pop),
     .frame_good        (frame_good),
     .crc_error         (crc_error),
@@ -221,14 +221,14 @@ module rx_path
     .active            (active),
     .line_start        (line_start),
     .line_number       (line_number),
-    .current_container (current_container),
+    .status_clear      (status_clear),
+    .status_clear_end  (status_clear_end),
     .status_valid      (status_valid),
     .status_first_line (status_first_line),
     .status_last_line  (status_last_line),
     .status_good       (status_good),
     .status_base       (status_base),
     .status_end        (status_end),
-    .status_container  (status_container),
     .status_pop        (status_pop),
     .read_valid        (read_valid),
     .read_addr         (read_addr),

@@ -14,14 +14,14 @@ module rx_unpacker
   input  logic        line_start,
   input  logic [11:0] line_number,
 
-  input  logic        current_container,
+  input  logic        status_clear,
+  input  logic [10:0] status_clear_end,
   input  logic        status_valid,
   input  logic [11:0] status_first_line,
   input  logic [11:0] status_last_line,
   input  logic        status_good,
   input  logic [10:0] status_base,
   input  logic [10:0] status_end,
-  input  logic        status_container,
   output logic        status_pop,
 
   output logic        read_valid,
@@ -106,10 +106,10 @@ module rx_unpacker
 
   // line status at the start of each active line below RX_LINES, which alone have statuses
   assign in_image = line_number < image_lines;
-  assign stale = (status_container != current_container) | (status_last_line < target_line);
+  assign stale = status_last_line < target_line;
   assign covers = status_first_line <= target_line;
-  assign status_pop = (!running & status_valid)
-                      | (resolving & status_valid & (stale | (covers & (status_last_line == target_line))));
+  assign status_pop = !status_clear & ((!running & status_valid)
+                      | (resolving & status_valid & (stale | (covers & (status_last_line == target_line)))));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,7 +129,18 @@ module rx_unpacker
       underflow <= 1'b0;
     end else begin
       underflow <= 1'b0;
-      if (!running) begin
+
+      // a new container frees every earlier word, and a line still being shown ends in zero pixels
+      if (status_clear) begin
+        resolving <= (beat & line_start) & in_image;
+        next_show <= 1'b0;
+        free_to <= status_clear_end;
+        taken_end <= status_clear_end;
+        underflow <= resolving;
+        if (beat & line_start) begin
+          target_line <= line_number;
+        end
+      end else if (!running) begin
         resolving <= 1'b0;
         next_show <= 1'b0;
         if (status_valid) begin
@@ -196,19 +207,18 @@ module rx_unpacker
       release_ptr <= '0;
     end else begin
       stage_offset <= stage_start ? 3'd0 : offset;
-      if (!running) begin
-        release_ptr <= free_to;
-      end else if (stage_start) begin
-        release_ptr <= free_to;
-      end else if (showing) begin
+      // words are freed as they are read, and at once while no line is shown
+      if (running & showing & !stage_start) begin
         release_ptr <= read_pointer;
+      end else begin
+        release_ptr <= free_to;
       end
 
       if (stage_start) begin
-        showing <= next_show;
+        showing <= next_show & !status_clear;
         beat_count <= '0;
         offset <= '0;
-      end else if (!running) begin
+      end else if (!running | status_clear) begin
         showing <= 1'b0;
       end
 
