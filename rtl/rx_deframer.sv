@@ -33,6 +33,8 @@ module rx_deframer
   output logic        status_good,
   output logic [10:0] status_base,
   output logic [10:0] status_end,
+  output logic        status_landed,
+  output logic [10:0] status_line_words,
   output logic [10:0] status_clear_end,
   input  logic        status_pop,
 
@@ -145,13 +147,20 @@ module rx_deframer
   logic [12:0] bad_count;
 
   // status queue
-  line_status_t queue [4];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic [2:0]  queue_count;
+  line_status_t queue [8];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [3:0]  queue_count;
+  logic [2:0]  queue_last;
   logic        push;
   line_status_t push_status;
   line_status_t head;
+  logic        tail_good;
+  logic [11:0] tail_last_line;
+  logic [10:0] tail_end;
+  logic        extend;
+  logic        store;
+  logic        status_lost;
   logic [10:0] landed_distance;
 
   assign fifo_ready = 1'b1;
@@ -438,7 +447,7 @@ module rx_deframer
       crc_error <= check_valid & check_crc_bad;
       header_error <= check_valid & !check_crc_bad & check_header_bad;
       sequence_error <= decide_sequence;
-      overflow <= decide_overflow | (push & (queue_count == 3'd4) & !status_pop);
+      overflow <= decide_overflow | status_lost;
       container_arrival <= decide_good & check_container & active_enable;
     end
   end
@@ -534,6 +543,21 @@ module rx_deframer
     end
   end
 
+  // status queue to the reader
+  // A status that continues the last entry (same kind, next line, next word)
+  // extends it in place, so a run of good lines takes one entry. The head is
+  // never extended, because the reader may take it in the same cycle. A good
+  // status that finds all eight entries taken is lost and counted as an
+  // overflow, and a bad one is dropped.
+  assign queue_last = queue_write - 3'd1;
+  assign tail_good = queue[queue_last].good;
+  assign tail_last_line = queue[queue_last].last_line;
+  assign tail_end = queue[queue_last].end_ptr;
+  assign extend = push & (queue_count >= 4'd2) & (tail_good == push_status.good)
+                  & (tail_last_line + 12'd1 == push_status.first_line) & (tail_end == push_status.base);
+  assign store = push & !extend & (queue_count != 4'd8);
+  assign status_lost = push & !extend & (queue_count == 4'd8) & push_status.good & !status_clear;
+
   // a good container header ends the lines of earlier ones, which are no longer shown
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -543,15 +567,12 @@ module rx_deframer
     end
   end
 
-  // status queue to the reader
-  // A full queue loses the status, which is counted as an overflow; the reader
-  // then shows that line as missing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 8; i++) begin
         queue[i] <= '0;
       end
     end else if (!active_enable | status_clear) begin
@@ -559,27 +580,33 @@ module rx_deframer
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      if (push & (queue_count != 3'd4)) begin
+      if (extend) begin
+        queue[queue_last].last_line <= push_status.last_line;
+        queue[queue_last].end_ptr <= push_status.end_ptr;
+      end
+      if (store) begin
         queue[queue_write] <= push_status;
-        queue_write <= queue_write + 2'd1;
+        queue_write <= queue_write + 3'd1;
       end
       if (status_pop & status_valid) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read + 3'd1;
       end
-      queue_count <= queue_count + ((push & (queue_count != 3'd4)) ? 3'd1 : 3'd0)
-                     - ((status_pop & status_valid) ? 3'd1 : 3'd0);
+      queue_count <= queue_count + {3'd0, store} - {3'd0, status_pop & status_valid};
     end
   end
 
-  // a good line goes to the reader only once its words are in the banks
+  // The last line of a good entry may still be on its way to the banks, so the
+  // reader takes it only once the entry's words have landed.
   assign head = queue[queue_read];
   assign landed_distance = landed_ptr - head.end_ptr;
-  assign status_valid = (queue_count != '0) & (!head.good | (landed_distance < 11'd1024));
+  assign status_valid = queue_count != '0;
+  assign status_landed = landed_distance < 11'd1024;
   assign status_first_line = head.first_line;
   assign status_last_line = head.last_line;
   assign status_good = head.good;
   assign status_base = head.base;
   assign status_end = head.end_ptr;
+  assign status_line_words = line_words[10:0];
   assign status_clear_end = line_base;
 
   assign flush = !active_enable;

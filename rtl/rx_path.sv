@@ -76,6 +76,8 @@ module rx_path
   logic        status_good;
   logic [10:0] status_base;
   logic [10:0] status_end;
+  logic        status_landed;
+  logic [10:0] status_line_words;
   logic [10:0] status_clear_end;
   logic        status_pop;
 
@@ -181,6 +183,8 @@ module rx_path
     .status_good       (status_good),
     .status_base       (status_base),
     .status_end        (status_end),
+    .status_landed     (status_landed),
+    .status_line_words (status_line_words),
     .status_clear_end  (status_clear_end),
     .status_pop        (status_pop),
     .frame_good        (frame_good),
@@ -229,6 +233,8 @@ module rx_path
     .status_good       (status_good),
     .status_base       (status_base),
     .status_end        (status_end),
+    .status_landed     (status_landed),
+    .status_line_words (status_line_words),
     .status_pop        (status_pop),
     .read_valid        (read_valid),
     .read_addr         (read_addr),

@@ -22,6 +22,8 @@ module rx_unpacker
   input  logic        status_good,
   input  logic [10:0] status_base,
   input  logic [10:0] status_end,
+  input  logic        status_landed,
+  input  logic [10:0] status_line_words,
   output logic        status_pop,
 
   output logic        read_valid,
@@ -36,7 +38,7 @@ module rx_unpacker
   output logic        busy
 );
 
-  // resolve delay ahead of the read stage, covers four stale statuses and the decision
+  // resolve delay ahead of the read stage, covers four passed entries or lines and the decision
   localparam int RESOLVE_DELAY = 6;
 
   logic [1:0]  format;
@@ -44,12 +46,30 @@ module rx_unpacker
   logic [11:0] image_lines;
   logic [3:0]  beat_bytes;
 
+  // head of the status queue
+  logic        stepped;
+  logic [11:0] step_line;
+  logic [10:0] step_base;
+  logic [11:0] head_line;
+  logic [10:0] head_base;
+  logic [10:0] head_line_end;
+  logic        head_at_last;
+  logic [11:0] head_high;
+  logic        head_ready;
+  logic [10:0] unit_end;
+  logic        head_step;
+
   // line resolve
+  logic        line_begin;
   logic        in_image;
   logic        resolving;
+  logic        resolve_step;
+  logic        walking;
+  logic        passed;
+  logic        taken;
+  logic        drained;
   logic [11:0] target_line;
-  logic        stale;
-  logic        covers;
+  logic        slot_valid;
   logic        next_show;
   logic [10:0] next_base;
   logic [10:0] free_to;
@@ -104,17 +124,50 @@ module rx_unpacker
     endcase
   end
 
-  // line status at the start of each active line below RX_LINES, which alone have statuses
+  // head entry, stepped one line at a time through a run of good lines
+  assign head_line = stepped ? step_line : status_first_line;
+  assign head_base = stepped ? step_base : status_base;
+  assign head_line_end = head_base + status_line_words;
+  assign head_at_last = head_line == status_last_line;
+  assign head_high = status_good ? head_line : status_last_line;
+  assign head_ready = status_valid & (!status_good | !head_at_last | status_landed);
+  assign unit_end = (status_good & !head_at_last) ? head_line_end : status_end;
+
+  // Each active line below RX_LINES is resolved at its start. Between line
+  // starts, lines whose slot has passed are dropped one a cycle, so that a
+  // resolve rarely meets more than the line it looks for. Lines at or above
+  // RX_LINES have no status and are neither resolved nor counted.
+  assign line_begin = beat & line_start;
   assign in_image = line_number < image_lines;
-  assign stale = status_last_line < target_line;
-  assign covers = status_first_line <= target_line;
-  assign status_pop = !status_clear & ((!running & status_valid)
-                      | (resolving & status_valid & (stale | (covers & (status_last_line == target_line)))));
+  assign resolve_step = running & resolving & !line_begin & !stage_start & !status_clear;
+  assign walking = running & !resolving & !line_begin & slot_valid & !status_clear;
+  assign passed = head_ready & ((resolve_step & (head_high < target_line))
+                                | (walking & (head_high <= target_line)));
+  assign taken = head_ready & resolve_step & (head_high >= target_line) & (head_line <= target_line);
+  assign drained = !running & status_valid & (!status_good | status_landed) & !status_clear;
+  assign head_step = (passed | taken) & status_good & !head_at_last;
+  assign status_pop = drained | ((passed | taken) & (status_good ? head_at_last
+                                                    : (passed | (status_last_line == target_line))));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stepped <= 1'b0;
+      step_line <= '0;
+      step_base <= '0;
+    end else if (flush | status_clear | status_pop) begin
+      stepped <= 1'b0;
+    end else if (head_step) begin
+      stepped <= 1'b1;
+      step_line <= head_line + 12'd1;
+      step_base <= head_line_end;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resolving <= 1'b0;
       target_line <= '0;
+      slot_valid <= 1'b0;
       next_show <= 1'b0;
       next_base <= '0;
       free_to <= '0;
@@ -122,6 +175,7 @@ module rx_unpacker
       underflow <= 1'b0;
     end else if (flush) begin
       resolving <= 1'b0;
+      slot_valid <= 1'b0;
       next_show <= 1'b0;
       next_base <= '0;
       free_to <= '0;
@@ -132,40 +186,52 @@ module rx_unpacker
 
       // a new container frees every earlier word, and a line still being shown ends in zero pixels
       if (status_clear) begin
-        resolving <= (beat & line_start) & in_image;
+        resolving <= line_begin & in_image;
+        slot_valid <= line_begin & in_image;
         next_show <= 1'b0;
         free_to <= status_clear_end;
         taken_end <= status_clear_end;
         underflow <= resolving;
-        if (beat & line_start) begin
+        if (line_begin) begin
           target_line <= line_number;
         end
       end else if (!running) begin
         resolving <= 1'b0;
+        slot_valid <= 1'b0;
         next_show <= 1'b0;
-        if (status_valid) begin
-          free_to <= status_end;
+        free_to <= drained ? status_end : taken_end;
+        if (drained) begin
           taken_end <= status_end;
         end
-      end else if (beat & line_start) begin
+      end else if (line_begin) begin
         resolving <= in_image;
         target_line <= line_number;
+        slot_valid <= slot_valid | in_image;
         next_show <= 1'b0;
         free_to <= taken_end;
       end else if (resolving) begin
-        if (status_valid & stale) begin
-          free_to <= status_end;
-          taken_end <= status_end;
+        if (stage_start) begin
+          // not resolved in time, so the line is shown as zero
+          resolving <= 1'b0;
+          underflow <= 1'b1;
+        end else if (passed) begin
+          free_to <= unit_end;
+          taken_end <= unit_end;
         end else begin
           resolving <= 1'b0;
-          next_show <= status_valid & covers & status_good;
-          next_base <= status_base;
-          if (status_valid & covers) begin
-            free_to <= status_good ? status_base : status_end;
-            taken_end <= status_end;
+          next_show <= taken & status_good;
+          next_base <= head_base;
+          if (taken) begin
+            free_to <= status_good ? head_base : status_end;
+            taken_end <= unit_end;
           end else begin
             underflow <= 1'b1;
           end
+        end
+      end else if (passed) begin
+        taken_end <= unit_end;
+        if (!next_show & !showing) begin
+          free_to <= unit_end;
         end
       end
     end
