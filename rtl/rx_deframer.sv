@@ -34,8 +34,9 @@ module rx_deframer
   output logic [10:0] status_base,
   output logic [10:0] status_end,
   output logic        status_landed,
-  output logic [10:0] status_line_words,
+  output logic [10:0] status_line_end,
   output logic [10:0] status_clear_end,
+  input  logic        status_step,
   input  logic        status_pop,
 
   output logic        frame_good,
@@ -148,13 +149,12 @@ module rx_deframer
 
   // status queue
   line_status_t queue [8];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
+  line_status_t queue_written [8];
   logic [3:0]  queue_count;
   logic [2:0]  queue_last;
+  logic        queue_pop;
   logic        push;
   line_status_t push_status;
-  line_status_t head;
   logic        tail_good;
   logic [11:0] tail_last_line;
   logic [10:0] tail_end;
@@ -543,13 +543,13 @@ module rx_deframer
     end
   end
 
-  // status queue to the reader
+  // status queue to the reader, its head in entry 0
   // A status that continues the last entry (same kind, next line, next word)
   // extends it in place, so a run of good lines takes one entry. The head is
   // never extended, because the reader may take it in the same cycle. A good
   // status that finds all eight entries taken is lost and counted as an
   // overflow, and a bad one is dropped.
-  assign queue_last = queue_write - 3'd1;
+  assign queue_last = queue_count[2:0] - 3'd1;
   assign tail_good = queue[queue_last].good;
   assign tail_last_line = queue[queue_last].last_line;
   assign tail_end = queue[queue_last].end_ptr;
@@ -557,6 +557,7 @@ module rx_deframer
                   & (tail_last_line + 12'd1 == push_status.first_line) & (tail_end == push_status.base);
   assign store = push & !extend & (queue_count != 4'd8);
   assign status_lost = push & !extend & (queue_count == 4'd8) & push_status.good & !status_clear;
+  assign queue_pop = status_pop & status_valid;
 
   // a good container header ends the lines of earlier ones, which are no longer shown
   always_ff @(posedge clk or negedge rst_n) begin
@@ -567,46 +568,55 @@ module rx_deframer
     end
   end
 
+  // The entries move down one place when the reader takes the head, so the
+  // reader sees registers and not a selection among eight entries. A step
+  // takes the first line of a run at the head, which then starts a line later
+  // and W words on.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      queue_written[i] = queue[i];
+      if (status_step & (i == 0)) begin
+        queue_written[i].first_line = queue[i].first_line + 12'd1;
+        queue_written[i].base = status_line_end;
+      end
+      if (extend & (queue_last == 3'(i))) begin
+        queue_written[i].last_line = push_status.last_line;
+        queue_written[i].end_ptr = push_status.end_ptr;
+      end
+      if (store & (queue_count[2:0] == 3'(i))) begin
+        queue_written[i] = push_status;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
       queue_count <= '0;
       for (int i = 0; i < 8; i++) begin
         queue[i] <= '0;
       end
     end else if (!active_enable | status_clear) begin
-      queue_write <= '0;
-      queue_read <= '0;
       queue_count <= '0;
     end else begin
-      if (extend) begin
-        queue[queue_last].last_line <= push_status.last_line;
-        queue[queue_last].end_ptr <= push_status.end_ptr;
+      for (int i = 0; i < 7; i++) begin
+        queue[i] <= queue_pop ? queue_written[i + 1] : queue_written[i];
       end
-      if (store) begin
-        queue[queue_write] <= push_status;
-        queue_write <= queue_write + 3'd1;
-      end
-      if (status_pop & status_valid) begin
-        queue_read <= queue_read + 3'd1;
-      end
-      queue_count <= queue_count + {3'd0, store} - {3'd0, status_pop & status_valid};
+      queue[7] <= queue_written[7];
+      queue_count <= queue_count + {3'd0, store} - {3'd0, queue_pop};
     end
   end
 
   // The last line of a good entry may still be on its way to the banks, so the
   // reader takes it only once the entry's words have landed.
-  assign head = queue[queue_read];
-  assign landed_distance = landed_ptr - head.end_ptr;
+  assign landed_distance = landed_ptr - queue[0].end_ptr;
   assign status_valid = queue_count != '0;
   assign status_landed = landed_distance < 11'd1024;
-  assign status_first_line = head.first_line;
-  assign status_last_line = head.last_line;
-  assign status_good = head.good;
-  assign status_base = head.base;
-  assign status_end = head.end_ptr;
-  assign status_line_words = line_words[10:0];
+  assign status_first_line = queue[0].first_line;
+  assign status_last_line = queue[0].last_line;
+  assign status_good = queue[0].good;
+  assign status_base = queue[0].base;
+  assign status_end = queue[0].end_ptr;
+  assign status_line_end = queue[0].base + line_words[10:0];
   assign status_clear_end = line_base;
 
   assign flush = !active_enable;

@@ -77,7 +77,8 @@ module rx_path
   logic [10:0] status_base;
   logic [10:0] status_end;
   logic        status_landed;
-  logic [10:0] status_line_words;
+  logic [10:0] status_line_end;
+  logic        status_step;
   logic [10:0] status_clear_end;
   logic        status_pop;
 
@@ -184,8 +185,9 @@ module rx_path
     .status_base       (status_base),
     .status_end        (status_end),
     .status_landed     (status_landed),
-    .status_line_words (status_line_words),
+    .status_line_end   (status_line_end),
     .status_clear_end  (status_clear_end),
+    .status_step       (status_step),
     .status_pop        (status_pop),
     .frame_good        (frame_good),
     .crc_error         (crc_error),
@@ -234,7 +236,8 @@ module rx_path
     .status_base       (status_base),
     .status_end        (status_end),
     .status_landed     (status_landed),
-    .status_line_words (status_line_words),
+    .status_line_end   (status_line_end),
+    .status_step       (status_step),
     .status_pop        (status_pop),
     .read_valid        (read_valid),
     .read_addr         (read_addr),

@@ -23,7 +23,8 @@ module rx_unpacker
   input  logic [10:0] status_base,
   input  logic [10:0] status_end,
   input  logic        status_landed,
-  input  logic [10:0] status_line_words,
+  input  logic [10:0] status_line_end,
+  output logic        status_step,
   output logic        status_pop,
 
   output logic        read_valid,
@@ -47,17 +48,10 @@ module rx_unpacker
   logic [3:0]  beat_bytes;
 
   // head of the status queue
-  logic        stepped;
-  logic [11:0] step_line;
-  logic [10:0] step_base;
-  logic [11:0] head_line;
-  logic [10:0] head_base;
-  logic [10:0] head_line_end;
   logic        head_at_last;
   logic [11:0] head_high;
   logic        head_ready;
   logic [10:0] unit_end;
-  logic        head_step;
 
   // line resolve
   logic        line_begin;
@@ -124,14 +118,11 @@ module rx_unpacker
     endcase
   end
 
-  // head entry, stepped one line at a time through a run of good lines
-  assign head_line = stepped ? step_line : status_first_line;
-  assign head_base = stepped ? step_base : status_base;
-  assign head_line_end = head_base + status_line_words;
-  assign head_at_last = head_line == status_last_line;
-  assign head_high = status_good ? head_line : status_last_line;
+  // head entry, which a step through a run of good lines moves on by one line
+  assign head_at_last = status_first_line == status_last_line;
+  assign head_high = status_good ? status_first_line : status_last_line;
   assign head_ready = status_valid & (!status_good | !head_at_last | status_landed);
-  assign unit_end = (status_good & !head_at_last) ? head_line_end : status_end;
+  assign unit_end = (status_good & !head_at_last) ? status_line_end : status_end;
 
   // Each active line below RX_LINES is resolved at its start. Between line
   // starts, lines whose slot has passed are dropped one a cycle, so that a
@@ -143,25 +134,11 @@ module rx_unpacker
   assign walking = running & !resolving & !line_begin & slot_valid & !status_clear;
   assign passed = head_ready & ((resolve_step & (head_high < target_line))
                                 | (walking & (head_high <= target_line)));
-  assign taken = head_ready & resolve_step & (head_high >= target_line) & (head_line <= target_line);
+  assign taken = head_ready & resolve_step & (head_high >= target_line) & (status_first_line <= target_line);
   assign drained = !running & status_valid & (!status_good | status_landed) & !status_clear;
-  assign head_step = (passed | taken) & status_good & !head_at_last;
+  assign status_step = (passed | taken) & status_good & !head_at_last;
   assign status_pop = drained | ((passed | taken) & (status_good ? head_at_last
                                                     : (passed | (status_last_line == target_line))));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stepped <= 1'b0;
-      step_line <= '0;
-      step_base <= '0;
-    end else if (flush | status_clear | status_pop) begin
-      stepped <= 1'b0;
-    end else if (head_step) begin
-      stepped <= 1'b1;
-      step_line <= head_line + 12'd1;
-      step_base <= head_line_end;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,9 +197,9 @@ module rx_unpacker
         end else begin
           resolving <= 1'b0;
           next_show <= taken & status_good;
-          next_base <= head_base;
+          next_base <= status_base;
           if (taken) begin
-            free_to <= status_good ? head_base : status_end;
+            free_to <= status_good ? status_base : status_end;
             taken_end <= unit_end;
           end else begin
             underflow <= 1'b1;
