@@ -17,7 +17,7 @@ module rx_deframer
 
   input  logic        timeout,
   output logic        container_arrival,
-  output logic        current_container,
+  output logic        status_clear,
 
   output logic        flush,
   output logic        write_valid,
@@ -34,7 +34,10 @@ module rx_deframer
   output logic        status_good,
   output logic [10:0] status_base,
   output logic [10:0] status_end,
-  output logic        status_container,
+  output logic        status_landed,
+  output logic [10:0] status_line_end,
+  output logic [10:0] status_clear_end,
+  input  logic        status_step,
   input  logic        status_pop,
 
   output logic        frame_good,
@@ -52,7 +55,6 @@ module rx_deframer
     logic        good;
     logic [10:0] base;
     logic [10:0] end_ptr;
-    logic        container;
   } line_status_t;
 
   // active configuration
@@ -147,13 +149,19 @@ module rx_deframer
   logic [12:0] bad_count;
 
   // status queue
-  line_status_t queue [4];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic [2:0]  queue_count;
+  line_status_t queue [8];
+  line_status_t queue_written [8];
+  logic [3:0]  queue_count;
+  logic [2:0]  queue_last;
+  logic        queue_pop;
   logic        push;
   line_status_t push_status;
-  line_status_t head;
+  logic        tail_good;
+  logic [11:0] tail_last_line;
+  logic [10:0] tail_end;
+  logic        extend;
+  logic        store;
+  logic        status_lost;
   logic [10:0] landed_distance;
 
   assign fifo_ready = 1'b1;
@@ -438,7 +446,7 @@ module rx_deframer
       crc_error <= check_valid & check_crc_bad;
       header_error <= check_valid & !check_crc_bad & check_header_bad;
       sequence_error <= decide_sequence;
-      overflow <= decide_overflow | (push & (queue_count == 3'd4) & !status_pop);
+      overflow <= decide_overflow | status_lost;
       container_arrival <= decide_good & check_container & active_enable;
     end
   end
@@ -448,7 +456,6 @@ module rx_deframer
     if (!rst_n) begin
       in_container <= 1'b0;
       container_seq_id <= '0;
-      current_container <= 1'b0;
       expect_line <= '0;
       expect_words <= '0;
       line_bad <= 1'b0;
@@ -482,7 +489,7 @@ module rx_deframer
       if (close_current) begin
         if (in_container & (expect_words != '0)) begin
           push <= 1'b1;
-          push_status <= '{expect_line, expect_line, 1'b0, line_base, next_base, current_container};
+          push_status <= '{expect_line, expect_line, 1'b0, line_base, next_base};
         end
         line_base <= next_base;
         expect_words <= '0;
@@ -492,14 +499,13 @@ module rx_deframer
       if (check_container & decide_good) begin
         in_container <= 1'b1;
         container_seq_id <= frame_seq_id;
-        current_container <= !current_container;
         expect_line <= '0;
       end
 
       // a line frame lost or refused: earlier lines and its own close as bad
       if (decide_overflow) begin
         push <= 1'b1;
-        push_status <= '{expect_line, frame_line[11:0], 1'b0, line_base, next_base, current_container};
+        push_status <= '{expect_line, frame_line[11:0], 1'b0, line_base, next_base};
         line_base <= next_base;
         expect_line <= frame_line[11:0] + 12'd1;
         expect_words <= '0;
@@ -510,17 +516,17 @@ module rx_deframer
         commit_ptr <= plan_start + check_end_words[10:0] - word_offset[10:0];
         if (frame_ahead) begin
           push <= 1'b1;
-          push_status <= '{expect_line, frame_line[11:0] - 12'd1, 1'b0, line_base, next_base, current_container};
+          push_status <= '{expect_line, frame_line[11:0] - 12'd1, 1'b0, line_base, next_base};
         end
         if (check_complete) begin
           second_valid <= frame_ahead;
           if (frame_ahead) begin
             second_status <= '{frame_line[11:0], frame_line[11:0], word_offset == '0, next_base,
-                               next_base + line_words[10:0], current_container};
+                               next_base + line_words[10:0]};
           end else begin
             push <= 1'b1;
             push_status <= '{frame_line[11:0], frame_line[11:0], !line_bad & (word_offset == expect_words),
-                             line_base, line_base + line_words[10:0], current_container};
+                             line_base, line_base + line_words[10:0]};
           end
           line_base <= (frame_ahead ? next_base : line_base) + line_words[10:0];
           expect_line <= frame_line[11:0] + 12'd1;
@@ -536,46 +542,83 @@ module rx_deframer
     end
   end
 
-  // status queue to the reader
-  // A full queue loses the status, which is counted as an overflow; the reader
-  // then shows that line as missing.
+  // status queue to the reader, its head in entry 0
+  // A status that continues the last entry (same kind, next line, next word)
+  // extends it in place, so a run of good lines takes one entry. The head is
+  // never extended, because the reader may take it in the same cycle. A good
+  // status that finds all eight entries taken is lost and counted as an
+  // overflow, and a bad one is dropped.
+  assign queue_last = queue_count[2:0] - 3'd1;
+  assign tail_good = queue[queue_last].good;
+  assign tail_last_line = queue[queue_last].last_line;
+  assign tail_end = queue[queue_last].end_ptr;
+  assign extend = push & (queue_count >= 4'd2) & (tail_good == push_status.good)
+                  & (tail_last_line + 12'd1 == push_status.first_line) & (tail_end == push_status.base);
+  assign store = push & !extend & (queue_count != 4'd8);
+  assign status_lost = push & !extend & (queue_count == 4'd8) & push_status.good & !status_clear;
+  assign queue_pop = status_pop & status_valid;
+
+  // a good container header ends the lines of earlier ones, which are no longer shown
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
-      for (int i = 0; i < 4; i++) begin
-        queue[i] <= '0;
-      end
-    end else if (!active_enable) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
+      status_clear <= 1'b0;
     end else begin
-      if (push & (queue_count != 3'd4)) begin
-        queue[queue_write] <= push_status;
-        queue_write <= queue_write + 2'd1;
-      end
-      if (status_pop & status_valid) begin
-        queue_read <= queue_read + 2'd1;
-      end
-      queue_count <= queue_count + ((push & (queue_count != 3'd4)) ? 3'd1 : 3'd0)
-                     - ((status_pop & status_valid) ? 3'd1 : 3'd0);
+      status_clear <= decide_good & check_container;
     end
   end
 
-  // a good line goes to the reader only once its words are in the banks
-  assign head = queue[queue_read];
-  assign landed_distance = landed_ptr - head.end_ptr;
-  assign status_valid = (queue_count != '0) & (!head.good | (landed_distance < 11'd1024));
-  assign status_first_line = head.first_line;
-  assign status_last_line = head.last_line;
-  assign status_good = head.good;
-  assign status_base = head.base;
-  assign status_end = head.end_ptr;
-  assign status_container = head.container;
+  // The entries move down one place when the reader takes the head, so the
+  // reader sees registers and not a selection among eight entries. A step
+  // takes the first line of a run at the head, which then starts a line later
+  // and W words on.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      queue_written[i] = queue[i];
+      if (status_step & (i == 0)) begin
+        queue_written[i].first_line = queue[i].first_line + 12'd1;
+        queue_written[i].base = status_line_end;
+      end
+      if (extend & (queue_last == 3'(i))) begin
+        queue_written[i].last_line = push_status.last_line;
+        queue_written[i].end_ptr = push_status.end_ptr;
+      end
+      if (store & (queue_count[2:0] == 3'(i))) begin
+        queue_written[i] = push_status;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      for (int i = 0; i < 8; i++) begin
+        queue[i] <= '0;
+      end
+    end else if (!active_enable | status_clear) begin
+      queue_count <= '0;
+    end else begin
+      for (int i = 0; i < 7; i++) begin
+        queue[i] <= queue_pop ? queue_written[i + 1] : queue_written[i];
+      end
+      queue[7] <= queue_written[7];
+      queue_count <= queue_count + {3'd0, store} - {3'd0, queue_pop};
+    end
+  end
+
+  // The last line of a good entry may still be on its way to the banks, so the
+  // reader takes it only once the entry's words have landed.
+  assign landed_distance = landed_ptr - queue[0].end_ptr;
+  assign status_valid = queue_count != '0;
+  assign status_landed = landed_distance < 11'd1024;
+  assign status_first_line = queue[0].first_line;
+  assign status_last_line = queue[0].last_line;
+  assign status_good = queue[0].good;
+  assign status_base = queue[0].base;
+  assign status_end = queue[0].end_ptr;
+  assign status_line_end = queue[0].base + line_words[10:0];
+  assign status_clear_end = line_base;
 
   assign flush = !active_enable;
-  assign busy = in_frame | check_valid | push | second_valid | bad_line | (queue_count != '0);
+  assign busy = in_frame | check_valid | push | second_valid | bad_line | status_clear | (queue_count != '0);
 
 endmodule

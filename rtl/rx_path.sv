@@ -53,7 +53,7 @@ module rx_path
   // configuration and arrival
   logic        config_load;
   logic        container_arrival;
-  logic        current_container;
+  logic        status_clear;
 
   // line buffer
   logic        flush;
@@ -77,7 +77,10 @@ module rx_path
   logic        status_good;
   logic [10:0] status_base;
   logic [10:0] status_end;
-  logic        status_container;
+  logic        status_landed;
+  logic [10:0] status_line_end;
+  logic        status_step;
+  logic [10:0] status_clear_end;
   logic        status_pop;
 
   // raster
@@ -169,7 +172,7 @@ module rx_path
     .rx_config_taken   (rx_config_taken),
     .timeout           (timeout),
     .container_arrival (container_arrival),
-    .current_container (current_container),
+    .status_clear      (status_clear),
     .flush             (flush),
     .write_valid       (write_valid),
     .write_ready       (write_ready),
@@ -184,7 +187,10 @@ module rx_path
     .status_good       (status_good),
     .status_base       (status_base),
     .status_end        (status_end),
-    .status_container  (status_container),
+    .status_landed     (status_landed),
+    .status_line_end   (status_line_end),
+    .status_clear_end  (status_clear_end),
+    .status_step       (status_step),
     .status_pop        (status_pop),
     .frame_good        (frame_good),
     .crc_error         (crc_error),
@@ -224,14 +230,17 @@ module rx_path
     .active            (active),
     .line_start        (line_start),
     .line_number       (line_number),
-    .current_container (current_container),
+    .status_clear      (status_clear),
+    .status_clear_end  (status_clear_end),
     .status_valid      (status_valid),
     .status_first_line (status_first_line),
     .status_last_line  (status_last_line),
     .status_good       (status_good),
     .status_base       (status_base),
     .status_end        (status_end),
-    .status_container  (status_container),
+    .status_landed     (status_landed),
+    .status_line_end   (status_line_end),
+    .status_step       (status_step),
     .status_pop        (status_pop),
     .read_valid        (read_valid),
     .read_addr         (read_addr),

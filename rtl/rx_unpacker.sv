@@ -14,14 +14,17 @@ module rx_unpacker
   input  logic        line_start,
   input  logic [11:0] line_number,
 
-  input  logic        current_container,
+  input  logic        status_clear,
+  input  logic [10:0] status_clear_end,
   input  logic        status_valid,
   input  logic [11:0] status_first_line,
   input  logic [11:0] status_last_line,
   input  logic        status_good,
   input  logic [10:0] status_base,
   input  logic [10:0] status_end,
-  input  logic        status_container,
+  input  logic        status_landed,
+  input  logic [10:0] status_line_end,
+  output logic        status_step,
   output logic        status_pop,
 
   output logic        read_valid,
@@ -36,18 +39,31 @@ module rx_unpacker
   output logic        busy
 );
 
-  // resolve delay ahead of the read stage, covers four stale statuses and the decision
+  // resolve delay ahead of the read stage, covers four passed entries or lines and the decision
   localparam int RESOLVE_DELAY = 6;
 
   logic [1:0]  format;
   logic [11:0] beats_per_line;
+  logic [11:0] image_lines;
   logic [3:0]  beat_bytes;
 
+  // head of the status queue
+  logic        head_at_last;
+  logic [11:0] head_high;
+  logic        head_ready;
+  logic [10:0] unit_end;
+
   // line resolve
+  logic        line_begin;
+  logic        in_image;
   logic        resolving;
+  logic        resolve_step;
+  logic        walking;
+  logic        passed;
+  logic        taken;
+  logic        drained;
   logic [11:0] target_line;
-  logic        stale;
-  logic        covers;
+  logic        slot_valid;
   logic        next_show;
   logic [10:0] next_base;
   logic [10:0] free_to;
@@ -85,9 +101,11 @@ module rx_unpacker
     if (!rst_n) begin
       format <= '0;
       beats_per_line <= '0;
+      image_lines <= '0;
     end else if (config_load) begin
       format <= rx_config.format;
       beats_per_line <= rx_config.pixels[12:1];
+      image_lines <= rx_config.lines;
     end
   end
 
@@ -100,16 +118,33 @@ module rx_unpacker
     endcase
   end
 
-  // line status at the start of each active line
-  assign stale = (status_container != current_container) | (status_last_line < target_line);
-  assign covers = status_first_line <= target_line;
-  assign status_pop = (!running & status_valid)
-                      | (resolving & status_valid & (stale | (covers & (status_last_line == target_line))));
+  // head entry, which a step through a run of good lines moves on by one line
+  assign head_at_last = status_first_line == status_last_line;
+  assign head_high = status_good ? status_first_line : status_last_line;
+  assign head_ready = status_valid & (!status_good | !head_at_last | status_landed);
+  assign unit_end = (status_good & !head_at_last) ? status_line_end : status_end;
+
+  // Each active line below RX_LINES is resolved at its start. Between line
+  // starts, lines whose slot has passed are dropped one a cycle, so that a
+  // resolve rarely meets more than the line it looks for. Lines at or above
+  // RX_LINES have no status and are neither resolved nor counted.
+  assign line_begin = beat & line_start;
+  assign in_image = line_number < image_lines;
+  assign resolve_step = running & resolving & !line_begin & !stage_start & !status_clear;
+  assign walking = running & !resolving & !line_begin & slot_valid & !status_clear;
+  assign passed = head_ready & ((resolve_step & (head_high < target_line))
+                                | (walking & (head_high <= target_line)));
+  assign taken = head_ready & resolve_step & (head_high >= target_line) & (status_first_line <= target_line);
+  assign drained = !running & status_valid & (!status_good | status_landed) & !status_clear;
+  assign status_step = (passed | taken) & status_good & !head_at_last;
+  assign status_pop = drained | ((passed | taken) & (status_good ? head_at_last
+                                                    : (passed | (status_last_line == target_line))));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resolving <= 1'b0;
       target_line <= '0;
+      slot_valid <= 1'b0;
       next_show <= 1'b0;
       next_base <= '0;
       free_to <= '0;
@@ -117,6 +152,7 @@ module rx_unpacker
       underflow <= 1'b0;
     end else if (flush) begin
       resolving <= 1'b0;
+      slot_valid <= 1'b0;
       next_show <= 1'b0;
       next_base <= '0;
       free_to <= '0;
@@ -124,31 +160,55 @@ module rx_unpacker
       underflow <= 1'b0;
     end else begin
       underflow <= 1'b0;
-      if (!running) begin
-        resolving <= 1'b0;
+
+      // a new container frees every earlier word, and a line still being shown ends in zero pixels
+      if (status_clear) begin
+        resolving <= line_begin & in_image;
+        slot_valid <= line_begin & in_image;
         next_show <= 1'b0;
-        if (status_valid) begin
-          free_to <= status_end;
+        free_to <= status_clear_end;
+        taken_end <= status_clear_end;
+        underflow <= resolving;
+        if (line_begin) begin
+          target_line <= line_number;
+        end
+      end else if (!running) begin
+        resolving <= 1'b0;
+        slot_valid <= 1'b0;
+        next_show <= 1'b0;
+        free_to <= drained ? status_end : taken_end;
+        if (drained) begin
           taken_end <= status_end;
         end
-      end else if (beat & line_start) begin
-        resolving <= 1'b1;
+      end else if (line_begin) begin
+        resolving <= in_image;
         target_line <= line_number;
+        slot_valid <= slot_valid | in_image;
+        next_show <= 1'b0;
         free_to <= taken_end;
       end else if (resolving) begin
-        if (status_valid & stale) begin
-          free_to <= status_end;
-          taken_end <= status_end;
+        if (stage_start) begin
+          // not resolved in time, so the line is shown as zero
+          resolving <= 1'b0;
+          underflow <= 1'b1;
+        end else if (passed) begin
+          free_to <= unit_end;
+          taken_end <= unit_end;
         end else begin
           resolving <= 1'b0;
-          next_show <= status_valid & covers & status_good;
+          next_show <= taken & status_good;
           next_base <= status_base;
-          if (status_valid & covers) begin
+          if (taken) begin
             free_to <= status_good ? status_base : status_end;
-            taken_end <= status_end;
+            taken_end <= unit_end;
           end else begin
             underflow <= 1'b1;
           end
+        end
+      end else if (passed) begin
+        taken_end <= unit_end;
+        if (!next_show & !showing) begin
+          free_to <= unit_end;
         end
       end
     end
@@ -190,19 +250,18 @@ module rx_unpacker
       release_ptr <= '0;
     end else begin
       stage_offset <= stage_start ? 3'd0 : offset;
-      if (!running) begin
-        release_ptr <= free_to;
-      end else if (stage_start) begin
-        release_ptr <= free_to;
-      end else if (showing) begin
+      // words are freed as they are read, and at once while no line is shown
+      if (running & showing & !stage_start) begin
         release_ptr <= read_pointer;
+      end else begin
+        release_ptr <= free_to;
       end
 
       if (stage_start) begin
-        showing <= next_show;
+        showing <= next_show & !status_clear;
         beat_count <= '0;
         offset <= '0;
-      end else if (!running) begin
+      end else if (!running | status_clear) begin
         showing <= 1'b0;
       end
 
