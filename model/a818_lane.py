@@ -850,7 +850,7 @@ class Deframer:
         self.container = None
 
     def timeout(self):
-        # no good container header for two output frame periods
+        # no container arrival for two output frame periods and LOCK_WINDOW beats
         self.end_container()
 
     def receive(self, frame):
@@ -975,7 +975,8 @@ class TimingGenerator:
         config = self.config
         if not self.enable:
             return
-        if not self.running:
+        stopped = not self.running
+        if stopped:
             self.running = True
             self.phase = 0
             self.h = 0
@@ -985,14 +986,14 @@ class TimingGenerator:
             self.in_window = False
         self.beats_since_container = 0
 
-        # error wrapped into half a frame either side
+        # error wrapped into half a frame either side; a stopped raster starts at LOCK_OFFSET, unlocked
         frame = self.frame_beats()
         position = self.v * config.h_total + self.h
         error = (position - config.lock_offset + frame // 2) % frame - frame // 2
         self.errors.append(error)
         inside = abs(error) <= config.lock_window
 
-        if not self.in_window and not inside:
+        if stopped or (not self.in_window and not inside):
             offset = config.lock_offset % frame
             self.v, self.h = divmod(offset, config.h_total)
             self.integrator = 0
@@ -1038,7 +1039,7 @@ class TimingGenerator:
             self.v = (self.v + 1) % config.v_total
 
         self.beats_since_container += 1
-        if self.beats_since_container > 2 * self.frame_beats():
+        if self.beats_since_container > 2 * self.frame_beats() + config.lock_window:
             self.running = False
             self.in_window = False
         return self.output

@@ -778,17 +778,31 @@ def test_lock_window_edge(offset, locked):
     assert timing.locked() == locked
 
 
-def test_outputs_stop_without_containers():
-    timing = lane.TimingGenerator(small_raster())
+@pytest.mark.parametrize("lock_offset", (0, 1, 45, 199))
+def test_outputs_stop_without_containers(lock_offset):
+    timing = lane.TimingGenerator(small_raster(lock_offset=lock_offset))
+    arrivals(timing, 400, 3)
+    assert timing.locked()
     timing.container_arrival()
     strobes = 0
-    while strobes < 2 * 200:
+    while strobes < 2 * 200 + 2:
         strobes += timing.step().strobe
-    assert timing.running
+    assert timing.running and timing.locked()
     while not timing.step().strobe:
         assert timing.running
     assert not timing.running and not timing.locked()
     assert timing.step() == lane.TimingOutput()
+
+
+def test_stopped_raster_starts_at_lock_offset():
+    timing = lane.TimingGenerator(small_raster(lock_offset=1))
+    timing.container_arrival()
+    assert (timing.v, timing.h) == (0, 1) and not timing.locked()
+    for _ in range(2 * (2 * 200 + 2) + 2):
+        timing.step()
+    assert not timing.running
+    timing.container_arrival()
+    assert (timing.v, timing.h) == (0, 1) and not timing.locked()
 
 
 def test_invalid_code_moves_disparity_by_sub_blocks():
