@@ -1,8 +1,8 @@
 const
   LINES: 3;
   FRAMES: 2;
-  SEQ_IDS: 2;
-  CONTAINERS: 4;
+  SEQ_IDS: 3;
+  CONTAINERS: 6;
   DEPTH: 2;
 
 type
@@ -224,12 +224,35 @@ begin
   return frame;
 end;
 
--- the deframer leaves a container when no container header has come for
--- 1.5 frame periods, which is before the framer sends the next header but one
+function header_in_link(): boolean;
+begin
+  for i: 0..DEPTH - 1 do
+    if i < link_count then
+      if link[i].kind = CONTAINER_HEADER then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- The deframer leaves a container when no container header has arrived for
+-- two frame periods and LOCK_WINDOW beats. At the framer's pace that is after
+-- the header of the container after next has been sent, and once no header is
+-- in flight, since the link's delay is the same for every frame. The timeout
+-- must come before the framer sends the header after that.
 function timeout_due(): boolean;
 begin
   return rx_mode = IN_CONTAINER
-    & (send_container + CONTAINERS - rx_container) % CONTAINERS >= 2;
+    & (send_container + CONTAINERS - rx_container) % CONTAINERS >= 3;
+end;
+
+function timeout_open(): boolean;
+begin
+  return rx_mode = IN_CONTAINER
+    & ((send_container + CONTAINERS - rx_container) % CONTAINERS >= 3
+       | ((send_container + CONTAINERS - rx_container) % CONTAINERS = 2
+          & send_index > 0 & !header_in_link()));
 end;
 
 startstate
@@ -256,7 +279,7 @@ begin
 end;
 
 rule "container timeout"
-  timeout_due()
+  timeout_open()
 ==>
 begin
   close_container();
@@ -265,7 +288,7 @@ end;
 
 -- link
 rule "deliver good frame"
-  link_count > 0 & !timeout_due()
+  link_count > 0
 ==>
 var frame: Frame;
 begin
@@ -288,7 +311,7 @@ end;
 -- the header fields of a bad frame are not trusted, so every parse is tried
 ruleset kind: Kind; seq_id: SeqId; line: LineOrEnd; offset: Offset do
   rule "deliver corrupted frame"
-    link_count > 0 & !timeout_due() & (kind = LINE_FRAME | (line = 0 & offset = 0))
+    link_count > 0 & (kind = LINE_FRAME | (line = 0 & offset = 0))
   ==>
   var frame: Frame;
   begin
