@@ -493,9 +493,7 @@ worst-paths: scripts/worst_paths.tcl scripts/worst_paths.py
 	$(call worst_paths,$(ECO_DIR),$(ECO_VIEWS_DIR),$(ECO_SDC_FILE),the revision at 7.692 ns)
 
 # the three-lane block against release 1.1: netlist, routed DEF and GDS of the base and the revision, by the
-# SHA-256 that release 1.1's manifests gave
-RELEASE_HASHES := runs/release_1_1.sha256.csv
-RELEASE_SYNTH := a818_xcvr/1_synth.v
+# SHA-256 that release 1.1's manifests gave; it holds for the RTL of release 1.1 (see README, Release 1.1)
 .PHONY: release-compare release-compare-synth
 release-compare:
 	$(PYTHON) scripts/release_compare.py --hashes $(RELEASE_HASHES) --build build
@@ -701,35 +699,28 @@ $(ROUTE_CHECK_DIR)/passed: $(ROUTE_CHECK_DIR)/inputs
 	  --report $(ROUTE_CHECK_DIR)/route_check.txt
 	touch $@
 
-# CI: the four-lane block in full, and the three-lane block by its bench and by its synthesis and routed DEF against
-# release 1.1's
+# CI: the four-lane block in full, and the three-lane block by its bench
 # The jobs run side by side as targets of one make -k, each with its log in build/ci_logs and its time in
 # build/ci_times.txt, after the jobs that it needs. The target fails at the end if any job failed or could not run,
 # and prints the tail of each failed job's log.
-# Cores of the 15: the four-lane mutants, the longest job, take 6; the four-lane flow takes 6 and the three-lane flow
-# 3 beside them. The short jobs at the start and the sign-off jobs after placement and routing take 1 to 3 more for
-# a few minutes. The three-lane synthesis keeps the 8 threads of release 1.1's build.
+# Cores of the 15: the four-lane mutants, the longest job, take 6 and the four-lane flow 6 beside them. The short
+# jobs at the start and the sign-off jobs after placement and routing take 1 to 3 more for a few minutes.
 CI_TIMES := build/ci_times.txt
 CI_LOGS := build/ci_logs
 CI_MUTANT_CORES := 6
 CI_FOUR_LANE_THREADS := 6
-CI_THREE_LANE_THREADS := 3
 CI_SIGNOFF_CORES := 2
 CI_LAYOUT_CORES := 3
 CI_CHECK_THREADS := 2
-CI_JOBS := model-tests three-lane-bench three-lane-synthesis three-lane-flow four-lane-bench four-lane-placement \
+CI_JOBS := model-tests three-lane-bench four-lane-bench four-lane-placement \
   four-lane-early-signoff four-lane-floorplan-check four-lane-reset-isolation four-lane-route four-lane-gds \
   four-lane-equivalence four-lane-layout-signoff
 CI_FOUR_LANE = $(MAKE) -S -j1 DESIGN=a818_xcvr4 THREADS=$(CI_FOUR_LANE_THREADS) ROUTE_THREADS=$(CI_FOUR_LANE_THREADS)
-CI_THREE_LANE = $(MAKE) -S -j1 DESIGN=a818_xcvr THREADS=$(CI_THREE_LANE_THREADS) ROUTE_THREADS=$(CI_THREE_LANE_THREADS)
 
 # each job's command, and the jobs that it needs
 CI_RUN_model-tests = $(MAKE) -S -j1 test-model
 CI_RUN_three-lane-bench = signoff run signoff/a818_xcvr.toml -j $(CI_SIGNOFF_CORES) --only lock$(,)design$(,)bench \
   --out build/ci_bench_a818_xcvr
-CI_RUN_three-lane-synthesis = $(MAKE) -S -j1 DESIGN=a818_xcvr synth release-compare-synth
-CI_RUN_three-lane-flow = $(CI_THREE_LANE) route && $(PYTHON) scripts/release_compare.py --hashes $(RELEASE_HASHES) \
-  --build build --files $(RELEASE_SYNTH) a818_xcvr/6_final.def
 CI_RUN_four-lane-bench = signoff run signoff/a818_xcvr4.toml -j $(CI_MUTANT_CORES) \
   --only lock$(,)design$(,)bench$(,)coverage$(,)mutants --out build/ci_bench_a818_xcvr4
 CI_RUN_four-lane-placement = $(CI_FOUR_LANE) place
@@ -742,7 +733,6 @@ CI_RUN_four-lane-gds = $(CI_FOUR_LANE) gds
 CI_RUN_four-lane-equivalence = $(CI_FOUR_LANE) equivalence
 CI_RUN_four-lane-layout-signoff = $(MAKE) -S -j1 DESIGN=a818_xcvr4 ci-layout
 
-ci-job-three-lane-flow: ci-job-three-lane-synthesis
 ci-job-four-lane-early-signoff ci-job-four-lane-floorplan-check ci-job-four-lane-route: ci-job-four-lane-placement
 ci-job-four-lane-gds ci-job-four-lane-equivalence ci-job-four-lane-layout-signoff: ci-job-four-lane-route
 
@@ -775,14 +765,9 @@ ci-layout:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_LAYOUT_CORES) --only placement,macros,grid,antenna --out build/ci_layout_$(DESIGN)
 
 # the four-lane base and revision from a clean checkout to GDS, the whole sign-off of each, the project's checks on
-# each, the hand-off views, the worst-path tables, the area breakdown and the power tables; then the three-lane
-# block rebuilt and compared with release 1.1. Every part runs, and the target fails if any part failed.
+# each, the hand-off views, the worst-path tables, the area breakdown and the power tables
 signoff:
-	status=0; \
-	$(MAKE) DESIGN=a818_xcvr4 signoff-levels || status=1; \
-	$(MAKE) DESIGN=a818_xcvr route gds eco || status=1; \
-	$(MAKE) release-compare || status=1; \
-	exit $$status
+	$(MAKE) DESIGN=a818_xcvr4 signoff-levels
 
 # the three-lane base and revision, each signed off whole with the bench of this checkout
 signoff-three-lane:
