@@ -9,6 +9,9 @@ LAYOUT = laypnr -exit -no_init -threads $(THREADS)
 # the router's own repair on extracted parasitics, sourced by flow/route.tcl
 ROUTED_REPAIR = tools/routed_repair.tcl
 
+# the same repair for slew and load alone, for the trees behind the test inputs
+ROUTED_TEST_REPAIR = tools/routed_test_repair.tcl
+
 # the router's own repair for a round of the ECO, sourced by flow/eco.tcl
 ECO_REPAIR = tools/eco_repair.tcl
 
