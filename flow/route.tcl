@@ -27,6 +27,12 @@ if {$::env(ROUTED_REPAIR) ne ""} {
   read_shift_mode
   restore_via_resistances
   source $::env(ROUTED_REPAIR)
+
+  # The repair passes over the nets behind the constants on scan_en and
+  # test_mode, whose routed slews ran up to 2.527 ns against a limit of
+  # 2.507 ns in run 26, so their trees get a design repair of their own.
+  free_test_inputs
+  source $::env(ROUTED_TEST_REPAIR)
   read_constraints 0.0
   read_shift_mode
 }
