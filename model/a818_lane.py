@@ -138,6 +138,11 @@ def frame_crc(words32):
     return crc32_bytes(data) ^ 0xFFFFFFFF
 
 
+# the CRC field goes low byte first, as the IEEE 802.3 FCS does, so the link word holds the value byte-swapped
+def crc_link_word(words32):
+    return int.from_bytes(frame_crc(words32).to_bytes(4, "little"), "big")
+
+
 # 8b/10b code groups in the order abcdei and fghj, for running disparity negative and positive
 
 SIX_BIT = [
@@ -272,6 +277,7 @@ D21_3 = data_code(21, 3)
 D21_4 = data_code(21, 4)
 D21_5 = data_code(21, 5)
 D21_6 = data_code(21, 6)
+D21_7 = data_code(21, 7)
 D22_1 = data_code(22, 1)
 D22_2 = data_code(22, 2)
 
@@ -281,7 +287,7 @@ ORDERED_SETS = {
     "SOFn3": (K28_5, D21_5, D22_1, D22_1),
     "EOFn": (K28_5, D21_4, D21_6, D21_6),
     "EOFt": (K28_5, D21_4, D21_3, D21_3),
-    "EOFa": (K28_5, D21_4, D21_4, D21_4),
+    "EOFa": (K28_5, D21_4, D21_7, D21_7),
 }
 EOF_NAMES = ("EOFn", "EOFt", "EOFa")
 
@@ -360,7 +366,7 @@ class Frame:
     eof: str
 
     def crc(self):
-        return frame_crc(self.header + self.payload)
+        return crc_link_word(self.header + self.payload)
 
     def data_words(self):
         return self.header + self.payload + [self.crc()]
@@ -820,7 +826,7 @@ class Deframer:
     def check(self, frame):
         if frame.end == "abort":
             return "abort"
-        if frame.bad or not frame.words or frame_crc(frame.words[:-1]) != frame.words[-1]:
+        if frame.bad or not frame.words or crc_link_word(frame.words[:-1]) != frame.words[-1]:
             return "crc"
         header = frame.words[:6]
         payload = frame.words[6:-1]

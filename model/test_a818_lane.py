@@ -164,7 +164,28 @@ def test_ordered_set_words():
     assert lane.ordered_set_word("SOFn3") == 0xBCB53636
     assert lane.ordered_set_word("EOFn") == 0xBC95D5D5
     assert lane.ordered_set_word("EOFt") == 0xBC957575
-    assert lane.ordered_set_word("EOFa") == 0xBC959595
+    assert lane.ordered_set_word("EOFa") == 0xBC95F5F5
+
+
+# EOFa of FC-FS in code groups abcdei fghj, from negative and from positive running disparity
+FC_EOFA = {
+    -1: ("0011111010", "1010100010", "1010101110", "1010100001"),
+    1: ("1100000101", "1010101010", "1010101110", "1010100001"),
+}
+
+
+@pytest.mark.parametrize("rd", (-1, 1))
+def test_eofa_is_fc_eofa(rd):
+    encoder = lane.Encoder()
+    encoder.rd = rd
+    word = encoder.ordered_set("EOFa")
+    assert tuple(lane.code_bits(code) for code in lane.split_word(word)) == FC_EOFA[rd]
+    assert encoder.rd == -1
+
+
+def test_eofdt_is_no_delimiter():
+    eofdt = (lane.K28_5, lane.D21_4, lane.D21_4, lane.D21_4)
+    assert lane.recognize_ordered_set([(byte, k == 0) for k, byte in enumerate(eofdt)]) is None
 
 
 # crc
@@ -179,6 +200,72 @@ def test_crc_equals_zlib():
         words = [generator.getrandbits(32) for _ in range(length)]
         data = b"".join(word.to_bytes(4, "big") for word in words)
         assert lane.frame_crc(words) == zlib.crc32(data)
+
+
+def fault_case_frames():
+    config = lane.TxConfig(pixels=16, lines=1, frame_bytes=48)
+    beats = [(0x123456 * (b + 1) & 0xFFFFFFFFFFFF, b == 0, b == 7) for b in range(8)]
+    return lane.transmit(config, beats, lead=0)
+
+
+def test_crc_field_low_byte_first():
+    # zlib.crc32 of the container header frame's 112 bytes is e9e5d686, so the link carries 86 d6 e5 e9
+    frames, words = fault_case_frames()
+    header = frames[0]
+    data = b"".join(word.to_bytes(4, "big") for word in header.header + header.payload)
+    assert len(data) == 112 and zlib.crc32(data) == 0xE9E5D686
+    encoder = lane.Encoder()
+    encoder.ordered_set("SOFi3")
+    for word in header.header + header.payload:
+        encoder.data(word)
+    rd = encoder.rd
+    chars = []
+    for code in lane.split_word(words[1 + 28]):
+        char = lane.decode_char(code, rd)
+        rd = char.rd
+        chars.append(char.byte)
+    assert chars == [0x86, 0xD6, 0xE5, 0xE9]
+    for frame in frames:
+        data = b"".join(word.to_bytes(4, "big") for word in frame.header + frame.payload)
+        assert frame.data_words()[-1] == int.from_bytes(zlib.crc32(data).to_bytes(4, "little"), "big")
+
+
+def test_receiver_takes_standard_crc_order_only():
+    frames, words = fault_case_frames()
+    idles = [lane.IDLE_WORD] * lane.IDLE_GAP
+    config = lane.RxConfig(pixels=16, lines=1)
+    _, deframer = lane.receive(config, idles + words)
+    assert deframer.counters["RX_FRAMES"] == 2 and deframer.counters["CRC_ERRORS"] == 0
+
+    # the same frames with the CRC word sent high byte first
+    swapped = []
+    for frame in frames:
+        copy = lane.Frame(frame.sof, frame.header, frame.payload, frame.eof)
+        copy.crc = lambda value=lane.frame_crc(frame.header + frame.payload): value
+        swapped.append(copy)
+    _, deframer = lane.receive(config, idles + lane.encode_frames(swapped, lead=0))
+    assert deframer.counters["RX_FRAMES"] == 0 and deframer.counters["CRC_ERRORS"] == 2
+
+
+def test_fc_eofa_aborts_and_eofdt_makes_frame_bad():
+    frames, _ = fault_case_frames()
+    config = lane.RxConfig(pixels=16, lines=1)
+    idles = [lane.IDLE_WORD] * lane.IDLE_GAP
+    header = frames[0]
+    aborted = lane.Frame(header.sof, header.header, header.payload, "EOFa")
+    receiver, deframer = lane.receive(config, idles + lane.encode_frames([aborted] + frames[1:], lead=0))
+    assert [frame.end for frame in receiver.frames] == ["abort", "EOFt"]
+    assert deframer.counters["RX_FRAMES"] == 1 and not deframer.containers
+    assert deframer.counters["CRC_ERRORS"] == deframer.counters["RX_HEADER_ERRORS"] == 0
+
+    # EOFdt ahead of the EOFn is an ordered set inside the frame
+    encoder = lane.Encoder()
+    words = idles + [encoder.ordered_set(header.sof)] + [encoder.data(word) for word in header.data_words()]
+    eofdt, encoder.rd = lane.encode_word([(lane.K28_5, True)] + [(lane.D21_4, False)] * 3, encoder.rd)
+    words += [eofdt, encoder.ordered_set("EOFn")] + idles
+    receiver, deframer = lane.receive(config, words)
+    assert [frame.end for frame in receiver.frames] == ["EOFn"] and receiver.frames[0].bad
+    assert deframer.counters["CRC_ERRORS"] == 1 and deframer.counters["RX_FRAMES"] == 0
 
 
 # packing
