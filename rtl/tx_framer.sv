@@ -55,7 +55,7 @@ module tx_framer (
   localparam logic [31:0] SOFN3 = 32'hBCB53636;
   localparam logic [31:0] EOFN = 32'hBC95D5D5;
   localparam logic [31:0] EOFT = 32'hBC957575;
-  localparam logic [31:0] EOFA = 32'hBC959595;
+  localparam logic [31:0] EOFA = 32'hBC95F5F5;
 
   // configuration copy
   logic        enable;
@@ -141,6 +141,7 @@ module tx_framer (
   logic [1:0]  next_kind;
   logic [31:0] next_data;
   logic [31:0] crc;
+  logic [31:0] crc_word;
 
   assign advance = fifo_write_ready;
 
@@ -306,7 +307,9 @@ module tx_framer (
                 state <= PREPARE;
               end else begin
                 is_container <= 1'b0;
-                if (line_number != 16'hFFFF) begin
+                // line_number stops one short of 0xFFFF, so that line_number + 1
+                // cannot wrap to 0 and bring lines past TX_LINES back to frames
+                if (line_number != 16'hFFFE) begin
                   line_number <= line_number + 16'd1;
                 end
                 state <= (container_open & (line_number + 16'd1 < {4'd0, lines})) ? PREPARE : SKIP;
@@ -620,8 +623,11 @@ module tx_framer (
     .crc    (crc)
   );
 
+  // The CRC word goes out low byte first, unlike every other word, because
+  // Fibre Channel sends it in the bit order of the IEEE 802.3 FCS.
+  assign crc_word = {crc[7:0], crc[15:8], crc[23:16], crc[31:24]};
   assign fifo_write_valid = out_valid;
-  assign fifo_write_word = {out_kind, out_crc ? crc : out_data};
+  assign fifo_write_word = {out_kind, out_crc ? crc_word : out_data};
 
   assign busy = (state != IDLE) | line_valid | !timer_zero | word_valid | out_valid | (read_left != 9'd0) | (read_pending != 4'd0) | prefetch_valid;
 
