@@ -92,6 +92,9 @@
       "+test=idle",
       "+test=clock",
       "+test=counters",
+      "+test=reset_in_commit",
+      "+test=port_link",
+      "+test=port_commit",
       "+test=resets +reset_steps=3 +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "timescale": "1ns/1ps",
