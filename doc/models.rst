@@ -7,7 +7,8 @@ and the line buffer's two-bank write and read pipeline. They run with
 ``rumur``), whose generated C is compiled with ``-O2 -mcx16`` and run on four
 threads. The make target fails when a model reports an error, when it runs past
 five minutes, or when the single-queue variant of the line buffer does not show
-its expected counterexample.
+its expected counterexample. The table gives a run on three threads
+(``make model THREADS=3``).
 
 .. list-table:: Results of the last run
    :header-rows: 1
@@ -18,25 +19,26 @@ its expected counterexample.
      - time
      - verdict
    * - frame_sequence
-     - 3 lines, 2 frames a line, link depth 2
-     - 300,228
-     - 4 s
+     - 3 lines, 2 frames a line, link depth 2, 3 SEQ_IDs
+     - 709,776
+     - 8 s
      - no error
    * - line_buffer
      - ring of 8 words, jumps of up to 2 words
      - 27,136
-     - 2 s
+     - 1 s
      - no error
    * - line_buffer, single queue, TX pattern
      - ring of 8 words
-     - 2,327 (stops at the error)
+     - 1,227 (stops at the error)
      - below 1 s
      - counterexample, as expected
 
-The frame-sequence model was also run with 2 lines of 3 frames (300,228 states,
-4 s) and with 2 lines of 2 frames (22,296 states), and the line buffer with the
-TX pattern alone (10,096 states), all without error. These runs are not part of
-the make target.
+The states that the single-queue variant explores before its error depend on the
+order in which the threads search, from 1,227 to 2,670 in six runs. The
+frame-sequence model also passes with 2 lines of 3 frames (709,776 states, 8 s)
+and with 2 lines of 2 frames (52,434 states), and the line buffer with the TX
+pattern alone (10,096 states). These runs are not part of the make target.
 
 Frame sequence
 --------------
@@ -45,8 +47,8 @@ The model holds the framer, the link and the deframer, with frames as
 messages. The framer sends containers without end. Each container is a
 container header followed by the line frames of lines 0 to 2 at frame offsets
 0 and 1. A frame carries its kind, SEQ_ID and Parameter (line and offset).
-SEQ_ID counts containers modulo 2, and a data tag carries the container number
-modulo 4, so a line assembled from two containers with the same SEQ_ID is
+SEQ_ID counts containers modulo 3, and a data tag carries the container number
+modulo 6, so a line assembled from two containers with the same SEQ_ID is
 still seen. SEQ_CNT follows from the line and offset and is not modelled.
 
 The link is a FIFO of two frames. It can deliver the head frame, lose it,
@@ -79,7 +81,7 @@ The model checks:
 The model leaves out the timing generator, the error counters (a discard is a
 labelled empty branch), the line buffer's capacity and the reader's pace
 (covered by the line-buffer model), the words inside a frame, and SEQ_ID
-wrapping after 256 containers, which the model replaces by a wrap after 2 with
+wrapping after 256 containers, which the model replaces by a wrap after 3 with
 the container timeout below.
 
 Rules settled by the model
@@ -92,38 +94,45 @@ in this order. Each fix is part of the specification's deframer rules.
    other than 0, started that line as complete. In the trace the container
    header arrives, both frames of line 0 are dropped by a loss of
    synchronization, frame (1, 0) is lost and frame (1, 1) arrives good. Line 1
-   was released as good with slot (1, 0) never written. The fix marks a line
+   is released as good with slot (1, 0) never written. The fix marks a line
    entered at an offset other than 0 as having lost a frame, so it closes as
    bad.
 #. A good container header closed only a line that had begun. In the trace
    line 0 closes as bad, both frames of line 1 are lost and the next container
-   header arrives. No status was ever given for line 1. Now a good container
-   header, and every other exit from a container, closes as bad every line
-   from the expected one to the last.
+   header arrives. No status is ever given for line 1. With the fix, a good
+   container header, and every other exit from a container, closes as bad
+   every line from the expected one to the last.
 #. A lost container header merged two containers. In the trace the header of
    container 0 arrives, every line frame of container 0 is lost or bad, the
    header of container 1 is lost, and frames (0, 0) and (0, 1) of container 1
-   arrive good. They matched the expectation, and line 0 was released as good
-   into container 0. Now a good line frame whose SEQ_ID differs from the
-   container's closes the remaining lines as bad and returns the deframer to
-   WAIT_CONTAINER, where it waits for the next container header.
-#. SEQ_ID aliasing. In the trace the header of container 0 arrives, nothing is
-   committed, every frame of container 1 is lost, and line 0 of container 2
-   (the same SEQ_ID modulo 2) arrives and is released as good into container
-   0. With an 8-bit SEQ_ID the same happens when every frame of 255 containers
-   is lost. Now the deframer closes the remaining lines as bad and returns to
+   arrive good. They match the expectation, and line 0 is released as good
+   into container 0. With the fix, a good line frame whose SEQ_ID differs from
+   the container's closes the remaining lines as bad and returns the deframer
+   to WAIT_CONTAINER, where it waits for the next container header.
+#. SEQ_ID aliasing. In the trace the header of container 0 arrives and frame
+   (0, 0) is committed. Every other frame of containers 0 to 2 is lost, and so
+   are the header and frame (0, 0) of container 3. Frame (0, 1) of container 3,
+   which has the same SEQ_ID modulo 3 as container 0, arrives good and closes
+   line 0, which is released as good with the data of two containers. With an
+   8-bit SEQ_ID the same happens when every frame of 255 containers is lost.
+   With the fix, the deframer closes the remaining lines as bad and returns to
    WAIT_CONTAINER at the container time-out (interface specification, section
-   Timing regeneration). The model fires this timeout before the framer sends
-   the header of the container after next. The design's time-out comes
-   ``LOCK_WINDOW`` beats after that header's slot, which is safe because the
-   design's SEQ_ID repeats only after 256 containers.
+   Timing regeneration). The model lets the timeout come once the framer has
+   sent the header of the container after next and no container header is in
+   the link, since the link delays every frame alike, and the timeout must come
+   before the framer sends the header after that. Line frames of the container
+   after next can therefore reach a deframer that is still in the container,
+   which is why the model counts SEQ_ID modulo 3. Modulo 2 it finds the
+   aliasing again. The design's time-out comes ``LOCK_WINDOW`` beats after the
+   slot of the header of the container after next, and the design's SEQ_ID
+   repeats only after 256 containers.
 #. A bad frame wrote over committed data. In the trace the container header
    arrives, frame (0, 0) is committed, and frame (0, 1) arrives with a bad CRC
-   and a header that reads (0, 0). Its payload was written speculatively into
-   slot (0, 0). Now the payload of a line frame is written only when the frame
-   carries the container's SEQ_ID and its line and offset are at or ahead of
-   the expectation. Frames behind the expectation, of another SEQ_ID or with a
-   line at or beyond the line count are dropped without a write.
+   and a header that reads (0, 0). Its payload is written speculatively into
+   slot (0, 0). With the fix, the payload of a line frame is written only when
+   the frame carries the container's SEQ_ID and its line and offset are at or
+   ahead of the expectation. Frames behind the expectation, of another SEQ_ID
+   or with a line at or beyond the line count are dropped without a write.
 
 Other points that the writer decided:
 
@@ -200,7 +209,9 @@ Findings
 Planted faults
 --------------
 
-Each check was seen to fail once on a copy of a model with one rule changed.
+Each check fails on a copy of a model with one rule changed. The copies run on
+one thread (``rumur --threads 1``), whose search order is fixed, so the states
+before the error are the same in every run.
 
 .. list-table::
    :header-rows: 1
@@ -210,29 +221,34 @@ Each check was seen to fail once on a copy of a model with one rule changed.
      - result
    * - frame_sequence
      - line entered ahead starts as complete
-     - line released as good with wrong data, 129 states
+     - line released as good with wrong data, 298 states
    * - frame_sequence
      - SEQ_ID check removed
-     - line released as good with wrong data, 2,179 states
+     - line released as good with wrong data, 7,066 states
    * - frame_sequence
-     - container timeout removed
-     - line released as good with wrong data, 8,755 states
+     - container timeout removed, and with it the framer's wait for it
+     - line released as good with wrong data, 108,032 states
+   * - frame_sequence
+     - SEQ_ID counted modulo 2 (``SEQ_IDS`` 2)
+     - line released as good with wrong data, 41,131 states
    * - frame_sequence
      - good container headers ignored in every state
      - unexpected frame while waiting for a container, 3 states
    * - frame_sequence
      - good container headers ignored in WAIT_CONTAINER
-     - liveness "receiver completes a good line" violated, 84 states
+     - liveness "receiver completes a good line" violated, 126 states
    * - line_buffer
      - refusal on a full holding register removed
-     - holding register overflow, 385 states
+     - holding register overflow, 337 states
    * - line_buffer
      - ring-space check removed
-     - write over a word the reader has not taken, 232 states
+     - write over a word the reader has not taken, 237 states
    * - line_buffer
      - holding registers drain only in cycles without a read, and the
        writer's commit passes straight to the reader
-     - read of a word that has not landed, 140 states
+     - read of a word that has not landed, 349 states
 
-Passing the writer's commit straight to the reader alone did not fail, as the
-third finding above explains.
+With the container timeout rule removed and the framer still waiting for it,
+the model stops at a deadlock (78,892 states) before it finds the aliasing.
+Passing the writer's commit straight to the reader alone does not fail (27,136
+states, no error), as the third finding above explains.
