@@ -435,16 +435,18 @@ Line buffer
 Each direction holds 1,024 words of 64 bits. A received line occupies W consecutive words, and lines follow each other
 around the buffer. A line takes its W words from its first committed frame, and a line of which no frame was committed
 takes none. Every line that fits in the 1,024 words is kept, however short and however many. A good line's words are
-freed as they are shown, and a bad line's words when its output starts. The words of a line that can no longer be shown
-are freed at the next good container header, at the container time-out or when RX is disabled, and those of a line whose
-output slot has passed at the next output start of a later line.
+freed as they are shown, and a bad line's words no later than its output line starts. A good container header frees the
+words of every earlier container at once, and the container time-out and RX disable free the words of every line. A line
+that is dropped (section Timing regeneration) frees its words when it is dropped, or at the start of the next active
+output line if the last output line to start shows data.
 
 Only a frame whose payload would overwrite a word that has not yet been shown is discarded for room, and it is counted
 in ``RX_OVERFLOWS``. It closes its line as bad and moves the expectation to the next line, so later frames of that line
 are behind it.
 
-A line whose output starts before its last word is committed shows zero pixels and counts in ``RX_UNDERFLOWS``. It still
-closes, and counts in ``RX_BAD_LINES`` if bad, by the rules above.
+A line whose output line starts before its last word is committed shows zero pixels and counts in ``RX_UNDERFLOWS``. It
+still closes, and counts in ``RX_BAD_LINES`` if bad, by the rules above, and it is then dropped unless a later output
+frame shows it.
 
 Timing regeneration
 ~~~~~~~~~~~~~~~~~~~
@@ -473,12 +475,18 @@ strobe the horizontal count h runs from 0 to ``H_TOTAL`` - 1 and then advances t
      - that cycle for the last active beat of a line
 
 The sync and enable outputs change only in strobe cycles and hold between them. Active line v - ``V_ACTIVE_START`` shows
-received line v - ``V_ACTIVE_START`` of the current container. In an output frame that no container header started, a
-line already shown shows zero pixels and counts in ``RX_UNDERFLOWS``, and a line that arrived after its output had
-started is shown with its data if it arrived after the output of the last active line of the previous frame had started.
-Active beats beyond ``RX_PIXELS`` / 2 in a line, and active lines at or above ``RX_LINES``, show zero pixels, and those
-lines are not counted in ``RX_UNDERFLOWS``. A beat that is not accepted (``m_pix_tready`` 0 in its cycle) is dropped and
-counted in ``OUT_DROPS``, and the timing goes on unchanged, so the compositor must keep ``m_pix_tready`` at 1.
+received line v - ``V_ACTIVE_START`` of the current container if that line has closed when the output line starts (at
+h = 0). Active beats beyond ``RX_PIXELS`` / 2 in a line, and active lines at or above ``RX_LINES``, show zero pixels,
+and those lines are not counted in ``RX_UNDERFLOWS``. A beat that is not accepted (``m_pix_tready`` 0 in its cycle) is
+dropped and counted in ``OUT_DROPS``, and the timing goes on unchanged, so the compositor must keep ``m_pix_tready``
+at 1.
+
+From the start of an active output line until the first active line of the next output frame starts, every received line
+of that number or a lower one that has not been shown is dropped, also one that closes in that time. A line that closes
+late is therefore shown only in a later output frame, and only if it closes before its output line starts there. In an
+output frame that no container header started, a line already shown shows zero pixels and counts in ``RX_UNDERFLOWS``. A
+good container header ends the output of a line of an earlier container, which shows zero pixels from then on, and the
+lines of the new container are dropped in this way only from the next start of an active output line.
 
 A container arrives when its header frame's checks end. At the clock table's periods this is within nine link_clk cycles
 and six core_clk cycles (133 ns) of the link_clk edge that takes in the last character of its EOF at ``ser_rx_data``. At
