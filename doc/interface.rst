@@ -488,15 +488,16 @@ output frame that no container header started, a line already shown shows zero p
 good container header ends the output of a line of an earlier container, which shows zero pixels from then on, and the
 lines of the new container are dropped in this way only from the next start of an active output line.
 
-A container arrives when its header frame's checks end. At the clock table's periods this is within nine link_clk cycles
-and six core_clk cycles (133 ns) of the link_clk edge that takes in the last character of its EOF at ``ser_rx_data``. At
-each container arrival the raster position p = v x ``H_TOTAL`` + h is compared with ``LOCK_OFFSET``. The error e = p -
-``LOCK_OFFSET`` is wrapped into a signed value between minus and plus half the frame. If the raster is stopped, or the
-lane is not locked and e is outside plus or minus ``LOCK_WINDOW``, the raster is set to ``LOCK_OFFSET``, the loop's
-integrator is cleared, and the increment returns to ``NCO_NOMINAL``. Otherwise the integrator adds e, and the increment
-becomes ``NCO_NOMINAL`` - e x 2^``KP_SHIFT`` - integrator x 2^``KI_SHIFT``, limited to the range of 32-bit unsigned
-numbers. A set lands at most three beats behind the arrival's position, and the outputs follow the raster from the first
-strobe after it. ``LOCK_WINDOW`` must exceed the loop's settling error, or the lane jumps again every few containers.
+A container arrives when its header frame's checks end. At the clock table's periods this is 106 to 125 ns after the
+link_clk edge that takes in the last character of its EOF at ``ser_rx_data``. The output ports follow the raster by 13
+core_clk cycles. At each container arrival the raster position p = v x ``H_TOTAL`` + h is compared with ``LOCK_OFFSET``.
+The error e = p - ``LOCK_OFFSET`` is wrapped into a signed value between minus and plus half the frame. If the raster is
+stopped, or the lane is not locked and e is outside plus or minus ``LOCK_WINDOW``, the raster is set to ``LOCK_OFFSET``,
+the loop's integrator is cleared, and the increment returns to ``NCO_NOMINAL``. Otherwise the integrator adds e, and the
+increment becomes ``NCO_NOMINAL`` - e x 2^``KP_SHIFT`` - integrator x 2^``KI_SHIFT``, limited to the range of 32-bit
+unsigned numbers. A set lands at most three beats behind the arrival's position, and the outputs follow the raster from
+the first strobe after it. ``LOCK_WINDOW`` must exceed the loop's settling error, or the lane jumps again every few
+containers.
 
 A container that arrives while the raster is stopped starts it at ``LOCK_OFFSET`` from that arrival and leaves the lane
 unlocked. From then on the lane is locked while the last container's error was within plus or minus ``LOCK_WINDOW``, so
