@@ -586,14 +586,17 @@ Lane configuration
 
 Configuration registers are written in any order and take effect together on a commit, a write of any value to
 ``COMMIT``. The commit copies every configuration register into the core and link domains. The transmitter takes the new
-values at its next frame start (a beat with ``s_pix_tuser`` at the packer, and the next container header at the framer),
-the receiver at the next good container header, and either at once while it is disabled in its current or its new
-values. Until then the lane works with its previous configuration, and ``COMMIT`` reads as 1. A commit while an earlier
-one is pending replaces it in each direction that has not yet taken it, and since it copies every configuration
+values at its next frame start (a beat with ``s_pix_tuser`` at the pixel input, and the next container header at the
+framer), the receiver at the next good container header, and either at once while it is disabled in its current or its
+new values. Until then the lane works with its previous configuration, and ``COMMIT`` reads as 1. A commit while an
+earlier one is pending replaces it in each direction that has not yet taken it, and since it copies every configuration
 register, no written value is lost. A commit that disables a direction is therefore taken there at once, whatever is
-pending. A receiver whose source has changed its D_ID is moved to the new D_ID by a commit that disables RX and then a
-commit that enables it with the new ``RX_HDR_DID``. After a commit of new H or V timing the outputs are free until
-``RX_LOCKED`` is 1 again. Reads of configuration registers return the written value.
+pending. At the clock table's periods it takes effect within 300 ns of the rise of ``csr_ack`` for its ``COMMIT`` write:
+``s_pix_tready`` is 0 in TX, and RX drops frames and holds its outputs at 0. After a commit that disables both
+directions, ``COMMIT`` reads 0 within the same time. A receiver whose source has changed its D_ID is moved to the new
+D_ID by a commit that disables RX and then a commit that enables it with the new ``RX_HDR_DID``. After a commit of new H
+or V timing the outputs are free until ``RX_LOCKED`` is 1 again. Reads of configuration registers return the written
+value.
 
 .. list-table::
    :header-rows: 1
@@ -924,6 +927,11 @@ Requests that meet
    * - ``COMMIT`` is written while a commit is pending
      - the later commit replaces the pending one in each direction that has not yet taken it, with the register values
        at the later write
+   * - A commit that disables TX is written while the pixel input has taken a pending commit at an ``s_pix_tuser`` and
+       the framer has not yet reached that frame's container
+     - against the rule of section Lane configuration, the disable waits until the framer reaches that container, and
+       the pixel input takes beats until then, so the wait can last as long as the framer takes to send the containers
+       ahead of it
    * - A counter's snapshot is taken in the cycle of an increment
      - the increment is in the snapshot if it was counted before the snapshot cycle, otherwise in the next snapshot
    * - An event sets an ``IRQ_STATUS`` bit in the cycle of a write that clears it
