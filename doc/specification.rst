@@ -107,6 +107,18 @@ arrive at full rate. The transmitter's next line overwrites the oldest words of 
 ahead, which is about 20 us after the first line began. ``LOCK_OFFSET`` (43,875 beats for 1080p60) places the first
 active output line 16.5 us after its container header, inside that window with about 2.5 us of margin on each side.
 
+Frame delimiters
+~~~~~~~~~~~~~~~~
+
+The framer sends the CRC word least significant byte first, so the first CRC character on the link carries bits [7:0] of
+the ``zlib.crc32`` value of the header and payload bytes. The deframer reads the last word before the EOF in the same
+order for its check. The framer closes a frame that a disable cuts, and the encoder one whose words run out, with EOFa:
+K28.5 D21.4 D21.7 D21.7, or K28.5 D21.5 D21.7 D21.7 from positive disparity. The encoder counts every EOFa in
+``TX_ABORTS`` by the D21.7 in its third character. The decoder takes either form as an abort, and
+K28.5 D21.4 D21.4 D21.4 inside a frame is a word error that makes the frame bad. The framer's line number stops at
+0xFFFE, so every line after ``TX_LINES`` lines of a frame is dropped without a frame until the next ``s_pix_tuser``,
+however many arrive.
+
 Memories
 --------
 
