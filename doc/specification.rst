@@ -55,13 +55,13 @@ Every unit has one clock, except the FIFOs between clocks.
      - frame words only, from SOF to EOF
    * - ``rx_deframer``
      - core_clk
-     - CRC check, header and container header parse, sequence rules, payload into line slots
+     - CRC check, header and container header parse, sequence rules, payload into line slots, line status queue
    * - ``line_buffer`` (RX)
      - core_clk
      - one line of payload in two interleaved banks
    * - ``rx_unpacker``
      - core_clk
-     - 64-bit payload words into 48-bit beats of two pixels
+     - line statuses against the raster, 64-bit payload words into 48-bit beats of two pixels
    * - ``rx_timing``
      - core_clk
      - pixel-strobe NCO, loop locked to container arrival, h and v counters
@@ -118,6 +118,33 @@ K28.5 D21.4 D21.7 D21.7, or K28.5 D21.5 D21.7 D21.7 from positive disparity. The
 K28.5 D21.4 D21.4 D21.4 inside a frame is a word error that makes the frame bad. The framer's line number stops at
 0xFFFE, so every line after ``TX_LINES`` lines of a frame is dropped without a frame until the next ``s_pix_tuser``,
 however many arrive.
+
+Line statuses
+~~~~~~~~~~~~~
+
+The deframer passes line statuses to the unpacker through a queue of eight entries of 47 bits: first line (12 bits),
+last line (12), good (1), base (11) and end (11). An entry describes consecutive lines of one kind, good or bad, by its
+first and last line, the word where its first line begins and the word after its last one. A status of the same kind
+whose line follows the last entry's and starts at that entry's end extends the entry in place, so a run of good lines
+takes one entry, and a new entry is taken only where a good run meets a bad or missing line. The head is never extended,
+because the unpacker may take it in the same cycle. The entries move down one place when the head is taken, so the
+unpacker decides from registers. The unpacker takes a run one line at a time, and each step moves the head's first line
+on by one and its base by W words. The last line of a good entry is taken only once its words have landed in the banks.
+
+Each active line below ``RX_LINES`` is resolved at its start, six cycles ahead of its read, and between line starts the
+unpacker drops, one a cycle, every line whose output line in the current frame has started. A resolve that is still
+undecided at the read shows the line as zero pixels and counts an underflow. Active lines at or above ``RX_LINES`` are
+not resolved. A good container header empties the queue in the next cycle and moves the release pointer to the word
+after the last one that the earlier container wrote, and a line still being shown then ends in zero pixels. While a
+time-out has stopped the raster, the unpacker takes each status as it arrives and frees its words, and RX disable
+flushes the queue and the buffer.
+
+The queue fills only when four or more separate bad, lost or refused runs of lines wait to be shown. A good status that
+then finds no entry is lost and counted in ``RX_OVERFLOWS``, and a bad one is dropped, and either line shows zero pixels
+and counts in ``RX_UNDERFLOWS``. This departs from the rule of the interface specification, section Line buffer, that
+every line that fits in the 1,024 words is kept. The bench's ``test=buffer_bad_lines``, which no sign-off run lists,
+shows it with 16 lines of 48 words whose lines 1, 3, 5, 7 and 9 are lost to CRC errors: good lines 8 and 10 to 15 show
+zero pixels, and ``RX_OVERFLOWS`` reads 7.
 
 Memories
 --------
