@@ -64,7 +64,7 @@ Every unit has one clock, except the FIFOs between clocks.
      - line statuses against the raster, 64-bit payload words into 48-bit beats of two pixels
    * - ``rx_timing``
      - core_clk
-     - pixel-strobe NCO, loop locked to container arrival, h and v counters
+     - pixel-strobe NCO, loop locked to container arrival, h and v counters, container time-out
    * - ``rx_pixel_out``
      - core_clk
      - AXI4-Stream output and sync outputs at fixed offsets from the timing generator
@@ -146,6 +146,20 @@ every line that fits in the 1,024 words is kept. The bench's ``test=buffer_bad_l
 shows it with 16 lines of 48 words whose lines 1, 3, 5, 7 and 9 are lost to CRC errors: good lines 8 and 10 to 15 show
 zero pixels, and ``RX_OVERFLOWS`` reads 7.
 
+Container time-out
+~~~~~~~~~~~~~~~~~~
+
+The timing generator counts beat strobes from each container arrival, which is two core_clk cycles after the header's
+EOF leaves the RX FIFO, and stops the raster after 2 x ``H_TOTAL`` x ``V_TOTAL`` + ``LOCK_WINDOW`` of them. The last
+beat shown therefore comes that many beats after the arrival, whatever ``LOCK_OFFSET``. The sum is derived from the
+frame size after each configuration load, and the deframer ends its container and the lock falls on the same time-out.
+The sum and the 27-bit count are each built from two halves, with carry chains of at most 14 bits. Without beats (an
+increment clamped to 0) no time-out comes.
+
+The loop sets the raster six core_clk cycles after the arrival. The place it sets follows the strobes from the arrival
+on, except those in its compare, wrap and set cycles, so a set lands up to three beats late, as the interface
+specification allows.
+
 Memories
 --------
 
@@ -220,11 +234,13 @@ The core_clk tree of each lane direction is gated at its root and runs only whil
 enable is a flop on the free-running branch: wake or busy of the path, a pending configuration update or counter
 snapshot, or a partner in reset (findings R4 and R5). The RX timing generator and the sync outputs run while the lane's
 video is enabled, from a container arrival until the container time-out (interface specification, section Timing
-regeneration), so vertical blanking never stops them (finding R3). The TX encoder's link_clk tree is gated in idle and
-holds its output register, since an IDLE word is the same 40 bits in every cycle. IDLEs are dropped before the RX FIFO,
-so the core side of an idle receiver is gated. The register storage's reg_clk is gated except around an access and a
-queued commit, while the request register, the status synchronizers and the interrupt run on a free-running reg_clk
-branch.
+regeneration), so vertical blanking never stops them (finding R3). The RX path counts as busy from a container arrival
+until the timing generator's loop has set the raster, and the running raster holds the gate open after that, so a lone
+container header after a stop sets the raster at ``LOCK_OFFSET`` at once. The TX encoder's link_clk tree is gated in
+idle and holds its output register, since an IDLE word is the same 40 bits in every cycle. IDLEs are dropped before the
+RX FIFO, so the core side of an idle receiver is gated. The register storage's reg_clk is gated except around an access
+and a queued commit, while the request register, the status synchronizers and the interrupt run on a free-running
+reg_clk branch.
 
 Floorplan
 ---------
