@@ -227,6 +227,56 @@ In the ``shift`` mode the tester drives the three clocks from one 25 MHz scan cl
 at 1. Every flop is on one of 16 chains, balanced to within one flop. A lockup latch is placed where a chain passes from
 one clock tree to another, and no chain ends on a synchronizer's first stage.
 
+Configuration commits
+~~~~~~~~~~~~~~~~~~~~~
+
+A commit copies the written registers into the held copies and sends each direction an update through a toggle handshake
+into core_clk. A commit written while an update is still in flight waits in ``lane_csr`` and sends that direction a
+cancel through a second handshake (``u_tx_cancel``, ``u_rx_cancel``). The core side drops an update that none of its
+units has begun to load (the pixel input and the framer for TX, the deframer for RX) and answers it as taken, and it
+completes first an update that one unit has already loaded, and every forced update. The TX path keeps its per-unit load
+marks only while an update is pending, so a register reset that drops a half-taken update leaves both units free to take
+the forced update at once.
+
+.. list-table:: Latency of a commit that disables both directions, from the rise of ``csr_ack``, bench probe
+   :header-rows: 1
+
+   * - case
+     - core_clk
+     - ``s_pix_tready`` 0
+     - deframer disabled
+     - ``COMMIT`` clear
+   * - alone
+     - 8.0 ns
+     - 52 to 56 ns
+     - 40 to 44 ns
+     - 120 ns
+   * - alone
+     - 7.692 ns
+     - 49 to 55 ns
+     - 38 to 43 ns
+     - 100 ns
+   * - behind a commit that no unit has taken
+     - 8.0 ns
+     - 132 to 136 ns
+     - 120 to 132 ns
+     - 180 to 200 ns
+   * - behind a commit that no unit has taken
+     - 7.692 ns
+     - 127 to 134 ns
+     - 116 to 129 ns
+     - 180 to 200 ns
+
+The RX outputs follow the deframer's disable by 14 core_clk cycles, and in the probe they were 0 from at most 236 ns
+after ``csr_ack``. These figures give the interface specification's bound of 300 ns (section Lane configuration).
+
+A disable behind an update that the pixel input has loaded at an ``s_pix_tuser`` and the framer has not yet loaded waits
+until the framer reaches that frame's container, and the pixel input goes on taking beats meanwhile. This departs from
+the rule of the interface specification, section Lane configuration, that a commit that disables a direction is taken at
+once. The framer holds at most four lines of line information ahead of it besides the line it sends, so the wait lasts
+up to about five ``TX_LINE_PERIOD`` (about 2.6 ms at the largest value), and as long as a link reset stalls the framer.
+In a probe with ``TX_LINE_PERIOD`` 1,000 and frames of three lines it lasted 38.1 us.
+
 Clock gating
 ~~~~~~~~~~~~
 
