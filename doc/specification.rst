@@ -267,7 +267,7 @@ the forced update at once.
      - 116 to 129 ns
      - 180 to 200 ns
 
-The RX outputs follow the deframer's disable by 14 core_clk cycles, and in the probe they were 0 from at most 236 ns
+The RX outputs follow the deframer's disable by 14 core_clk cycles, and the probe saw them at 0 from at most 236 ns
 after ``csr_ack``. These figures give the interface specification's bound of 300 ns (section Lane configuration).
 
 A disable behind an update that the pixel input has loaded at an ``s_pix_tuser`` and the framer has not yet loaded waits
