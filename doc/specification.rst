@@ -140,8 +140,8 @@ time-out has stopped the raster, the unpacker takes each status as it arrives an
 flushes the queue and the buffer.
 
 The queue fills only when four or more separate bad, lost or refused runs of lines wait to be shown. A good status that
-then finds no entry is lost and counted in ``RX_OVERFLOWS``, and a bad one is dropped, and either line shows zero pixels
-and counts in ``RX_UNDERFLOWS``. This departs from the rule of the interface specification, section Line buffer, that
+then finds no entry is lost and counted in ``RX_OVERFLOWS``, a bad one is dropped, and either line shows zero pixels and
+counts in ``RX_UNDERFLOWS``. This departs from the rule of the interface specification, section Line buffer, that
 every line that fits in the 1,024 words is kept. The bench's ``test=buffer_bad_lines``, which no sign-off run lists,
 shows it with 16 lines of 48 words whose lines 1, 3, 5, 7 and 9 are lost to CRC errors: good lines 8 and 10 to 15 show
 zero pixels, and ``RX_OVERFLOWS`` reads 7.
