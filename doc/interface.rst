@@ -435,16 +435,18 @@ Line buffer
 Each direction holds 1,024 words of 64 bits. A received line occupies W consecutive words, and lines follow each other
 around the buffer. A line takes its W words from its first committed frame, and a line of which no frame was committed
 takes none. Every line that fits in the 1,024 words is kept, however short and however many. A good line's words are
-freed as they are shown, and a bad line's words when its output starts. The words of a line that can no longer be shown
-are freed at the next good container header, at the container time-out or when RX is disabled, and those of a line whose
-output slot has passed at the next output start of a later line.
+freed as they are shown, and a bad line's words no later than its output line starts. A good container header frees the
+words of every earlier container at once, and the container time-out and RX disable free the words of every line. A line
+that is dropped (section Timing regeneration) frees its words when it is dropped, or at the start of the next active
+output line if the last output line to start shows data.
 
 Only a frame whose payload would overwrite a word that has not yet been shown is discarded for room, and it is counted
 in ``RX_OVERFLOWS``. It closes its line as bad and moves the expectation to the next line, so later frames of that line
 are behind it.
 
-A line whose output starts before its last word is committed shows zero pixels and counts in ``RX_UNDERFLOWS``. It still
-closes, and counts in ``RX_BAD_LINES`` if bad, by the rules above.
+A line whose output line starts before its last word is committed shows zero pixels and counts in ``RX_UNDERFLOWS``. It
+still closes, and counts in ``RX_BAD_LINES`` if bad, by the rules above, and it is then dropped unless a later output
+frame shows it.
 
 Timing regeneration
 ~~~~~~~~~~~~~~~~~~~
@@ -473,22 +475,29 @@ strobe the horizontal count h runs from 0 to ``H_TOTAL`` - 1 and then advances t
      - that cycle for the last active beat of a line
 
 The sync and enable outputs change only in strobe cycles and hold between them. Active line v - ``V_ACTIVE_START`` shows
-received line v - ``V_ACTIVE_START`` of the current container. In an output frame that no container header started, a
-line already shown shows zero pixels and counts in ``RX_UNDERFLOWS``, and a line that arrived after its output had
-started is shown with its data if it arrived after the output of the last active line of the previous frame had started.
-Active beats beyond ``RX_PIXELS`` / 2 in a line, and active lines at or above ``RX_LINES``, show zero pixels, and those
-lines are not counted in ``RX_UNDERFLOWS``. A beat that is not accepted (``m_pix_tready`` 0 in its cycle) is dropped and
-counted in ``OUT_DROPS``, and the timing goes on unchanged, so the compositor must keep ``m_pix_tready`` at 1.
+received line v - ``V_ACTIVE_START`` of the current container if that line has closed when the output line starts (at
+h = 0). Active beats beyond ``RX_PIXELS`` / 2 in a line, and active lines at or above ``RX_LINES``, show zero pixels,
+and those lines are not counted in ``RX_UNDERFLOWS``. A beat that is not accepted (``m_pix_tready`` 0 in its cycle) is
+dropped and counted in ``OUT_DROPS``, and the timing goes on unchanged, so the compositor must keep ``m_pix_tready``
+at 1.
 
-A container arrives when its header frame's checks end. At the clock table's periods this is within nine link_clk cycles
-and six core_clk cycles (133 ns) of the link_clk edge that takes in the last character of its EOF at ``ser_rx_data``. At
-each container arrival the raster position p = v x ``H_TOTAL`` + h is compared with ``LOCK_OFFSET``. The error e = p -
-``LOCK_OFFSET`` is wrapped into a signed value between minus and plus half the frame. If the raster is stopped, or the
-lane is not locked and e is outside plus or minus ``LOCK_WINDOW``, the raster is set to ``LOCK_OFFSET``, the loop's
-integrator is cleared, and the increment returns to ``NCO_NOMINAL``. Otherwise the integrator adds e, and the increment
-becomes ``NCO_NOMINAL`` - e x 2^``KP_SHIFT`` - integrator x 2^``KI_SHIFT``, limited to the range of 32-bit unsigned
-numbers. A set lands at most three beats behind the arrival's position, and the outputs follow the raster from the first
-strobe after it. ``LOCK_WINDOW`` must exceed the loop's settling error, or the lane jumps again every few containers.
+From the start of an active output line until the first active line of the next output frame starts, every received line
+of that number or a lower one that has not been shown is dropped, also one that closes in that time. A line that closes
+late is therefore shown only in a later output frame, and only if it closes before its output line starts there. In an
+output frame that no container header started, a line already shown shows zero pixels and counts in ``RX_UNDERFLOWS``. A
+good container header ends the output of a line of an earlier container, which shows zero pixels from then on, and the
+lines of the new container are dropped in this way only from the next start of an active output line.
+
+A container arrives when its header frame's checks end. At the clock table's periods this is 106 to 125 ns after the
+link_clk edge that takes in the last character of its EOF at ``ser_rx_data``. The output ports follow the raster by 13
+core_clk cycles. At each container arrival the raster position p = v x ``H_TOTAL`` + h is compared with ``LOCK_OFFSET``.
+The error e = p - ``LOCK_OFFSET`` is wrapped into a signed value between minus and plus half the frame. If the raster is
+stopped, or the lane is not locked and e is outside plus or minus ``LOCK_WINDOW``, the raster is set to ``LOCK_OFFSET``,
+the loop's integrator is cleared, and the increment returns to ``NCO_NOMINAL``. Otherwise the integrator adds e, and the
+increment becomes ``NCO_NOMINAL`` - e x 2^``KP_SHIFT`` - integrator x 2^``KI_SHIFT``, limited to the range of 32-bit
+unsigned numbers. A set lands at most three beats behind the arrival's position, and the outputs follow the raster from
+the first strobe after it. ``LOCK_WINDOW`` must exceed the loop's settling error, or the lane jumps again every few
+containers.
 
 A container that arrives while the raster is stopped starts it at ``LOCK_OFFSET`` from that arrival and leaves the lane
 unlocked. From then on the lane is locked while the last container's error was within plus or minus ``LOCK_WINDOW``, so
@@ -577,14 +586,17 @@ Lane configuration
 
 Configuration registers are written in any order and take effect together on a commit, a write of any value to
 ``COMMIT``. The commit copies every configuration register into the core and link domains. The transmitter takes the new
-values at its next frame start (a beat with ``s_pix_tuser`` at the packer, and the next container header at the framer),
-the receiver at the next good container header, and either at once while it is disabled in its current or its new
-values. Until then the lane works with its previous configuration, and ``COMMIT`` reads as 1. A commit while an earlier
-one is pending replaces it in each direction that has not yet taken it, and since it copies every configuration
+values at its next frame start (a beat with ``s_pix_tuser`` at the pixel input, and the next container header at the
+framer), the receiver at the next good container header, and either at once while it is disabled in its current or its
+new values. Until then the lane works with its previous configuration, and ``COMMIT`` reads as 1. A commit while an
+earlier one is pending replaces it in each direction that has not yet taken it, and since it copies every configuration
 register, no written value is lost. A commit that disables a direction is therefore taken there at once, whatever is
-pending. A receiver whose source has changed its D_ID is moved to the new D_ID by a commit that disables RX and then a
-commit that enables it with the new ``RX_HDR_DID``. After a commit of new H or V timing the outputs are free until
-``RX_LOCKED`` is 1 again. Reads of configuration registers return the written value.
+pending. At the clock table's periods it takes effect within 300 ns of the rise of ``csr_ack`` for its ``COMMIT`` write:
+``s_pix_tready`` is 0 in TX, and RX drops frames and holds its outputs at 0. After a commit that disables both
+directions, ``COMMIT`` reads 0 within the same time. A receiver whose source has changed its D_ID is moved to the new
+D_ID by a commit that disables RX and then a commit that enables it with the new ``RX_HDR_DID``. After a commit of new H
+or V timing the outputs are free until ``RX_LOCKED`` is 1 again. Reads of configuration registers return the written
+value.
 
 .. list-table::
    :header-rows: 1
@@ -915,6 +927,11 @@ Requests that meet
    * - ``COMMIT`` is written while a commit is pending
      - the later commit replaces the pending one in each direction that has not yet taken it, with the register values
        at the later write
+   * - A commit that disables TX is written while the pixel input has taken a pending commit at an ``s_pix_tuser`` and
+       the framer has not yet reached that frame's container
+     - against the rule of section Lane configuration, the disable waits until the framer reaches that container, and
+       the pixel input takes beats until then, so the wait can last as long as the framer takes to send the containers
+       ahead of it
    * - A counter's snapshot is taken in the cycle of an increment
      - the increment is in the snapshot if it was counted before the snapshot cycle, otherwise in the next snapshot
    * - An event sets an ``IRQ_STATUS`` bit in the cycle of a write that clears it

@@ -55,16 +55,16 @@ Every unit has one clock, except the FIFOs between clocks.
      - frame words only, from SOF to EOF
    * - ``rx_deframer``
      - core_clk
-     - CRC check, header and container header parse, sequence rules, payload into line slots
+     - CRC check, header and container header parse, sequence rules, payload into line slots, line status queue
    * - ``line_buffer`` (RX)
      - core_clk
      - one line of payload in two interleaved banks
    * - ``rx_unpacker``
      - core_clk
-     - 64-bit payload words into 48-bit beats of two pixels
+     - line statuses against the raster, 64-bit payload words into 48-bit beats of two pixels
    * - ``rx_timing``
      - core_clk
-     - pixel-strobe NCO, loop locked to container arrival, h and v counters
+     - pixel-strobe NCO, loop locked to container arrival, h and v counters, container time-out
    * - ``rx_pixel_out``
      - core_clk
      - AXI4-Stream output and sync outputs at fixed offsets from the timing generator
@@ -106,6 +106,59 @@ A line is readable only once all its frames have passed their CRC (finding C4), 
 arrive at full rate. The transmitter's next line overwrites the oldest words of the 1,024-word buffer once it is 304 words
 ahead, which is about 20 us after the first line began. ``LOCK_OFFSET`` (43,875 beats for 1080p60) places the first
 active output line 16.5 us after its container header, inside that window with about 2.5 us of margin on each side.
+
+Frame delimiters
+~~~~~~~~~~~~~~~~
+
+The framer sends the CRC word least significant byte first, so the first CRC character on the link carries bits [7:0] of
+the ``zlib.crc32`` value of the header and payload bytes. The deframer reads the last word before the EOF in the same
+order for its check. The framer closes a frame that a disable cuts, and the encoder one whose words run out, with EOFa:
+K28.5 D21.4 D21.7 D21.7, or K28.5 D21.5 D21.7 D21.7 from positive disparity. The encoder counts every EOFa in
+``TX_ABORTS`` by the D21.7 in its third character. The decoder takes either form as an abort, and
+K28.5 D21.4 D21.4 D21.4 inside a frame is a word error that makes the frame bad. The framer's line number stops at
+0xFFFE, so every line after ``TX_LINES`` lines of a frame is dropped without a frame until the next ``s_pix_tuser``,
+however many arrive.
+
+Line statuses
+~~~~~~~~~~~~~
+
+The deframer passes line statuses to the unpacker through a queue of eight entries of 47 bits: first line (12 bits),
+last line (12), good (1), base (11) and end (11). An entry describes consecutive lines of one kind, good or bad, by its
+first and last line, the word where its first line begins and the word after its last one. A status of the same kind
+whose line follows the last entry's and starts at that entry's end extends the entry in place, so a run of good lines
+takes one entry, and a new entry is taken only where a good run meets a bad or missing line. The head is never extended,
+because the unpacker may take it in the same cycle. The entries move down one place when the head is taken, so the
+unpacker decides from registers. The unpacker takes a run one line at a time, and each step moves the head's first line
+on by one and its base by W words. The last line of a good entry is taken only once its words have landed in the banks.
+
+Each active line below ``RX_LINES`` is resolved at its start, six cycles ahead of its read, and between line starts the
+unpacker drops, one a cycle, every line whose output line in the current frame has started. A resolve that is still
+undecided at the read shows the line as zero pixels and counts an underflow. Active lines at or above ``RX_LINES`` are
+not resolved. A good container header empties the queue in the next cycle and moves the release pointer to the word
+after the last one that the earlier container wrote, and a line still being shown then ends in zero pixels. While a
+time-out has stopped the raster, the unpacker takes each status as it arrives and frees its words, and RX disable
+flushes the queue and the buffer.
+
+The queue fills only when four or more separate bad, lost or refused runs of lines wait to be shown. A good status that
+then finds no entry is lost and counted in ``RX_OVERFLOWS``, a bad one is dropped, and either line shows zero pixels and
+counts in ``RX_UNDERFLOWS``. This departs from the rule of the interface specification, section Line buffer, that
+every line that fits in the 1,024 words is kept. The bench's ``test=buffer_bad_lines``, which no sign-off run lists,
+shows it with 16 lines of 48 words whose lines 1, 3, 5, 7 and 9 are lost to CRC errors: good lines 8 and 10 to 15 show
+zero pixels, and ``RX_OVERFLOWS`` reads 7.
+
+Container time-out
+~~~~~~~~~~~~~~~~~~
+
+The timing generator counts beat strobes from each container arrival, which is two core_clk cycles after the header's
+EOF leaves the RX FIFO, and stops the raster after 2 x ``H_TOTAL`` x ``V_TOTAL`` + ``LOCK_WINDOW`` of them. The last
+beat shown therefore comes that many beats after the arrival, whatever ``LOCK_OFFSET``. The sum is derived from the
+frame size after each configuration load, and the deframer ends its container and the lock falls on the same time-out.
+The sum and the 27-bit count are each built from two halves, with carry chains of at most 14 bits. Without beats (an
+increment clamped to 0) no time-out comes.
+
+The loop sets the raster six core_clk cycles after the arrival. The place it sets follows the strobes from the arrival
+on, except those in its compare, wrap and set cycles, so a set lands up to three beats late, as the interface
+specification allows.
 
 Memories
 --------
@@ -174,6 +227,56 @@ In the ``shift`` mode the tester drives the three clocks from one 25 MHz scan cl
 at 1. Every flop is on one of 16 chains, balanced to within one flop. A lockup latch is placed where a chain passes from
 one clock tree to another, and no chain ends on a synchronizer's first stage.
 
+Configuration commits
+~~~~~~~~~~~~~~~~~~~~~
+
+A commit copies the written registers into the held copies and sends each direction an update through a toggle handshake
+into core_clk. A commit written while an update is still in flight waits in ``lane_csr`` and sends that direction a
+cancel through a second handshake (``u_tx_cancel``, ``u_rx_cancel``). The core side drops an update that none of its
+units has begun to load (the pixel input and the framer for TX, the deframer for RX) and answers it as taken, and it
+completes first an update that one unit has already loaded, and every forced update. The TX path keeps its per-unit load
+marks only while an update is pending, so a register reset that drops a half-taken update leaves both units free to take
+the forced update at once.
+
+.. list-table:: Latency of a commit that disables both directions, from the rise of ``csr_ack``, bench probe
+   :header-rows: 1
+
+   * - case
+     - core_clk
+     - ``s_pix_tready`` 0
+     - deframer disabled
+     - ``COMMIT`` clear
+   * - alone
+     - 8.0 ns
+     - 52 to 56 ns
+     - 40 to 44 ns
+     - 120 ns
+   * - alone
+     - 7.692 ns
+     - 49 to 55 ns
+     - 38 to 43 ns
+     - 100 ns
+   * - behind a commit that no unit has taken
+     - 8.0 ns
+     - 132 to 136 ns
+     - 120 to 132 ns
+     - 180 to 200 ns
+   * - behind a commit that no unit has taken
+     - 7.692 ns
+     - 127 to 134 ns
+     - 116 to 129 ns
+     - 180 to 200 ns
+
+The RX outputs follow the deframer's disable by 14 core_clk cycles, and the probe saw them at 0 from at most 236 ns
+after ``csr_ack``. These figures give the interface specification's bound of 300 ns (section Lane configuration).
+
+A disable behind an update that the pixel input has loaded at an ``s_pix_tuser`` and the framer has not yet loaded waits
+until the framer reaches that frame's container, and the pixel input goes on taking beats meanwhile. This departs from
+the rule of the interface specification, section Lane configuration, that a commit that disables a direction is taken at
+once. The framer holds at most four lines of line information ahead of it besides the line it sends, so the wait lasts
+up to about five ``TX_LINE_PERIOD`` (about 2.6 ms at the largest value), and as long as a link reset stalls the framer.
+In a probe with ``TX_LINE_PERIOD`` 1,000 and frames of three lines it lasted 38.1 us.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -181,11 +284,13 @@ The core_clk tree of each lane direction is gated at its root and runs only whil
 enable is a flop on the free-running branch: wake or busy of the path, a pending configuration update or counter
 snapshot, or a partner in reset (findings R4 and R5). The RX timing generator and the sync outputs run while the lane's
 video is enabled, from a container arrival until the container time-out (interface specification, section Timing
-regeneration), so vertical blanking never stops them (finding R3). The TX encoder's link_clk tree is gated in idle and
-holds its output register, since an IDLE word is the same 40 bits in every cycle. IDLEs are dropped before the RX FIFO,
-so the core side of an idle receiver is gated. The register storage's reg_clk is gated except around an access and a
-queued commit, while the request register, the status synchronizers and the interrupt run on a free-running reg_clk
-branch.
+regeneration), so vertical blanking never stops them (finding R3). The RX path counts as busy from a container arrival
+until the timing generator's loop has set the raster, and the running raster holds the gate open after that, so a lone
+container header after a stop sets the raster at ``LOCK_OFFSET`` at once. The TX encoder's link_clk tree is gated in
+idle and holds its output register, since an IDLE word is the same 40 bits in every cycle. IDLEs are dropped before the
+RX FIFO, so the core side of an idle receiver is gated. The register storage's reg_clk is gated except around an access
+and a queued commit, while the request register, the status synchronizers and the interrupt run on a free-running
+reg_clk branch.
 
 Floorplan
 ---------
