@@ -92,12 +92,9 @@
       "+test=idle",
       "+test=clock",
       "+test=counters",
-      "+test=reset_in_commit",
-      "+test=port_link",
-      "+test=port_commit",
+      "+test=port_tx +limit_us=5000",
       "+test=resets +reset_steps=3 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=port_timeout",
-      "+test=port_buffer"
+      "+test=port_rx"
     ],
     "timescale": "1ns/1ps",
     "defines": {
