@@ -32,9 +32,11 @@ close $area_report
 puts [format "netlist: %d cells without buffers and ties, standard-cell area %.0f um2, %d SRAMs" \
   $logic_cells $cell_area [llength $macros]]
 
-# outline from the utilization target
-# The cells fill the target share of the core less the SRAMs and their halos;
-# the die is then solved for its height to width ratio with the core margin.
+# outline
+# At RTL freeze the cells filled the target share of the core less the SRAMs
+# and their halos, and the die was solved for its height to width ratio with
+# the core margin. The configuration keeps that outline (OUTLINE), so a later
+# netlist fills the same die; without OUTLINE the die follows the netlist.
 set utilization $::env(UTILIZATION)
 set aspect $::env(ASPECT_RATIO)
 set halo $::env(MACRO_HALO)
@@ -42,13 +44,19 @@ set margin $::env(CORE_MARGIN)
 set site_width 0.48
 set row_height 3.78
 set macro_keepout [expr {[llength $macros] * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
-set core_target [expr {$cell_area / $utilization + $macro_keepout}]
-set a $aspect
-set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
-set rows [expr {int(round(($aspect * $die_width - 2 * $margin) / $row_height))}]
+if {$::env(OUTLINE) ne ""} {
+  lassign $::env(OUTLINE) die_width die_height
+  set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
+  set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
+} else {
+  set core_target [expr {$cell_area / $utilization + $macro_keepout}]
+  set a $aspect
+  set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
+  set c [expr {4.0 * $margin * $margin - $core_target}]
+  set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+  set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
+  set rows [expr {int(round(($aspect * $die_width - 2 * $margin) / $row_height))}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -57,6 +65,8 @@ puts [format "die: width %.2f um, height %.2f um, area %.3f mm2, height/width %.
   $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_height / $die_width}]]
 puts [format "core: %.2f x %.2f um, %.3f mm2 less %.3f mm2 for SRAMs and halos" \
   $core_width $core_height [expr {$core_width * $core_height / 1e6}] [expr {$macro_keepout / 1e6}]]
+puts [format "starting utilization %.1f%%" \
+  [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_keepout)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
