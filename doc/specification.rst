@@ -457,7 +457,10 @@ The rows begin at the first whole site and row inside the margin, so the placed 
 each band is a quarter of their height.
 
 The four-lane outline is a goal of the specification's limits, ``die_area_um2`` between 7,159,000 and 7,160,000 um2.
-The floorplan check also compares the die with the outline fixed for each configuration.
+Each configuration sets its fixed outline (``OUTLINE``), and the floorplan script takes the die from it, so a later
+netlist fills the same die at the utilization that its area gives. The mended RTL's netlist has 2,764,772 um2 of
+standard cells and starts at 63.8% of the core less the SRAMs and their halos (run 27). The floorplan check also
+compares the die with the outline fixed for each configuration.
 
 Floorplan
 ~~~~~~~~~
