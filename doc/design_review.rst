@@ -35,9 +35,10 @@ design.json.
    * - R3
      - Root gating stops the RX timing generator in vertical blanking, because no frame arrives for 45 lines.
      - serious
-     - The timing generator and the sync outputs run while RX is enabled and a container arrived within the last two
-       output frame periods.
-     - bench ``test=lock`` (sync outputs through blanking, lock held across frames)
+     - The timing generator and the sync outputs run while RX is enabled and a container arrived within the
+       container time-out (interface specification, section Timing regeneration).
+     - bench ``test=lock`` (sync outputs through blanking, lock held across frames), ``test=port_rx`` (the
+       time-out whatever ``LOCK_OFFSET``)
    * - R4
      - The port register of ``s_pix_tvalid`` and the RX FIFO's pointer synchronizer sit behind the gates that they
        must open, so the first beat of a frame after idle is lost.
