@@ -153,6 +153,10 @@ module lane_csr
   logic       rx_force_needed;
   logic       tx_force_held;
   logic       rx_force_held;
+  logic       tx_update_pending;
+  logic       rx_update_pending;
+  logic       held_live;
+  logic       held_reset_load;
 
   logic [2:0][15:0] tx_count;
   logic [7:0][15:0] rx_count;
@@ -383,7 +387,7 @@ module lane_csr
     .serve_clk       (core_clk),
     .serve_rst_n     (core_reg_core_rst_n),
     .serve_isolate   (core_reg_core_isolate),
-    .pending         (tx_config_pending),
+    .pending         (tx_update_pending),
     .done            (tx_config_taken)
   );
 
@@ -396,15 +400,15 @@ module lane_csr
     .serve_clk       (core_clk),
     .serve_rst_n     (core_reg_core_rst_n),
     .serve_isolate   (core_reg_core_isolate),
-    .pending         (rx_config_pending),
+    .pending         (rx_update_pending),
     .done            (rx_config_taken)
   );
 
   // cancels into core_clk
   // A cancel is served once its update is no longer pending, taken or dropped, so the
   // next update never meets an old cancel.
-  assign tx_cancel_done = !tx_config_pending;
-  assign rx_cancel_done = !rx_config_pending;
+  assign tx_cancel_done = !tx_update_pending;
+  assign rx_cancel_done = !rx_update_pending;
 
   toggle_handshake u_tx_cancel (
     .request_clk     (reg_clk),
@@ -432,10 +436,32 @@ module lane_csr
     .done            (rx_cancel_done)
   );
 
+  // register reset seen in core_clk
+  // While the register side is in reset, the core side loads the held copies as a forced
+  // update, so every unit is disabled for as long as rst_reg_n is low. The load waits for
+  // the held reset to arrive through the synchronizer, so it never meets a held copy that
+  // is still changing, and it ends with the isolation, before the register side can commit.
+  sync_bit #(.RESET_VALUE(1'b1)) u_held_reset_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .data_in  (reg_held_rst_n),
+    .data_out (held_live)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_reset_load <= 1'b0;
+    end else begin
+      held_reset_load <= core_reg_core_isolate && !held_live;
+    end
+  end
+
   assign tx_config = tx_held;
   assign rx_config = rx_held;
-  assign tx_config_force = tx_force_held;
-  assign rx_config_force = rx_force_held;
+  assign tx_config_pending = tx_update_pending || held_reset_load;
+  assign rx_config_pending = rx_update_pending || held_reset_load;
+  assign tx_config_force = tx_force_held || held_reset_load;
+  assign rx_config_force = rx_force_held || held_reset_load;
 
   // receive enable into link_clk
   sync_bit u_link_rx_enable_sync (
