@@ -37,6 +37,12 @@ to = ["u_xcvr.u_lane[*].u_lane.u_csr.u_link_rx_enable_sync.stage1"]
 reason = "RX_EN reaches the link domain as a level through a sync_bit"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_xcvr.u_reg_held_reset.later"]
+to = ["u_xcvr.u_lane[*].u_lane.u_csr.u_held_reset_sync.stage1"]
+reason = "the held configuration's reset reaches the core domain as a level through a sync_bit, after the held copies have cleared"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_xcvr.u_lane[*].u_lane.u_csr.rx_held", "u_xcvr.u_lane[*].u_lane.u_csr.tx_held", "u_xcvr.u_lane[*].u_lane.u_csr.rx_force_held", "u_xcvr.u_lane[*].u_lane.u_csr.tx_force_held"]
 reason = "held configuration, stable from before the update toggle is sent until its acknowledge returns"
