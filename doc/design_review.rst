@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had the requirements and
 gives the failing case, its severity, the fix that the design took, and the test or run that covers it. Findings R1 to
 R10 come from the first review. C1 to C5 come from a second reading of the plan, each of which held for the plan as it
 then stood. D1 to D5 come from a review of the four-lane configuration, and E1 to E7 from a review of the plan's
-closure and release sections after the four-lane block's first full pass. Bench runs are named by their plusargs in
-design.json.
+closure and release sections after the four-lane block's first full pass. F1 and F2 come from a review of the
+mended commit path, container time-out, line status queue, CRC order and EOFa, by a reader who had no part in the
+mends. Bench runs are named by their plusargs in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +221,20 @@ design.json.
      - The specification's section Clock trees of the four-lane configuration describes the tree as built, with the
        lane taps, the root gate branches and the spare taps.
      - run record r17 and the clock report of every run
+   * - F1
+     - ``rst_reg_n`` held low for 20 us in a paced loopback: the core side is isolated and reads the held copies only
+       while an update is pending, so from 1 us to 20 us after the fall ``s_pix_tready`` is 1 in 975 core_clk cycles,
+       15 frames start and ``m_pix_de`` is 1 in 127 cycles. Held 150 us behind a half-taken TX commit, the framer
+       sends a 32-pixel header with 48-pixel lines.
+     - serious
+     - While the register side is in reset, the core side loads the held copies as a forced update once the held
+       reset has reached core_clk through a synchronizer, so every lane is disabled for as long as the pin is low.
+     - bench ``test=port_tx`` (``rst_reg_n`` held 20 us and 150 us)
+   * - F2
+     - A container header arrives while the raster is inside the active area and more than four of its lines have
+       closed before the next output line start: the resolve steps one entry or line a cycle and has five cycles, so
+       that line (line 10 of a 20-line mono 8 container at ``LOCK_OFFSET`` 1105) shows zero pixels in 6 of 8 frames
+       and counts in ``RX_UNDERFLOWS``, although it closed 952 ns before its output started.
+     - minor
+     - None yet. The design specification lists it as a departure from the interface specification.
+     - probe only; no bench run

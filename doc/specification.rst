@@ -146,6 +146,13 @@ every line that fits in the 1,024 words is kept. The bench's ``test=buffer_bad_l
 shows it with 16 lines of 48 words whose lines 1, 3, 5, 7 and 9 are lost to CRC errors: good lines 8 and 10 to 15 show
 zero pixels, and ``RX_OVERFLOWS`` reads 7.
 
+A good container header clears the drop of passed lines along with the queue, so the first active line start after a
+header that arrives inside the active area walks the new container's statuses one entry or line a cycle within the
+six cycles of its resolve. Where more than four of the container's lines have closed by then, that line shows zero
+pixels and counts in ``RX_UNDERFLOWS``, although it has arrived. This departs from the interface specification,
+section Timing regeneration, and is review finding F2. A probe showed it with 20 lines of mono 8 at 16 pixels and
+``LOCK_OFFSET`` 1105, in 6 of 8 frames; no bench run covers it.
+
 Container time-out
 ~~~~~~~~~~~~~~~~~~
 
