@@ -245,6 +245,12 @@ completes first an update that one unit has already loaded, and every forced upd
 marks only while an update is pending, so a register reset that drops a half-taken update leaves both units free to take
 the forced update at once.
 
+While the register side is in reset, its held copies stand at their reset values, and the core side loads them as a
+forced update in both directions. The held reset reaches core_clk through a synchronizer (``u_held_reset_sync``), and
+the load starts only once it has arrived, so it never meets a held copy that is still changing, and it ends with the
+isolation, before the register side can commit again. Every lane is therefore disabled for as long as ``rst_reg_n`` is
+held low (review finding F1), and the forced update after the release applies the reset configuration once more.
+
 .. list-table:: Latency of a commit that disables both directions, from the rise of ``csr_ack``, bench probe
    :header-rows: 1
 
