@@ -31,3 +31,6 @@ run 21 rebuilt,2026-12-26,3,GDS (rebuilt from synthesis; DEF as release 1.1's),1
 run 24,2026-12-26,4,GDS and ECO round (spares; routed extraction with the LEF's via resistances),142774,+0.380,0,+0.109,none,0,83.5,"timing checks only: setup +0.194, hold +0.096; ECO 454 cells (0.24%), setup +0.226 at 7.692 ns; views' model 13 ps off at s_pix_tready[1]",r19_four_lane_closure.rst
 run 25,2026-12-26,4,GDS and ECO round (port drivers resized at global route),142774,+0.542,0,+0.078,none,0,83.2,"whole run with --record: SIGNOFF FAIL, 28 passed, gatesim failed (bench race, fixed after); setup +0.135, hold +0.057, 279.40 mW, 3,453,487 um2; insertion 2.792 ns; 1,750 hold cells; ECO 83 cells (0.04%)",r20_four_lane_signoff.rst
 run 25 (make signoff),2026-12-27,4,sign-off of run 25's GDS and ECO round (stages kept),142774,+0.542,0,+0.078,none,0,83.2,"whole runs with --record: base SIGNOFF PASS, 28 passed (1 h 48 min, 41.4 GB); revision SIGNOFF PASS, 29 passed (2 h 3 min, 44.5 GB), setup +0.225 at 7.692 ns, hold +0.057, 285.99 mW; idle 0.111 and 0.109",r21_four_lane_signoff_pass.rst
+run 26,2026-12-27,4,GDS and ECO round (mended RTL; die solved from the netlist),147821,+0.120,0,+0.056,none,0,83.4,"signoff --only: slack 42 of 42, clocks 16 of 16, electrical 17 of 19 (3 scan-enable pins at 2.527 ns), then 19 of 19 with the test-input repair; die 2367.68 x 3078.02 um; insertion 3.392 ns (clock report); 3,068 hold cells; ECO 4,515 cells",r22_port_faults.rst
+run 27,2026-12-27,4,GDS and ECO round (fixed outline),147821,+0.048,0,+0.058,none,0,84.8,"whole run stopped after 11 min: bench, coverage, equiv, crossings, slack pass; electrical 15 of 19 (tie net slew 0.383 ns at SRAM BIST pins, 304 fF); 2,567 hold cells; ECO 592 cells",r22_port_faults.rst
+run 28,2026-12-27,4,GDS and ECO round (register reset mend F1),147679,+0.202,0,+0.058,none,0,84.7,"signoff --only: slack 42 of 42, electrical 11 of 19 (tie net slew 0.968 ns at SRAM byte-mask pins, 304 fF); core_clk 2.195 to 3.749 ns and pixel ports within 0.570 ns (flow's extraction); ECO 321 cells",r22_port_faults.rst

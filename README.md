@@ -11,8 +11,10 @@ the housekeeping clock configures the lanes and reads their status.
 The block is built with `LANES = 3`, the lane count that brings the synthesized size nearest the planned 110,000 cells
 (see Size below). It is delivered in two revisions with one outline, pin order, clock tree and power grid: the base,
 core_clk at 125 MHz (8.0 ns), and the ECO revision at 130 MHz (7.692 ns), made from the base's routed database by one
-scripted ECO round. A four-lane configuration, `a818_xcvr4`, is built from the same RTL; both of its revisions are
-signed off and its release, 2.0, is not yet made (see Four-lane configuration).
+scripted ECO round. A four-lane configuration, `a818_xcvr4`, is built from the same RTL. Ten faults that tests at the
+block's ports found in the RTL of release 1.1 are mended in this checkout, so release 1.1 carries them; the four-lane
+block is laid out again from the mended RTL and is not yet signed off with it (see Four-lane configuration and Open
+items).
 
 ![Routed layout of run 21, the base of release 1.1](runs/layout.png)
 
@@ -33,14 +35,26 @@ standard-cell area from 2,611,615 um2 to 2,550,237 um2 (`runs/r14_hold_ties_rele
 
 Release 1.0 was built from commit c4d07ed. A checkout of that commit and `make signoff` rebuild it and its sign-off.
 
+Release 1.1 carries the ten port faults that this checkout mends (`runs/r22_port_faults.rst`): the CRC word is sent
+high byte first, EOFa is sent as FC's EOFdt, a commit that waits for a frame start keeps a lane from being disabled,
+the container time-out counts frame wraps, line statuses of ended containers hold their words, the receiver keeps at
+most four lines that have not begun to show, `rst_reg_n` during a half-taken TX commit leaves the pixel input open,
+a first container after the raster stopped is taken a frame late, every line is framed as 0xFFFF after 65,535 lines
+without `s_pix_tuser`, and active lines at or above `RX_LINES` count as underflows. The three-lane block has not been
+laid out or signed off with the mended RTL. Its release views, `make release-compare` (release 1.1's SHA-256) and
+`make mutant-equivalence` (survivors of release 1.1's RTL) hold for the RTL of release 1.1 and run from a checkout of
+commit 6aff85a, the last with that RTL; from this checkout `make handoff` and `make two-blocks` build three-lane views
+of the mended RTL, which are not signed off.
+
 The views of both revisions are rebuilt from a checkout by `make handoff`, which builds the layouts that it needs, or
 with everything else by `make signoff`. They go to `build/a818_xcvr/handoff` (base) and `build/a818_xcvr_eco/handoff`
 (revision), each with a manifest of sizes and SHA-256, and `doc/integration.rst` describes them and what the top level
 needs. The tool integration is in `tools/` (`tools/README.rst`).
 
-RTL freeze: the RTL is frozen at commit d3da38b (crossing resets), the last change to `rtl/`. At freeze, 62% starting
-utilization gives a die of 2033.60 x 2643.32 um (die_area_um2 5,375,455.552), from run 14's synthesis (107,191 cells
-without buffers and ties, 2,011,157 um2 of standard-cell area).
+Release 1.1's RTL is that of commit d3da38b (crossing resets). At its freeze, 62% starting utilization gave a die of
+2033.60 x 2643.32 um (die_area_um2 5,375,455.552), from run 14's synthesis (107,191 cells without buffers and ties,
+2,011,157 um2 of standard-cell area). Each configuration keeps the outline fixed at its freeze (`OUTLINE`), which the
+floorplan takes as the die.
 
 ## Four-lane configuration (a818_xcvr4)
 
@@ -50,48 +64,45 @@ builds it into `build/a818_xcvr4`, and `signoff/a818_xcvr4.toml` judges it. Its 
 register map are those of the three-lane block, with each per-lane bus four lanes wide and lane 3's registers at 0x800.
 The bench takes its lane count from the define `A818_LANES`, which `designs/a818_xcvr4.json` sets to 4.
 
-Both levels are signed off on run 25's layout, and release 2.0 is not yet made. The figures are from run 25, built
-with the flow of commit fd1c968, and from `make signoff SIGNOFF_FLAGS=--record` at commit af35019, which judged run
-25's layouts with the bench of that commit (`runs/r19_four_lane_closure.rst`, `runs/r20_four_lane_signoff.rst`,
-`runs/r21_four_lane_signoff_pass.rst`):
+The four-lane block is laid out from the mended RTL (run 28, `runs/r22_port_faults.rst`). Its sign-off with the
+mended RTL is not yet run whole: sign-off's own checks run alone on run 28 passed slack (42 of 42), size, placement
+and structure and failed electrical (11 of 19). Release 2.0 is not yet made. Run 25's layouts, of the RTL of release
+1.1, were signed off at both levels with `make signoff SIGNOFF_FLAGS=--record` (record r21) and carry the ten faults.
 
-- The base at 125 MHz: SIGNOFF PASS, 28 passed, in 1 h 48 min with 41.4 GB of the machine's memory at its peak.
-  Setup slack is +0.135 ns, hold slack +0.057 ns, workload power 279.40 mW, IR drop 0.091%, and one core_clk
-  endpoint lies under the ECO's loss of 0.308 ns.
-- The revision `a818_xcvr4_eco` at 130 MHz (`signoff/a818_xcvr4_eco.toml`, layout `build/a818_xcvr4_eco`): one ECO
-  round changed 83 cells (0.04%) with no flop added. SIGNOFF PASS, 29 passed with its frozen check (5 of 5) and
-  goals (5 of 5), in 2 h 3 min with 44.5 GB at its peak: setup slack +0.225 ns at 7.692 ns, hold slack
-  +0.057 ns, workload power 285.99 mW at 7.692 ns, IR drop 0.095%.
-- The base carries 202 spare-cell groups (2,828 cells with their ties, 35,185 um2), every point of the placement area
-  within 137.4 um of one, with the spare flops on the 16 chains.
-- The run 23 hold miss came from the flow's extraction, which took a tenth of the LEF's via resistance; the four-lane
-  flow now extracts routed wires with the LEF's values.
-- core_clk insertion delay is 2.792 ns slow and 1.287 ns fast, at a spare flop of lane 1 (the latest functional sink
-  is at 2.778 ns). The idle ratio is 0.111 for the base and 0.109 for the revision at 7.692 ns (limit 0.15).
-- The project's checks pass on the base: scan shift, four-state reset, reset isolation, clock gates, idle power,
-  TopMetal2, the floorplan check with the spare distance, the clock report, the area breakdown (1,750 hold cells),
-  power by group and equivalence. On the revision they pass for scan shift, four-state reset, reset isolation, clock
-  gates, TopMetal2, idle power, the clock report, the ECO change count and equivalence. The hand-off views of both
-  revisions are built and their timing models are within 8 ps of the netlist; `make two-blocks` passes with release
-  1.1's views.
-- CI (`make ci`, its jobs side by side) passed whole at commit af35019 in 2,068 s, against 98 minutes before its jobs
-  ran side by side; the time of each job was not read from that run.
-- Not yet run: the record run from an empty build folder, which rebuilds the four-lane block from its RTL, the release
-  runs of release 2.0, and the three-lane whole sign-off with this bench (`make signoff-three-lane`).
+- The mended RTL adds the line status runs, the commit cancels, the held-reset load and the time-out count: 147,679
+  synthesized cells without buffers and ties in run 28 against run 25's 142,774, and 2,768,265 um2 of standard cells
+  against 2,683,019. The die stays the fixed outline of 2346.08 x 3051.56 um, which the netlist fills to 63.9% at the
+  start against 62.0%.
+- Run 28, the base at 125 MHz, was built from an empty build folder with 8 threads in 16 min 54 s to the end of its
+  ECO round. The route check reads setup slack +0.202 ns and hold slack +0.058 ns, with no router violation, and
+  84.7% utilization after routing. Sign-off's electrical check fails on six SRAM byte-mask pins of lane 1's RX bank 0
+  that hang on one tie cell with pins far apart (0.968 ns of slew against 0.595 ns at the slow corner) and on two
+  outputs at 304 fF against 300 fF.
+- The ECO round to 130 MHz started from +0.320 ns of setup slack at 7.692 ns on its own extraction and changed 321
+  cells (0.17%), 205 of them hold buffers. The revision's sign-off has not been run.
+- core_clk insertion delay at the slow corner is 3.749 ns by the flow's extraction on run 28 (the clock report gave
+  3.392 ns on run 26), over the plan's 3.0 ns (run 25: 2.792 ns). The trunk from the pin to the lane taps grew from
+  three buffer levels to five and the tree's path depth from 11-13 to 12-16, and routing adds about 0.7 ns to the
+  latest arrival after the tree stage; the cause is not yet settled (Open items).
+- The base carries 202 spare-cell groups, and the scan chains hold the spare flops, as in run 25.
+- On run 28 the flow's extraction puts the pixel port registers up to 0.570 ns from their mean arrival, over the
+  0.3 ns that the tree is built to and the 0.5 ns that sign-off allows. The latest core_clk sinks are lane 1's
+  register-block flops behind its lane tap, at 3.70 ns.
+- The floorplan check passes on run 28 (202 spare groups, every point within 137.4 um of one). On the mended RTL the
+  reset isolation, clock gates and four-state reset checks pass. Scan shift, idle power, TopMetal2, the clock report,
+  the area breakdown and equivalence have not been run on run 28.
 
-![Routed layout of run 25, the four-lane base with its spare cells](runs/layout_a818_xcvr4.png)
+![Routed layout of run 28, the four-lane base of the mended RTL](runs/layout_a818_xcvr4.png)
 
 The floorplan has four mirrored lane bands, with both SRAM pairs of a band side by side at its outer edge, and the
 core_clk tree gets a tap per lane and a branch per side of each root gate before the tree builder runs
 (`runs/r16_four_lane_synthesis.rst`, `runs/r17_four_lane_clock_trial.rst`). These steps are switched on by
-`configs/a818_xcvr4.mk` alone, and the three-lane block still rebuilds to release 1.1's netlist and routed DEF of both
-revisions byte for byte, with GDS files that differ only in their times (`make release-compare`, passed after the
-flow changes of run 25). The three-lane levels have not been signed off whole with this closure's bench; `make
-signoff-three-lane` does that, and it belongs to release 2.0.
+`configs/a818_xcvr4.mk` alone. With release 1.1's RTL the three-lane block rebuilt to release 1.1's netlist and routed
+DEF of both revisions byte for byte after the flow changes of run 25 (`make release-compare` at commit 6aff85a).
 
 ## Targets and results
 
-The table gives the released three-lane block. Figures are from the runs named in `runs/runs.csv`: the whole sign-off of each revision in `make signoff` from a clean
+The table gives the released three-lane block, release 1.1, which carries the port faults named above. Figures are from the runs named in `runs/runs.csv`: the whole sign-off of each revision in `make signoff` from a clean
 checkout (run 21 and its ECO round, `runs/r15_release_1_1.rst`), the project's checks of that run, and the release runs
 at the release commit. Both revisions share the RTL, the bench and the clock tree. The three targets of release 1.1
 (hold cells, placed area, workload power) are goals of the base's sign-off configuration and a limit of
@@ -158,59 +169,65 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command, its jobs side by side, each after the jobs that it needs: reference model tests; for the three-lane block `signoff run --only lock,design,bench`, its synthesis against release 1.1's netlist, and its flow to the routed DEF against release 1.1's netlist and DEF; for the four-lane block `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed routing with the route check, the early sign-off on the placed database, the reset isolation bench, the floorplan check, sign-off's placement, macros, grid and antenna checks, and the equivalence check; each job's log goes to `build/ci_logs` and its time to `build/ci_times.txt` |
+| `make ci` | the test command, its jobs side by side, each after the jobs that it needs: reference model tests; for the three-lane block `signoff run --only lock,design,bench`; for the four-lane block `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed routing with the route check, the early sign-off on the placed database, the reset isolation bench, the floorplan check, sign-off's placement, macros, grid and antenna checks, and the equivalence check; each job's log goes to `build/ci_logs` and its time to `build/ci_times.txt` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage each, each redone only when its inputs' content changed; `DESIGN=a818_xcvr4` for the four-lane block |
-| `make release-compare` | the rebuilt three-lane netlist, routed DEF and GDS of both revisions against release 1.1's SHA-256 (`runs/release_1_1.sha256.csv`) |
+| `make release-compare` | the rebuilt three-lane netlist, routed DEF and GDS of both revisions against release 1.1's SHA-256 (`runs/release_1_1.sha256.csv`); it holds for release 1.1's RTL, so it runs at commit 6aff85a |
 | `make clock-report`, `make clock-budget` | core_clk insertion delay and pixel-port skew at each corner; the tree split into its trunk and the trees behind the root gates |
 | `make eco` | the ECO round to 130 MHz on the routed base, with its change count (`make eco-changes`) |
 | `make checks`, `make eco-checks` | the project's own checks on the base's or the revision's layout |
 | `make handoff` | both revisions' views into `build/a818_xcvr/handoff` and `build/a818_xcvr_eco/handoff`: GDS, netlist, LEF abstract, DEF, pin order, SPEF and Liberty at the slow and fast corners, stand-alone SDC of each mode at each corner, the ECO change list and a manifest, and each timing model's output arrivals against the netlist (`doc/integration.rst`, Views) |
 | `make area-breakdown` | the base's standard cells by class against synthesis; fails above 3,000 hold cells |
 | `make power-groups`, `make eco-power-groups` | a sign-off run's workload power by group and by clock, from that run's instance power |
-| `make signoff` | the four-lane base and revision from a clean checkout to GDS, the whole sign-off of each one after the other, the project's checks on each, the hand-off views, the worst-path tables, the area breakdown and the power tables; then the three-lane block rebuilt and compared with release 1.1; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | the four-lane base and revision from a clean checkout to GDS, the whole sign-off of each one after the other, the project's checks on each, the hand-off views, the worst-path tables, the area breakdown and the power tables; `SIGNOFF_FLAGS=--record` records the figures |
 | `make signoff-three-lane` | the whole sign-off of the three-lane base and then its revision, with the bench of the checkout |
 | `make route-check` | after detailed routing, fails on a router violation, a net without wires or parasitics, or negative setup or hold slack in either mode unless `signoff/pending` lists it; `route` and `gds` depend on it |
 | `make clock-gates` | the bench's assertions that each lane's root clock gate enables are low while the lane is idle, disabled or drained (RTL) |
 | `make two-blocks` | the three-lane and four-lane views read into one session, as two distinct cells |
-| `make mutant-equivalence` | equivalence jobs for the four-lane mutant survivors 3, 11 and 17 (none proved, see `tools/README.rst`) |
+| `make mutant-equivalence` | equivalence jobs for the four-lane mutant survivors 3, 11 and 17 of release 1.1's RTL (none proved, see `tools/README.rst`); it runs at commit 6aff85a |
+| `make bench-tests BENCH_TESTS="..."` | single bench runs in Verilator, each named by its `+test=`, with their logs in `build/<design>/checks/bench` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make picture` | the layout picture |
 
 ## Open items and known weaknesses
 
-Nothing stands in `signoff/pending`. These are known and not closed:
+`signoff/pending` lists the four-lane control mutant draw (see Mutants below). These are known and not closed:
 
-- Four-lane release 2.0: the record run from an empty build folder, which rebuilds the four-lane block from its RTL in
-  `make signoff`, and the release runs of both levels are not run. The sign-off runs of record r21 judged run 25's
-  layouts from kept stages. A whole four-lane sign-off needs the machine to itself: the revision's held 44.5 GB of 47 at its peak,
-  and one that shared the machine was killed at 46.7 GB. The three-lane whole sign-off with this bench (`make
-  signoff-three-lane`) is not run.
-- `make signoff` of record r21 was stopped after the revision's sign-off to land the session, so the hand-off views,
-  the worst-path tables and the three-lane rebuild with `make release-compare` did not run in it; they ran on the same
-  layouts in records r19 and r20. The revision's reset isolation and clock gates checks, which run the RTL, ran only
-  for the base.
-- CI: each job's time in a fresh clone is not recorded; the whole of CI took 2,068 s at commit af35019.
-- Mutants: at four lanes survivors 3, 11, 17, 26, 95, 97, 99 and 104 remain. Equivalence jobs for 3, 11 and 17 proved
-  none: 3 differed from a power-up state that the real reset may rule out, 11 and 17 were undecided at 900 s. For 11 a
-  test with two register resets around a pending configuration update is described in `runs/r19_four_lane_closure.rst`
-  and not yet written. 26 is caught by `make clock-gates`, which reaches into the design and so stays out of sign-off's bench. At
-  three lanes the control draw meets its bar with 14 of 20 and no margin.
+- The four-lane block is not signed off with the mended RTL, and release 2.0 is not made. Run 28's layout passes the route check and fails sign-off's electrical check on tie nets, and by the flow's own figures it misses the plan's insertion delay and pixel-port spread.
+  `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, the release runs of both levels and the three-lane
+  rebuild with the mended RTL are still to run; a whole four-lane sign-off needs the machine to itself (44.5 GB of 47
+  at its peak in record r21).
+- core_clk insertion delay at the slow corner is 3.749 ns by the flow's extraction (run 28) against the plan's 3.0 ns, since the mended RTL's tree
+  builds a deeper trunk (five levels to the lane taps against three) and path depth (13 to 16 against 11 to 13).
+  Building the trunk by hand, as the plan describes, is the next step.
+- The tie-off grouping can join SRAM pins of banks far apart on one tie cell, whose net is kept from repair: run 27
+  gave 0.383 ns of slew at the fast corner on two SRAM BIST pins (limit 0.38 ns). A grouping that also cuts any group
+  over 100 um at its widest gap was tried and not kept, since the placement that it moved missed a scan-input bound
+  by 0.134 ns (`runs/r22_port_faults.rst`).
+- Departures of the mended RTL from the interface specification, each stated in the design specification: the line
+  status queue loses good lines when four or more separate bad or lost runs of lines wait to be shown (bench
+  `test=buffer_bad_lines`, a listed miss in no sign-off run); a disable behind a commit that the pixel input has taken
+  and the framer not yet waits until the framer reaches that container (up to about five `TX_LINE_PERIOD`, no bench
+  run); the first active line after a container header that arrives inside the active area can show zero pixels when
+  more than four of its lines have closed (review finding F2, probe only); the release pointer steps back for one cycle
+  at a time-out; a raster set can land up to three beats behind the arrival (a comment in `rx_timing` says two); and
+  there is no time-out while the loop's increment is clamped to 0.
+- Lines already closed as bad but still being counted (one a cycle) are lost from `RX_BAD_LINES` if RX is disabled in
+  those cycles (found by reading the RTL, not mended).
+- Mutants: with the mended RTL and the port tests, the draw over all modules meets its bar (survivors 3, 11, 16 and
+  26) and the control draw catches 13 of 20 against its bar of 14 (`signoff/pending`). Its survivors are 90 (the
+  frame's SEQ_ID capture), 92 and 105 (the time-out's derivation), 95 (the deframer's busy term), 98 (a frame that runs
+  past its line's words), 100 (a TX gate enable flop never reset) and 109 (a count of strobes). At three lanes the
+  mutants have not been run with this bench.
+- CI: each job's time in a fresh clone is not recorded; the whole of CI took 2,068 s at commit af35019 with the
+  three-lane synthesis and flow jobs, which CI no longer runs.
 - The frame-cut sweep can count a cut of another frame as a cut after word 3, and the specification does not say how a
   cut frame is padded before its EOFa, so the padding is not checked. The bench's RX_FRAMES reading ahead of a lost
   container header is bounded to two frames, not exact.
 - Spare cells: 202 groups against the plan's about 180, since the strips between the SRAMs need their own; the spare
   flops of lane 1 are the latest core_clk sinks, 14 ps after the latest functional one, and their free-running taps
   raise the idle ratio from 0.096 (run 23) to 0.111.
-- The route check reads hold within 3 ps of sign-off on run 24 and 25 and setup within 29 ps; the flow's stage
+- The route check read hold within 3 ps of sign-off on runs 24 and 25 and setup within 29 ps; the flow's stage
   summaries time only the first functional scene.
-- RTL question found by a probe: the bench's `test=reset_in_commit` (in the bench, in no run of the design files, a
-  listed miss) commits a configuration that the pixel input takes at its next `s_pix_tuser`, then pulses `rst_reg_n`
-  before the framer reaches that line. Two microseconds later, with CTRL reading 0, every lane's `s_pix_tready` is
-  still 1, and after a second commit no container comes within 40 us (BENCH FAIL, 4 errors, three lanes). The interface
-  specification's section Resets says that `rst_reg_n` sends the reset configuration to both domains at once and
-  disables every lane. From reading the RTL, not proved, `tx_path`'s `pixel_seen`, `framer_seen` and `taken_wait` are
-  reset only by the core reset, so a pixel input that has taken the commit refuses the forced update. The RTL is frozen,
-  and the question stays open with the two below. The test does not catch survivor 11.
 - With the bench's lane-count define, a test was tried in which a source restarts in mid-container and the next
   container header has a CRC error; the RTL then shows the old container's short first line in the next frame, where the
   bench's model expects zeros. The interface specification does not say which is right, and the test was not kept.
@@ -237,4 +254,4 @@ Three-lane block (release 1.1):
   sign-off's on run 14, and with a tenth of the LEF's via resistances, which release 1.1 keeps and the four-lane flow
   no longer uses (`runs/r19_four_lane_closure.rst`).
 - The reference model does not count line frames that arrive outside a container, which the RTL counts in
-  `RX_SEQUENCE_ERRORS`; the interface specification is silent on them.
+  `RX_SEQUENCE_ERRORS` as the interface specification states.
