@@ -163,12 +163,14 @@ mends. Bench runs are named by their plusargs in design.json.
      - The released block is checked only at synthesis, and a four-lane step in a shared script would move the
        three-lane tree.
      - minor
-     - Steps that only the four-lane block takes are tied to the four-lane configuration. ``make signoff`` compares
-       the rebuilt three-lane base and revision with release 1.1 (``make release-compare``), by the SHA-256 of the
-       netlist, the routed DEF and the GDS recorded from release 1.1's manifests in ``runs/release_1_1.sha256.csv``.
-       A GDS that differs only in its library and structure times passes on a second SHA-256 taken with those times
-       set to zero.
-     - that comparison, ``make release-compare`` (run record r18, and after runs 24 and 25, run record r19)
+     - Steps that only the four-lane block takes are tied to the four-lane configuration. ``make release-compare``
+       compares the rebuilt three-lane base and revision with release 1.1, by the SHA-256 of the netlist, the routed
+       DEF and the GDS recorded from release 1.1's manifests in ``runs/release_1_1.sha256.csv``. A GDS that differs
+       only in its library and structure times passes on a second SHA-256 taken with those times set to zero. The
+       comparison holds for release 1.1's RTL, so it runs at commit 6aff85a; the mended RTL changes the three-lane
+       netlist, and ``make signoff`` no longer runs it.
+     - that comparison, ``make release-compare`` (run record r18, and after runs 24 and 25, run record r19); the
+       flow changes of run record r22 (routed test-input repair, fixed outline) are not compared
    * - E1
      - With sign-off's layout checks out of CI, a routed four-lane layout with router violations, an unrouted net or
        negative routed slack would pass CI, since the route step exits 0 whatever its reports hold.
@@ -184,9 +186,10 @@ mends. Bench runs are named by their plusargs in design.json.
        Makefile moves release 1.1, while CI checks the three-lane block only at synthesis.
      - serious
      - Every setting that a configuration may change is a default (``?=``), and ``build/<design>/settings.txt``
-       records the settings of each run. CI builds the three-lane flow to its routed DEF and compares the netlist and
-       DEF with release 1.1, beside the four-lane mutants.
-     - the CI job ``three-lane-flow`` and the settings of run 24 (run record r19)
+       records the settings of each run. Up to release 1.1's RTL, CI built the three-lane flow to its routed DEF and
+       compared the netlist and DEF with release 1.1; with the mended RTL it runs the three-lane bench only.
+     - the CI job ``three-lane-flow`` up to commit 6aff85a and the settings of run 24 (run record r19); no CI job
+       covers the three-lane flow with the mended RTL
    * - E3
      - Spare flops off the scan chains fail the floorplan and scan shift checks, and a spare flop put to use later
        could not be reached by scan.
