@@ -220,6 +220,17 @@ round:
   core_clk: 24094 register clock pins, arrival 2.195 to 3.749 ns
   pixel port registers: 432, mean arrival 2.735 ns, farthest 0.570 ns from the mean
 
+``make clock-report`` on run 28, slow corner (the fast corner did not run after the slow one failed):
+
+::
+
+  FAIL slow: core_clk insertion delay 3.960 ns at u_xcvr.u_lane[1].u_lane.u_csr.g_irq_event[2].g_core.u_event_sync.u_seen_sync.stage1$_DFF_PP0_/CLK (limit 3.00)
+  FAIL slow: pixel port registers within 0.635 ns of their mean arrival 2.842 ns (limit 0.30)
+
+No ``signoff/pending`` row stands for these two misses of the project's clock report: the route check's reader of that
+file refuses a key without a colon, which the requirements give to the project's own scripts, and mending it is left
+for the next layout run.
+
 Sign-off's checks run alone on run 28 (``--only``, stopped in its clocks check to free the machine for CI):
 
 ::

@@ -80,17 +80,17 @@ and structure and failed electrical (11 of 19). Release 2.0 is not yet made. Run
   outputs at 304 fF against 300 fF.
 - The ECO round to 130 MHz started from +0.320 ns of setup slack at 7.692 ns on its own extraction and changed 321
   cells (0.17%), 205 of them hold buffers. The revision's sign-off has not been run.
-- core_clk insertion delay at the slow corner is 3.749 ns by the flow's extraction on run 28 (the clock report gave
-  3.392 ns on run 26), over the plan's 3.0 ns (run 25: 2.792 ns). The trunk from the pin to the lane taps grew from
+- core_clk insertion delay at the slow corner is 3.960 ns by the clock report on run 28 (3.749 ns by the flow's
+  extraction), over the plan's 3.0 ns (run 25: 2.792 ns). The trunk from the pin to the lane taps grew from
   three buffer levels to five and the tree's path depth from 11-13 to 12-16, and routing adds about 0.7 ns to the
   latest arrival after the tree stage; the cause is not yet settled (Open items).
 - The base carries 202 spare-cell groups, and the scan chains hold the spare flops, as in run 25.
-- On run 28 the flow's extraction puts the pixel port registers up to 0.570 ns from their mean arrival, over the
-  0.3 ns that the tree is built to and the 0.5 ns that sign-off allows. The latest core_clk sinks are lane 1's
+- On run 28 the clock report puts the pixel port registers up to 0.635 ns from their mean arrival at the slow corner
+  (0.570 ns by the flow's extraction), over the 0.3 ns that the tree is built to and the 0.5 ns that sign-off allows. The latest core_clk sinks are lane 1's
   register-block flops behind its lane tap, at 3.70 ns.
 - The floorplan check passes on run 28 (202 spare groups, every point within 137.4 um of one). On the mended RTL the
-  reset isolation, clock gates and four-state reset checks pass. Scan shift, idle power, TopMetal2, the clock report,
-  the area breakdown and equivalence have not been run on run 28.
+  reset isolation, clock gates and four-state reset checks pass. Scan shift, idle power, TopMetal2, the clock report at
+  the fast corner, the area breakdown and equivalence have not been run on run 28.
 
 ![Routed layout of run 28, the four-lane base of the mended RTL](runs/layout_a818_xcvr4.png)
 
@@ -196,7 +196,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
   `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, the release runs of both levels and the three-lane
   rebuild with the mended RTL are still to run; a whole four-lane sign-off needs the machine to itself (44.5 GB of 47
   at its peak in record r21).
-- core_clk insertion delay at the slow corner is 3.749 ns by the flow's extraction (run 28) against the plan's 3.0 ns, since the mended RTL's tree
+- core_clk insertion delay at the slow corner is 3.960 ns by the clock report (run 28) against the plan's 3.0 ns, since the mended RTL's tree
   builds a deeper trunk (five levels to the lane taps against three) and path depth (13 to 16 against 11 to 13).
   Building the trunk by hand, as the plan describes, is the next step.
 - The tie-off grouping can join SRAM pins of banks far apart on one tie cell, whose net is kept from repair: run 27
