@@ -222,7 +222,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
   coverage and mutants 1,281 s, the four-lane route 887 s after placement's 79 s, reset isolation 611 s, the early
   sign-off 338 s, the three-lane bench 240 s, the layout sign-off checks 160 s, equivalence 54 s, GDS 21 s, the
   floorplan check 7 s and the model tests 1 s. Its three-lane bench failed there, since port_rx outran the 2 ms
-  watchdog at three lanes; the run list now gives it 5 ms, and the three-lane bench passes alone at that commit.
+  watchdog at three lanes; the run list gives it 5 ms from commit e8d10e6, at which the three-lane bench passes alone.
 - The frame-cut sweep can count a cut of another frame as a cut after word 3, and the specification does not say how a
   cut frame is padded before its EOFa, so the padding is not checked. The bench's RX_FRAMES reading ahead of a lost
   container header is bounded to two frames, not exact.
