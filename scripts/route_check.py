@@ -66,6 +66,9 @@ def read_pending(path):
             continue
         key, _, reason = line.strip().partition(" ")
         parts = key.split(":", 2)
+        # a key without a colon belongs to one of the project's other scripts
+        if len(parts) == 1 and reason.strip():
+            continue
         if len(parts) < 2 or not reason.strip():
             sys.exit(f"route check: FAIL {path} line {number} is not NAME:CHECK[:ITEM] and a reason")
         rows.append((parts[0], parts[1], parts[2] if len(parts) == 3 else None, reason.strip()))
