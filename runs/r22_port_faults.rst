@@ -261,7 +261,9 @@ Not run, or not passed
 
 - No whole sign-off of the mended RTL at either level, no record run and no release run. ``runs/signoff.csv`` still
   holds run 25's figures for the four-lane levels, so the next whole runs need ``--record``.
-- On run 28: the clock report, scan shift, idle power, TopMetal2, area breakdown, power by group, equivalence and the
-  hand-off views. The revision's sign-off and its checks.
+- On run 28: idle power, the clock report at the fast corner, area breakdown, power by group and the hand-off views.
+  The revision's sign-off and its checks. Run 28 passed ``make scan-shift`` (16 chains, 2,101 to 2,102 flops,
+  33,629 in all), ``make gds-layers`` (no TopMetal2 or TopVia2 shape), ``make equivalence`` (EQUIVALENT) and
+  ``make check-floorplan``.
 - The three-lane block with the mended RTL: no layout and no sign-off; its bench passes every sign-off run.
 - The tie grouping that cuts at the widest gap (tried on run 27's netlist, not kept) and the clock trunk by hand.

@@ -88,9 +88,11 @@ and structure and failed electrical (11 of 19). Release 2.0 is not yet made. Run
 - On run 28 the clock report puts the pixel port registers up to 0.635 ns from their mean arrival at the slow corner
   (0.570 ns by the flow's extraction), over the 0.3 ns that the tree is built to and the 0.5 ns that sign-off allows. The latest core_clk sinks are lane 1's
   register-block flops behind its lane tap, at 3.70 ns.
-- The floorplan check passes on run 28 (202 spare groups, every point within 137.4 um of one). On the mended RTL the
-  reset isolation, clock gates and four-state reset checks pass. Scan shift, idle power, TopMetal2, the clock report at
-  the fast corner, the area breakdown and equivalence have not been run on run 28.
+- On run 28 the floorplan check passes (202 spare groups, every point within 137.4 um of one), scan shift passes
+  through 16 chains of 2,101 to 2,102 flops (33,629 in all), the GDS has no TopMetal2 shape, and the routed netlist
+  is proved equivalent to the RTL. On the mended RTL the reset isolation, clock gates and four-state reset checks
+  pass. Idle power, the clock report at the fast corner, the area breakdown and power by group have not been run on
+  run 28.
 
 ![Routed layout of run 28, the four-lane base of the mended RTL](runs/layout_a818_xcvr4.png)
 
