@@ -220,11 +220,10 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
   frame's SEQ_ID capture), 92 and 105 (the time-out's derivation), 95 (the deframer's busy term), 98 (a frame that runs
   past its line's words), 100 (a TX gate enable flop never reset) and 109 (a count of strobes). At three lanes the
   mutants have not been run with this bench.
-- CI in a fresh clone of commit 9246ccf with an empty HOME took 1,281 s, its jobs side by side: the four-lane bench,
-  coverage and mutants 1,281 s, the four-lane route 887 s after placement's 79 s, reset isolation 611 s, the early
-  sign-off 338 s, the three-lane bench 240 s, the layout sign-off checks 160 s, equivalence 54 s, GDS 21 s, the
-  floorplan check 7 s and the model tests 1 s. Its three-lane bench failed there, since port_rx outran the 2 ms
-  watchdog at three lanes; the run list gives it 5 ms from commit e8d10e6, at which the three-lane bench passes alone.
+- CI (`make ci` through `.ci/run`, in a fresh clone with an empty HOME) passed whole at commit d61ffd7 in 1,329 s, its
+  jobs side by side: the four-lane bench, coverage and mutants 1,329 s (mutants open, as listed), the four-lane route
+  971 s after placement's 63 s, reset isolation 723 s, the early sign-off 342 s, the three-lane bench 338 s, the layout
+  sign-off checks 215 s, equivalence 66 s, GDS 26 s, the floorplan check 7 s and the model tests 1 s.
 - The frame-cut sweep can count a cut of another frame as a cut after word 3, and the specification does not say how a
   cut frame is padded before its EOFa, so the padding is not checked. The bench's RX_FRAMES reading ahead of a lost
   container header is bounded to two frames, not exact.
