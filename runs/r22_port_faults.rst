@@ -256,6 +256,14 @@ Mutants
 over all modules and misses that of the control draw with 13 of 20 (bar 14). The draw was the same before and after
 the F1 mend. ``signoff/pending`` lists it with the survivors.
 
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty HOME: at commit 9246ccf every job passed but the three-lane bench, whose
+``test=port_rx`` ran into the 2 ms watchdog at three lanes (2.15 ms of simulated time). The run list gives port_rx a
+5 ms watchdog from commit e8d10e6, and at commit d61ffd7 CI passed whole in 1,329 s, with the four-lane mutants open
+as ``signoff/pending`` lists them.
+
 Not run, or not passed
 ----------------------
 
