@@ -227,7 +227,8 @@ round:
   FAIL slow: core_clk insertion delay 3.960 ns at u_xcvr.u_lane[1].u_lane.u_csr.g_irq_event[2].g_core.u_event_sync.u_seen_sync.stage1$_DFF_PP0_/CLK (limit 3.00)
   FAIL slow: pixel port registers within 0.635 ns of their mean arrival 2.842 ns (limit 0.30)
 
-``signoff/pending`` lists both misses under the key ``clock-report``. The route check's reader of that file had
+``signoff/pending`` lists both misses under the key ``clock-report``, and the electrical miss below under
+``a818_xcvr4:electrical``. The route check's reader of that file had
 refused a key without a colon; it now leaves such rows to the project's other scripts, and still fails on a row
 without a reason (seen on a bad file).
 

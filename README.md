@@ -192,7 +192,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists the four-lane control mutant draw (see Mutants below) and run 28's clock report. These are known and not closed:
+`signoff/pending` lists the four-lane control mutant draw (see Mutants below), run 28's electrical miss on tie nets and its clock report. These are known and not closed:
 
 - The four-lane block is not signed off with the mended RTL, and release 2.0 is not made. Run 28's layout passes the route check and fails sign-off's electrical check on tie nets, and by the flow's own figures it misses the plan's insertion delay and pixel-port spread.
   `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, the release runs of both levels and the three-lane
