@@ -270,7 +270,8 @@ Not run, or not passed
 
 - No whole sign-off of the mended RTL at either level, no record run and no release run. ``runs/signoff.csv`` still
   holds run 25's figures for the four-lane levels, so the next whole runs need ``--record``.
-- On run 28: idle power, the clock report at the fast corner, area breakdown, power by group and the hand-off views.
+- On run 28: the clock report at the fast corner, area breakdown, power by group and the hand-off views. Its idle
+  ratio is 0.112 against the limit of 0.15 (``make idle-power``: 25.42 mW idle, 226.65 mW workload, standard cells).
   The revision's sign-off and its checks. Run 28 passed ``make scan-shift`` (16 chains, 2,101 to 2,102 flops,
   33,629 in all), ``make gds-layers`` (no TopMetal2 or TopVia2 shape), ``make equivalence`` (EQUIVALENT) and
   ``make check-floorplan``.

@@ -90,9 +90,10 @@ and structure and failed electrical (11 of 19). Release 2.0 is not yet made. Run
   register-block flops behind its lane tap, at 3.70 ns.
 - On run 28 the floorplan check passes (202 spare groups, every point within 137.4 um of one), scan shift passes
   through 16 chains of 2,101 to 2,102 flops (33,629 in all), the GDS has no TopMetal2 shape, and the routed netlist
-  is proved equivalent to the RTL. On the mended RTL the reset isolation, clock gates and four-state reset checks
-  pass. Idle power, the clock report at the fast corner, the area breakdown and power by group have not been run on
-  run 28.
+  is proved equivalent to the RTL, and the idle ratio is 0.112 (limit 0.15: 25.42 mW idle against 226.65 mW of
+  workload standard-cell power, typical corner, the check's own estimate). On the mended RTL the reset isolation,
+  clock gates and four-state reset checks pass. The clock report at the fast corner, the area breakdown and power by
+  group have not been run on run 28.
 
 ![Routed layout of run 28, the four-lane base of the mended RTL](runs/layout_a818_xcvr4.png)
 
