@@ -23,6 +23,14 @@ CLOCK_SPINE_CELL := sg13g2_buf_16
 # spare cells for a later metal-only change, about 1% of the cells
 SPARE_SCRIPT := flow/spares.tcl
 
+# Tie cells hold pins within 100 um of each other, since tie nets are kept
+# from repair and run 28's longest crossed an SRAM bank.
+TIE_SPAN := 100
+
+# every scan chain begins on core_clk flops, the clock of the scan ports'
+# functional budget
+SCAN_FIRST_CLOCK := core_clk
+
 # Extraction on routed wires takes the technology LEF's via resistances, as
 # sign-off's does. The four-lane core_clk trunk is long enough for the
 # difference to hide hold misses at the fast corner (run 23).

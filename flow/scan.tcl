@@ -100,6 +100,27 @@ proc clock_source {net} {
   return $source
 }
 
+# A lockup latch reads the last flop of a domain, so that flop must not be a
+# synchronizer's first stage: swap it with an earlier flop of its domain.
+proc keep_synchronizers_off_lockups {ordered} {
+  set total [llength $ordered]
+  for {set i 0} {$i < $total - 1} {incr i} {
+    lassign [lindex $ordered $i] domain inst
+    if {$domain eq [lindex $ordered [expr {$i + 1}] 0]} continue
+    if {![regexp {stage1} [$inst getName]]} continue
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      lassign [lindex $ordered $j] other_domain other_inst
+      if {$other_domain ne $domain} break
+      if {[regexp {stage1} [$other_inst getName]]} continue
+      set swapped [lindex $ordered $j]
+      lset ordered $j [lindex $ordered $i]
+      lset ordered $i $swapped
+      break
+    }
+  }
+  return $ordered
+}
+
 # scan chain stitching by location
 # Flops are ordered by clock domain, then along rows of the placement in
 # alternating directions, and cut into chains that differ by one flop at most.
@@ -133,22 +154,18 @@ proc stitch_scan_chains {} {
   }]
   set total [llength $ordered]
 
-  # A lockup latch reads the last flop of a domain, so that flop must not be a
-  # synchronizer's first stage: swap it with an earlier flop of its domain.
-  for {set i 0} {$i < $total - 1} {incr i} {
-    lassign [lindex $ordered $i] domain inst
-    if {$domain eq [lindex $ordered [expr {$i + 1}] 0]} continue
-    if {![regexp {stage1} [$inst getName]]} continue
-    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
-      lassign [lindex $ordered $j] other_domain other_inst
-      if {$other_domain ne $domain} break
-      if {[regexp {stage1} [$other_inst getName]]} continue
-      set swapped [lindex $ordered $j]
-      lset ordered $j [lindex $ordered $i]
-      lset ordered $i $swapped
-      break
-    }
-  }
+  set ordered [keep_synchronizers_off_lockups $ordered]
+
+  # Where a configuration names SCAN_FIRST_CLOCK, every chain begins with its
+  # share of that clock's flops and goes on with its share of the others. A
+  # chain that began on another clock's flops put its scan input on a crossing
+  # bound, which counts the port delay from the tree's mean arrival: run 28's
+  # scan_in[14] had 0.18 ns left there, 3.4 mm from its first flop.
+  set first_clock $::env(SCAN_FIRST_CLOCK)
+  set leading [lmap item $ordered { expr {[lindex $item 0] eq $first_clock ? $item : [continue]} }]
+  set trailing [lmap item $ordered { expr {[lindex $item 0] ne $first_clock ? $item : [continue]} }]
+  set lead_start 0
+  set trail_start 0
 
   set lockup_master [$db findMaster sg13g2_dllrq_1]
   set tie_master [$db findMaster sg13g2_tiehi]
@@ -159,7 +176,17 @@ proc stitch_scan_chains {} {
   set lockups 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-    set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    if {$first_clock eq ""} {
+      set members [lrange $ordered $start [expr {$start + $length - 1}]]
+    } else {
+      set lead_length [expr {[llength $leading] / $chain_count + ($chain < [llength $leading] % $chain_count ? 1 : 0)}]
+      set trail_length [expr {$length - $lead_length}]
+      set members [concat [lrange $leading $lead_start [expr {$lead_start + $lead_length - 1}]] \
+        [lrange $trailing $trail_start [expr {$trail_start + $trail_length - 1}]]]
+      incr lead_start $lead_length
+      incr trail_start $trail_length
+      set members [keep_synchronizers_off_lockups $members]
+    }
     incr start $length
 
     # A synchronizer's first stage at the end of the chain swaps places with an

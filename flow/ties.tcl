@@ -7,28 +7,44 @@
 # pins see. The tree goes. The new nets are kept from later repair, which
 # would otherwise give most pins a tie cell of their own.
 
-# Splits a list of {x y term} along its longer side until no part holds more
-# than $size, keeping every part but the last a multiple of $size.
-proc tie_groups {points size} {
-  if {[llength $points] <= $size} {
+# Splits a list of {x y term name} along its longer side until no part holds
+# more than $size pins or spans more than $span. A part that spans more is cut
+# at its widest gap between pins. Any other part is cut near its middle,
+# keeping every part but the last a multiple of $size.
+proc tie_groups {points size span} {
+  set count [llength $points]
+  if {$count <= 1} {
     return [list $points]
   }
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $size && $width <= $span && $height <= $span} {
+    return [list $points]
+  }
   set index [expr {$width >= $height ? 0 : 1}]
   # sort on the long side, then the other, then the pin's name, so that the
   # groups do not depend on the order of the database
   set sorted [lsort -integer -index $index [lsort -integer -index [expr {1 - $index}] \
     [lsort -index 3 $points]]]
-  set count [llength $sorted]
-  set half [expr {$size * int(ceil($count / (2.0 * $size)))}]
-  if {$half >= $count} {
-    set half [expr {$count - $size}]
+  if {[tcl::mathfunc::max $width $height] > $span} {
+    set widest 0
+    for {set i 1} {$i < $count} {incr i} {
+      set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set half $i
+      }
+    }
+  } else {
+    set half [expr {$size * int(ceil($count / (2.0 * $size)))}]
+    if {$half >= $count} {
+      set half [expr {$count - $size}]
+    }
   }
-  concat [tie_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [tie_groups [lrange $sorted $half end] $size]
+  concat [tie_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [tie_groups [lrange $sorted $half end] $size $span]
 }
 
 # the pins below a net through buffers and inverters, each with the constant
@@ -62,6 +78,11 @@ proc regroup_ties {group_size} {
   set ties [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} ? $inst : [continue]}
   }]
+  # A tie net is kept from repair, so where a configuration sets TIE_SPAN its
+  # wire is kept short instead. Run 28 had one across a lane's SRAM bank whose
+  # byte-mask pins saw 0.968 ns of slew at the slow corner against their limit
+  # of 0.595 ns.
+  set span [expr {$::env(TIE_SPAN) > 0 ? $::env(TIE_SPAN) * [$block getDbUnitsPerMicron] : 1e12}]
   set removed_ties 0
   set removed_buffers 0
   set added 0
@@ -73,8 +94,9 @@ proc regroup_ties {group_size} {
     set ::tie_buffers {}
     set loads [tie_loads $net $level]
     if {![llength $loads]} continue
-    if {![llength $::tie_buffers] && [llength $loads] <= $group_size} continue
     set points {0 {} 1 {}}
+    set xs {}
+    set ys {}
     foreach load $loads {
       lassign $load term value
       lassign [$term getAvgXY] found x y
@@ -82,7 +104,12 @@ proc regroup_ties {group_size} {
         lassign [[$term getInst] getLocation] x y
       }
       dict lappend points $value [list $x $y $term "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      lappend xs $x
+      lappend ys $y
     }
+    set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {![llength $::tie_buffers] && [llength $loads] <= $group_size && $extent <= $span} continue
 
     # take the old tree apart
     foreach load $loads {
@@ -112,7 +139,7 @@ proc regroup_ties {group_size} {
     set number 0
     foreach value {0 1} {
       if {![llength [dict get $points $value]]} continue
-      foreach group [tie_groups [dict get $points $value] $group_size] {
+      foreach group [tie_groups [dict get $points $value] $group_size $span] {
         set name "tie_${base}_$number"
         set new [odb::dbInst_create $block [lindex $tie_masters $value] $name]
         set new_net [odb::dbNet_create $block "${name}_net"]
