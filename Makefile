@@ -91,6 +91,8 @@ ROUTED_SETUP_MARGIN ?= 0.2
 # At 0.05 ns it ended run 20 at -0.027 ns, which sign-off read as -0.021 ns.
 ROUTED_HOLD_MARGIN ?= 0.08
 ROUTE_THREADS ?= 8
+# the repair of routed loads extracts as sign-off reads the slow corner
+ROUTED_LOAD_RULES = $(BUILD_DIR)/views_rules/rcx_slow.rules
 # 1: extraction on routed wires takes the technology LEF's via resistances
 EXTRACT_LEF_VIAS ?= 0
 # bound in ns on the edge into each output port's last cell, where a configuration sets one
@@ -103,7 +105,7 @@ export CENTRE_COLUMN PLACE_DENSITY SIGNAL_LAYERS SIGNOFF_SDC_DIR SIGNOFF_SDC_HEL
 export SHIFT_SDC_FILE CLOCK_MAX_SKEW CLOCK_ALIGN_CELL CLOCK_ALIGN_ROUTING CLOCK_TRUNK_LAYERS SRAM_CLOCK_EARLY
 export HOLD_MARGIN HOLD_UNCERTAINTY SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_THREADS ROUTED_REPAIR ROUTED_TEST_REPAIR \
   ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
-export EXTRACT_LEF_VIAS PORT_DRIVER_SLEW
+export EXTRACT_LEF_VIAS PORT_DRIVER_SLEW ROUTED_LOAD_RULES
 export OUTLINE LAYOUT_SETTINGS SYNTH_PARAMETERS HIER_PREFIX MIRROR_LANES CLOCK_SPINE_SCRIPT CLOCK_SPINE_CELL SPARE_SCRIPT SPARE_DISTANCE
 
 STAMP = $(PYTHON) scripts/stamp.py
@@ -159,9 +161,9 @@ $(BUILD_DIR)/stamps/global_route: $(BUILD_DIR)/4_cts.odb FORCE
 	  $(CLOCK_TRUNK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(SRAM_HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) \
 	  $(PORT_DRIVER_SLEW)
 
-$(BUILD_DIR)/stamps/route: $(BUILD_DIR)/5_global_route.odb FORCE
+$(BUILD_DIR)/stamps/route: $(BUILD_DIR)/5_global_route.odb $(ROUTED_LOAD_RULES) FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl \
-	  flow/route.tcl flow/via_resistance.tcl $(ROUTED_REPAIR) $(ROUTED_TEST_REPAIR) --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(ROUTE_THREADS) \
+	  flow/route.tcl flow/via_resistance.tcl $(ROUTED_REPAIR) $(ROUTED_TEST_REPAIR) $(ROUTED_LOAD_RULES) --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(ROUTE_THREADS) \
 	  $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN) $(EXTRACT_LEF_VIAS)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/stamps/synth
