@@ -91,8 +91,11 @@ ROUTED_SETUP_MARGIN ?= 0.2
 # At 0.05 ns it ended run 20 at -0.027 ns, which sign-off read as -0.021 ns.
 ROUTED_HOLD_MARGIN ?= 0.08
 ROUTE_THREADS ?= 8
-# the repair of routed loads extracts as sign-off reads the slow corner
-ROUTED_LOAD_RULES = $(BUILD_DIR)/views_rules/rcx_slow.rules
+# The repair of routed loads extracts with 20% more capacitance than the kit's
+# rules, against sign-off's 12% at the slow corner, since it mends only loads
+# that it reads over their limit: with 12% it left a buf_1 of run 29 that
+# sign-off read at 303 fF against 300.
+ROUTED_LOAD_RULES = $(BUILD_DIR)/views_rules/rcx_load.rules
 # 1: extraction on routed wires takes the technology LEF's via resistances
 EXTRACT_LEF_VIAS ?= 0
 # bound in ns on the edge into each output port's last cell, where a configuration sets one
@@ -223,6 +226,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/def2gds.py
 VIEW_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_RC_SCALE_slow := 1.12
 VIEW_RC_SCALE_fast := 0.88
+VIEW_RC_SCALE_load := 1.2
 VIEW_RULES_DIR := $(BUILD_DIR)/views_rules
 VIEW_RULES := $(VIEW_RULES_DIR)/rcx_slow.rules $(VIEW_RULES_DIR)/rcx_fast.rules
 
