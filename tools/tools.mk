@@ -9,6 +9,9 @@ LAYOUT = laypnr -exit -no_init -threads $(THREADS)
 # the router's own repair on extracted parasitics, sourced by flow/route.tcl
 ROUTED_REPAIR = tools/routed_repair.tcl
 
+# the same repair once more on wires extracted above sign-off's slow corner
+ROUTED_LOAD_REPAIR = tools/routed_load_repair.tcl
+
 # the same repair for slew and load alone, for the trees behind the test inputs
 ROUTED_TEST_REPAIR = tools/routed_test_repair.tcl
 
