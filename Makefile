@@ -91,10 +91,9 @@ ROUTED_SETUP_MARGIN ?= 0.2
 # At 0.05 ns it ended run 20 at -0.027 ns, which sign-off read as -0.021 ns.
 ROUTED_HOLD_MARGIN ?= 0.08
 ROUTE_THREADS ?= 8
-# The repair of routed loads extracts with 20% more capacitance than the kit's
-# rules, against sign-off's 12% at the slow corner, since it mends only loads
-# that it reads over their limit: with 12% it left a buf_1 of run 29 that
-# sign-off read at 303 fF against 300.
+# The second repair on extracted wires reads them with 20% more capacitance than
+# the kit's rules, against sign-off's 12% at the slow corner, since it mends only
+# loads that it reads over their limit.
 ROUTED_LOAD_RULES = $(BUILD_DIR)/views_rules/rcx_load.rules
 # 1: extraction on routed wires takes the technology LEF's via resistances
 EXTRACT_LEF_VIAS ?= 0
@@ -106,7 +105,7 @@ export STDCELL_FAST_LIB SRAM_FAST_LIB TIE_GROUP_SIZE TIE_SPAN SCAN_FIRST_CLOCK
 export SDC_FILE SETUP_MARGIN UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO CHANNEL_HALO BANK_CHANNEL
 export CENTRE_COLUMN PLACE_DENSITY SIGNAL_LAYERS SIGNOFF_SDC_DIR SIGNOFF_SDC_HELPER
 export SHIFT_SDC_FILE CLOCK_MAX_SKEW CLOCK_ALIGN_CELL CLOCK_ALIGN_ROUTING CLOCK_TRUNK_LAYERS SRAM_CLOCK_EARLY
-export HOLD_MARGIN HOLD_UNCERTAINTY SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_THREADS ROUTED_REPAIR ROUTED_TEST_REPAIR \
+export HOLD_MARGIN HOLD_UNCERTAINTY SRAM_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_THREADS ROUTED_REPAIR ROUTED_LOAD_REPAIR ROUTED_TEST_REPAIR \
   ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN
 export EXTRACT_LEF_VIAS PORT_DRIVER_SLEW ROUTED_LOAD_RULES
 export OUTLINE LAYOUT_SETTINGS SYNTH_PARAMETERS HIER_PREFIX MIRROR_LANES CLOCK_SPINE_SCRIPT CLOCK_SPINE_CELL SPARE_SCRIPT SPARE_DISTANCE
@@ -166,7 +165,7 @@ $(BUILD_DIR)/stamps/global_route: $(BUILD_DIR)/4_cts.odb FORCE
 
 $(BUILD_DIR)/stamps/route: $(BUILD_DIR)/5_global_route.odb $(ROUTED_LOAD_RULES) FORCE
 	@$(STAMP) $@ --files $< $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/reports.tcl flow/timing.tcl \
-	  flow/route.tcl flow/via_resistance.tcl $(ROUTED_REPAIR) $(ROUTED_TEST_REPAIR) $(ROUTED_LOAD_RULES) --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(ROUTE_THREADS) \
+	  flow/route.tcl flow/via_resistance.tcl $(ROUTED_REPAIR) $(ROUTED_LOAD_REPAIR) $(ROUTED_TEST_REPAIR) $(ROUTED_LOAD_RULES) --values $(SIGNAL_LAYERS) $(CLOCK_TRUNK_LAYERS) $(ROUTE_THREADS) \
 	  $(SETUP_MARGIN) $(ROUTED_SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN) $(EXTRACT_LEF_VIAS)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/stamps/synth

@@ -21,12 +21,13 @@ detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -verbose 1
 
 # Repair on extracted wires, where the router offers it. Sign-off extracts the
 # slow corner with 12% more capacitance than these rules, so the repair keeps a
-# margin for that.
+# margin for that, and a second repair reads the wires with ROUTED_LOAD_RULES.
 if {$::env(ROUTED_REPAIR) ne ""} {
   read_constraints $::env(SETUP_MARGIN)
   read_shift_mode
   restore_via_resistances
   source $::env(ROUTED_REPAIR)
+  source $::env(ROUTED_LOAD_REPAIR)
 
   # The repair passes over the nets behind the constants on scan_en and
   # test_mode, whose routed slews ran up to 2.527 ns against a limit of
