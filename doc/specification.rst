@@ -371,7 +371,8 @@ crossings are bounded with clock latency ignored, and the port budgets count fro
 registers.
 
 Every flop has a reset pin, and the 5,736 flops without a reset have it tied high. The constants come from tie cells
-placed by location, one for each group of at most 8 pins, with no buffer between a tie cell and its pins. ``make clock-report`` measures both on the final layout at each
+placed by location, one for each group of at most 8 pins, with no buffer between a tie cell and its pins. Tie nets are
+kept from repair, so in the four-lane block a group also spans at most 100 um. ``make clock-report`` measures both on the final layout at each
 corner, extracted with the RC at which sign-off reads that corner.
 
 The block grid uses Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps, with its pins on
@@ -497,8 +498,11 @@ utilization in its log.
 Scan
 ~~~~
 
-The scan scheme is that of the three-lane block. The 32,700 scan flops, 202 of them spare flops, are on 16 chains of
-2,043 to 2,044 flops, with 2 lockup latches (run 24).
+The scan scheme is that of the three-lane block, except that every chain begins with its share of the core_clk flops
+and goes on with its share of the link_clk and reg_clk flops. A chain that began on another clock's flops would put its
+scan input on a crossing bound, which counts the port's budget from the core_clk tree's mean arrival, and the first flop
+of a chain can lie 3.4 mm from its pin. The 33,629 scan flops, 202 of them spare flops, are on 16 chains of 2,101 to
+2,102 flops, with 17 lockup latches (run 29).
 
 Clock trees
 ~~~~~~~~~~~
