@@ -193,7 +193,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists the four-lane control mutant draw (see Mutants below), run 28's electrical miss on tie nets and its clock report. These are known and not closed:
+`signoff/pending` lists run 28's electrical miss on tie nets and its clock report. These are known and not closed:
 
 - The four-lane block is not signed off with the mended RTL, and release 2.0 is not made. Run 28's layout passes the route check and fails sign-off's electrical check on tie nets, and by the flow's own figures it misses the plan's insertion delay and pixel-port spread.
   `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, the release runs of both levels and the three-lane
@@ -217,10 +217,8 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 - Lines already closed as bad but still being counted (one a cycle) are lost from `RX_BAD_LINES` if RX is disabled in
   those cycles (found by reading the RTL, not mended).
 - Mutants: with the mended RTL and the port tests, the draw over all modules meets its bar (survivors 3, 11, 16 and
-  26) and the control draw catches 13 of 20 against its bar of 14 (`signoff/pending`). Its survivors are 90 (the
-  frame's SEQ_ID capture), 92 and 105 (the time-out's derivation), 95 (the deframer's busy term), 98 (a frame that runs
-  past its line's words), 100 (a TX gate enable flop never reset) and 109 (a count of strobes). At three lanes the
-  mutants have not been run with this bench.
+  26) and the control draw catches 18 of 20 against its bar of 14. Its survivors are 95 (the deframer's busy term) and
+  100 (a TX gate enable flop never reset). At three lanes the mutants have not been run with this bench.
 - CI (`make ci` through `.ci/run`, in a fresh clone with an empty HOME) passed whole at commit d61ffd7 in 1,329 s, its
   jobs side by side: the four-lane bench, coverage and mutants 1,329 s (mutants open, as listed), the four-lane route
   971 s after placement's 63 s, reset isolation 723 s, the early sign-off 342 s, the three-lane bench 338 s, the layout
