@@ -34,3 +34,4 @@ run 25 (make signoff),2026-12-27,4,sign-off of run 25's GDS and ECO round (stage
 run 26,2026-12-27,4,GDS and ECO round (mended RTL; die solved from the netlist),147821,+0.120,0,+0.056,none,0,83.4,"signoff --only: slack 42 of 42, clocks 16 of 16, electrical 17 of 19 (3 scan-enable pins at 2.527 ns), then 19 of 19 with the test-input repair; die 2367.68 x 3078.02 um; insertion 3.392 ns (clock report); 3,068 hold cells; ECO 4,515 cells",r22_port_faults.rst
 run 27,2026-12-27,4,GDS and ECO round (fixed outline),147821,+0.048,0,+0.058,none,0,84.8,"whole run stopped after 11 min: bench, coverage, equiv, crossings, slack pass; electrical 15 of 19 (tie net slew 0.383 ns at SRAM BIST pins, 304 fF); 2,567 hold cells; ECO 592 cells",r22_port_faults.rst
 run 28,2026-12-27,4,GDS and ECO round (register reset mend F1),147679,+0.202,0,+0.058,none,0,84.7,"signoff --only: slack 42 of 42, electrical 11 of 19 (tie net slew 0.968 ns at SRAM byte-mask pins, 304 fF); core_clk 2.195 to 3.749 ns and pixel ports within 0.570 ns (flow's extraction); ECO 321 cells",r22_port_faults.rst
+run 29,2026-12-28,4,"GDS and ECO round (tie cells within 100 um, chains begin on core_clk flops, second routed repair of loads)",147679,+0.389,0,+0.057,none,0,84.9,"whole runs with --record: base SIGNOFF OPEN at 5887870 (27 passed; mutants 13 of 20 with the earlier bench), setup +0.390, hold +0.053, 286.62 mW; revision SIGNOFF PASS at 3156255 (29 passed), setup +0.082 at 7.692 ns, hold +0.057, 293.43 mW; ECO 3 cells; a second whole run of the base at 3156255 was killed for memory after 30 min",r23_run29_signoff.rst
