@@ -307,9 +307,10 @@ resolved constraints of the hand-off give the budgets of run 23 against the cloc
 Four-lane scan
 ~~~~~~~~~~~~~~
 
-Scan works as in the three-lane block (section Scan). Run 25 holds 32,700 flops, 202 of them spare flops, on 16
-chains of 2,043 or 2,044 flops, from ``scan_in[i]`` to ``scan_out[i]``, with two lockup latches.
-``make DESIGN=a818_xcvr4 scan-shift`` shifted a pattern through every chain of run 25's final netlist.
+Scan works as in the three-lane block (section Scan), except that every chain begins with its share of the core_clk
+flops and then goes on to link_clk and reg_clk flops. Run 29 holds 33,629 flops, 202 of them spare flops, on 16
+chains of 2,101 or 2,102 flops, from ``scan_in[i]`` to ``scan_out[i]``, with 17 lockup latches.
+``make DESIGN=a818_xcvr4 scan-shift`` shifted a pattern through every chain of run 29's final netlist.
 
 Four-lane spare cells
 ~~~~~~~~~~~~~~~~~~~~~

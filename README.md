@@ -13,8 +13,8 @@ The block is built with `LANES = 3`, the lane count that brings the synthesized 
 core_clk at 125 MHz (8.0 ns), and the ECO revision at 130 MHz (7.692 ns), made from the base's routed database by one
 scripted ECO round. A four-lane configuration, `a818_xcvr4`, is built from the same RTL. Ten faults that tests at the
 block's ports found in the RTL of release 1.1 are mended in this checkout, so release 1.1 carries them; the four-lane
-block is laid out again from the mended RTL and is not yet signed off with it (see Four-lane configuration and Open
-items).
+block is laid out again from the mended RTL and its 130 MHz revision is signed off, while its base still lacks a
+passing whole run (see Four-lane configuration and Open items).
 
 ![Routed layout of run 21, the base of release 1.1](runs/layout.png)
 
@@ -64,38 +64,43 @@ builds it into `build/a818_xcvr4`, and `signoff/a818_xcvr4.toml` judges it. Its 
 register map are those of the three-lane block, with each per-lane bus four lanes wide and lane 3's registers at 0x800.
 The bench takes its lane count from the define `A818_LANES`, which `designs/a818_xcvr4.json` sets to 4.
 
-The four-lane block is laid out from the mended RTL (run 28, `runs/r22_port_faults.rst`). Its sign-off with the
-mended RTL is not yet run whole: sign-off's own checks run alone on run 28 passed slack (42 of 42), size, placement
-and structure and failed electrical (11 of 19). Release 2.0 is not yet made. Run 25's layouts, of the RTL of release
-1.1, were signed off at both levels with `make signoff SIGNOFF_FLAGS=--record` (record r21) and carry the ten faults.
+The four-lane block is laid out from the mended RTL in run 29 (`runs/r23_run29_signoff.rst`), and both levels were
+signed off whole with `--record`. The revision at 130 MHz gave SIGNOFF PASS at commit 3156255 (29 checks passed). The
+base at 125 MHz gave SIGNOFF OPEN at commit 5887870, with 27 checks passed and only the mutant check open, since that
+commit's bench caught 13 of the control draw's 20 mutants (bar 14); the bench of commit 3156255 catches 18 of 20 on
+the base configuration in CI, but the base's whole run with it was stopped by the kernel for lack of memory and not
+repeated, so the base has no SIGNOFF PASS yet. Release 2.0 is not yet made. Run 25's layouts, of
+the RTL of release 1.1, were signed off at both levels with `make signoff SIGNOFF_FLAGS=--record` (record r21) and
+carry the ten faults.
 
 - The mended RTL adds the line status runs, the commit cancels, the held-reset load and the time-out count: 147,679
-  synthesized cells without buffers and ties in run 28 against run 25's 142,774, and 2,768,265 um2 of standard cells
-  against 2,683,019. The die stays the fixed outline of 2346.08 x 3051.56 um, which the netlist fills to 63.9% at the
-  start against 62.0%.
-- Run 28, the base at 125 MHz, was built from an empty build folder with 8 threads in 16 min 54 s to the end of its
-  ECO round. The route check reads setup slack +0.202 ns and hold slack +0.058 ns, with no router violation, and
-  84.7% utilization after routing. Sign-off's electrical check fails on six SRAM byte-mask pins of lane 1's RX bank 0
-  that hang on one tie cell with pins far apart (0.968 ns of slew against 0.595 ns at the slow corner) and on two
-  outputs at 304 fF against 300 fF.
-- The ECO round to 130 MHz started from +0.320 ns of setup slack at 7.692 ns on its own extraction and changed 321
-  cells (0.17%), 205 of them hold buffers. The revision's sign-off has not been run.
-- core_clk insertion delay at the slow corner is 3.960 ns by the clock report on run 28 (3.749 ns by the flow's
-  extraction), over the plan's 3.0 ns (run 25: 2.792 ns). The trunk from the pin to the lane taps grew from
-  three buffer levels to five and the tree's path depth from 11-13 to 12-16, and routing adds about 0.7 ns to the
-  latest arrival after the tree stage; the cause is not yet settled (Open items).
-- The base carries 202 spare-cell groups, and the scan chains hold the spare flops, as in run 25.
-- On run 28 the clock report puts the pixel port registers up to 0.635 ns from their mean arrival at the slow corner
-  (0.570 ns by the flow's extraction), over the 0.3 ns that the tree is built to and the 0.5 ns that sign-off allows. The latest core_clk sinks are lane 1's
-  register-block flops behind its lane tap, at 3.70 ns.
-- On run 28 the floorplan check passes (202 spare groups, every point within 137.4 um of one), scan shift passes
-  through 16 chains of 2,101 to 2,102 flops (33,629 in all), the GDS has no TopMetal2 shape, and the routed netlist
-  is proved equivalent to the RTL, and the idle ratio is 0.112 (limit 0.15: 25.42 mW idle against 226.65 mW of
-  workload standard-cell power, typical corner, the check's own estimate). On the mended RTL the reset isolation,
-  clock gates and four-state reset checks pass. The clock report at the fast corner, the area breakdown and power by
-  group have not been run on run 28.
+  synthesized cells without buffers and ties against run 25's 142,774, and 2,768,265 um2 of standard cells against
+  2,683,019. The die stays the fixed outline of 2346.08 x 3051.56 um, which the netlist fills to 63.9% at the start
+  against 62.0%.
+- Run 29 took 14 min 37 s with 8 threads from placement to GDS on run 28's synthesis and floorplan, and its route
+  stage, run again with the second repair of loads, 6 min 36 s. The route check
+  reads setup slack +0.389 ns and hold slack +0.057 ns, with no router violation, and 84.9% utilization after routing.
+- Tie cells hold pins within 100 um of each other (`TIE_SPAN`), since tie nets are kept from repair and run 28's
+  longest crossed an SRAM bank; every scan chain begins on core_clk flops (`SCAN_FIRST_CLOCK`), so that no scan input
+  meets a crossing bound; and a second repair on the routed wires reads them with 20% more capacitance than the kit's
+  rules (`ROUTED_LOAD_RULES`). Run 28 had failed sign-off's electrical check on a tie net.
+- The ECO round to 130 MHz changed 3 cells (0.00%), since the base already met 7.692 ns with the ECO's margin on its
+  own extraction.
+- core_clk insertion delay at the slow corner is 3.413 ns by the clock report on run 29, over the plan's 3.0 ns (run
+  25: 2.792 ns), and the pixel port registers lie within 0.236 ns of their mean arrival (limit 0.3 ns). The tree
+  stage ends at 2.597 ns; routing adds the rest, where clock nets of the lane branches go round the SRAM banks
+  (Open items).
+- The base carries 202 spare-cell groups, and the scan chains hold the spare flops: 16 chains of 2,101 to 2,102 flops,
+  33,629 in all, with 17 lockup latches.
+- On run 29's base the project's checks pass but two: scan shift (16 chains, 33,629 flops), the four-state reset
+  check, reset isolation, clock gates, TopMetal2 (no shape), the equivalence of the routed netlist (EQUIVALENT) and the
+  idle ratio (0.109 against 0.15: 24.71 mW idle against 227.75 mW of workload standard-cell power, typical corner, the
+  check's own estimate). The clock report fails on insertion delay, as above, and the area breakdown counts 3,293
+  hold cells against its limit of 3,000 (run 25: 1,750). Power by group of the base's first sign-off run: clock trees
+  71.13 mW, registers 162.99, combinational logic 29.20, SRAMs 23.30. The project's checks on the revision were not
+  run.
 
-![Routed layout of run 28, the four-lane base of the mended RTL](runs/layout_a818_xcvr4.png)
+![Routed layout of run 29, the four-lane base of the mended RTL](runs/layout_a818_xcvr4.png)
 
 The floorplan has four mirrored lane bands, with both SRAM pairs of a band side by side at its outer edge, and the
 core_clk tree gets a tap per lane and a branch per side of each root gate before the tree builder runs
@@ -193,19 +198,26 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists run 28's electrical miss on tie nets and its clock report. These are known and not closed:
+`signoff/pending` lists run 29's clock report and hold-cell count, both the project's own checks. These are known and
+not closed:
 
-- The four-lane block is not signed off with the mended RTL, and release 2.0 is not made. Run 28's layout passes the route check and fails sign-off's electrical check on tie nets, and by the flow's own figures it misses the plan's insertion delay and pixel-port spread.
-  `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, the release runs of both levels and the three-lane
-  rebuild with the mended RTL are still to run; a whole four-lane sign-off needs the machine to itself (44.5 GB of 47
-  at its peak in record r21).
-- core_clk insertion delay at the slow corner is 3.960 ns by the clock report (run 28) against the plan's 3.0 ns, since the mended RTL's tree
-  builds a deeper trunk (five levels to the lane taps against three) and path depth (13 to 16 against 11 to 13).
-  Building the trunk by hand, as the plan describes, is the next step.
-- The tie-off grouping can join SRAM pins of banks far apart on one tie cell, whose net is kept from repair: run 27
-  gave 0.383 ns of slew at the fast corner on two SRAM BIST pins (limit 0.38 ns). A grouping that also cuts any group
-  over 100 um at its widest gap was tried and not kept, since the placement that it moved missed a scan-input bound
-  by 0.134 ns (`runs/r22_port_faults.rst`).
+- The four-lane base has no SIGNOFF PASS: its whole run at commit 5887870 is open on the mutant check of that
+  commit's bench, and its whole run with the bench of commit 3156255 was stopped for lack of memory 30 minutes in
+  (record r23). `signoff run signoff/a818_xcvr4.toml --record` on run 29's layout, with the machine to itself, is the
+  next step.
+- Release 2.0 is not made: the release runs (`signoff run --release`) of both four-lane levels were not run, nor were
+  the hand-off views, worst-path tables and power by group of run 29, or the project's checks on its revision (the
+  revision differs from the base by 3 cells). The three-lane block has not been laid out or signed off with the
+  mended RTL. A whole four-lane sign-off run takes 1 h 10 min to 1 h 20 min with the machine to itself and held up to
+  40.2 GB of 47 in record r23, so two cannot run side by side.
+- Run 29's base holds 3,293 hold cells (buffers named hold*) against the area breakdown's limit of 3,000, carried
+  over from release 1.1's targets (run 25: 1,750; runs 26 and 27 of the mended RTL: 3,068 and 2,567). Their cause has
+  not been read out of the paths.
+- core_clk insertion delay at the slow corner is 3.413 ns by the clock report (run 29) against the plan's 3.0 ns. The
+  tree stage ends at 2.597 ns by the flow's estimate, and routing adds the rest: on run 28 one clock net of lane 1's
+  ungated branch, with pins 717 um apart, was routed 3,633 um round the SRAM banks, which no vertical layer crosses.
+  A length bound on every clock net at global routing changed nothing. The trunk that the plan builds by hand, and
+  clock buffers kept out of the channels between SRAM banks, are not tried.
 - Departures of the mended RTL from the interface specification, each stated in the design specification: the line
   status queue loses good lines when four or more separate bad or lost runs of lines wait to be shown (bench
   `test=buffer_bad_lines`, a listed miss in no sign-off run); a disable behind a commit that the pixel input has taken
@@ -219,10 +231,14 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 - Mutants: with the mended RTL and the port tests, the draw over all modules meets its bar (survivors 3, 11, 16 and
   26) and the control draw catches 18 of 20 against its bar of 14. Its survivors are 95 (the deframer's busy term) and
   100 (a TX gate enable flop never reset). At three lanes the mutants have not been run with this bench.
-- CI (`make ci` through `.ci/run`, in a fresh clone with an empty HOME) passed whole at commit d61ffd7 in 1,329 s, its
-  jobs side by side: the four-lane bench, coverage and mutants 1,329 s (mutants open, as listed), the four-lane route
-  971 s after placement's 63 s, reset isolation 723 s, the early sign-off 342 s, the three-lane bench 338 s, the layout
-  sign-off checks 215 s, equivalence 66 s, GDS 26 s, the floorplan check 7 s and the model tests 1 s.
+- CI (`make ci` through `.ci/run`, in a fresh clone with an empty HOME) passed whole at commit 3156255 in 2,171 s,
+  beside the whole sign-off runs of record r23, so its times are longer than alone: the four-lane bench, coverage and
+  mutants 2,171 s, the four-lane route 1,226 s after placement's 143 s, reset isolation 1,101 s, the three-lane bench
+  1,074 s, the early sign-off 585 s, the layout sign-off checks 255 s, equivalence 89 s, GDS 35 s, the floorplan check
+  15 s and the model tests 1 s. Alone at commit d61ffd7 it took 1,329 s. Its route at 6 threads gave the route check
+  of run 29 at 8 threads to the picosecond.
+- The interface specification does not say in which counter a line frame that runs past its line's end is counted;
+  the RTL counts a header error, the reference model document a sequence error, and the bench accepts either.
 - The frame-cut sweep can count a cut of another frame as a cut after word 3, and the specification does not say how a
   cut frame is padded before its EOFa, so the padding is not checked. The bench's RX_FRAMES reading ahead of a lost
   container header is bounded to two frames, not exact.
