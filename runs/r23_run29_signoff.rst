@@ -233,12 +233,21 @@ SRAMs 23.30. The clock report stops at the slow corner's failure, so its fast co
 1,750 in run 25 and 3,068 and 2,567 in runs 26 and 27; their paths have not been read. Both misses stand in
 ``signoff/pending`` under the keys ``clock-report`` and ``area-breakdown``.
 
+On the revision, ``make eco-equivalence`` gave EQUIVALENT, and scan shift and the TopMetal2 check, run with the
+revision's layout in place of the base's, passed:
+
+::
+
+  SCAN_SHIFT chains 16 flops 33629 length 2101..2102 PASS
+  GDS_LAYERS a818_xcvr4 TopMetal2 0 TopVia2 0 TopMetal1 33546 PASS
+
 Not run, or not passed
 ----------------------
 
 - A whole sign-off of the base with the final bench (stopped for memory), so the base has no SIGNOFF PASS.
 - The release runs of both levels, and release 2.0.
-- The project's checks on the revision (``make eco-checks eco-equivalence eco-power-groups``), the hand-off views and
+- The rest of the project's checks on the revision (four-state reset, reset isolation, clock gates, idle power, clock
+  report, power by group), the hand-off views and
   timing models of run 29, and the worst-path tables; the integration notes still give run 25's views.
 - The clock report at the fast corner; the core_clk trunk by hand, and clock buffers kept out of the channels between
   SRAM banks.

@@ -97,8 +97,8 @@ carry the ten faults.
   idle ratio (0.109 against 0.15: 24.71 mW idle against 227.75 mW of workload standard-cell power, typical corner, the
   check's own estimate). The clock report fails on insertion delay, as above, and the area breakdown counts 3,293
   hold cells against its limit of 3,000 (run 25: 1,750). Power by group of the base's first sign-off run: clock trees
-  71.13 mW, registers 162.99, combinational logic 29.20, SRAMs 23.30. The project's checks on the revision were not
-  run.
+  71.13 mW, registers 162.99, combinational logic 29.20, SRAMs 23.30. On the revision scan shift, TopMetal2 and the
+  equivalence check (`make eco-equivalence`) pass; its other project checks were not run.
 
 ![Routed layout of run 29, the four-lane base of the mended RTL](runs/layout_a818_xcvr4.png)
 
@@ -206,8 +206,8 @@ not closed:
   (record r23). `signoff run signoff/a818_xcvr4.toml --record` on run 29's layout, with the machine to itself, is the
   next step.
 - Release 2.0 is not made: the release runs (`signoff run --release`) of both four-lane levels were not run, nor were
-  the hand-off views, worst-path tables and power by group of run 29, or the project's checks on its revision (the
-  revision differs from the base by 3 cells). The three-lane block has not been laid out or signed off with the
+  the hand-off views, worst-path tables and power by group of run 29, or the project's checks on its revision other
+  than scan shift, TopMetal2 and equivalence (the revision differs from the base by 3 cells). The three-lane block has not been laid out or signed off with the
   mended RTL. A whole four-lane sign-off run takes 1 h 10 min to 1 h 20 min with the machine to itself and held up to
   40.2 GB of 47 in record r23, so two cannot run side by side.
 - Run 29's base holds 3,293 hold cells (buffers named hold*) against the area breakdown's limit of 3,000, carried
