@@ -65,12 +65,118 @@ dict for {lane sinks} $spare_sinks {
     [llength $sinks]]
 }
 
+# one branch per strip between bank rows at each root gate
+# No vertical layer crosses an SRAM bank, so a tree net with pins in a strip
+# between two bank rows and pins outside it is routed round the banks. On
+# run 29 a lane 1 RX net with pins 850 um apart took 3,437 um of wire, and
+# routing added 0.6 ns to the latest core_clk arrival. The free core is cut
+# into rectangles at every bank edge, and the sinks of each strip, a
+# rectangle under 200 um high with banks above and below, get a branch buffer of their own at
+# its point nearest the gate. The rest of the core is open from the lane's
+# band down the margins and the centre column, and keeps the gate's own tree.
+set core [$block getCoreArea]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set banks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend banks [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set edges [list [lindex $core_box 1] [lindex $core_box 3]]
+foreach bank $banks {
+  lappend edges [lindex $bank 1] [lindex $bank 3]
+}
+set edges [lsort -real -unique $edges]
+set rectangles {}
+foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+  set cuts {}
+  foreach bank $banks {
+    lassign $bank left low right high
+    if {$low < $top && $high > $bottom} {
+      lappend cuts [list $left $right]
+    }
+  }
+  set x [lindex $core_box 0]
+  foreach cut [lsort -real -index 0 $cuts] {
+    lassign $cut left right
+    if {$left > $x} {
+      lappend rectangles [list $x $bottom $left $top]
+    }
+    set x [expr {max($x, $right)}]
+  }
+  if {$x < [lindex $core_box 2]} {
+    lappend rectangles [list $x $bottom [lindex $core_box 2] $top]
+  }
+}
+set strips {}
+set strip_height 200.0
+set index 0
+foreach rectangle $rectangles {
+  lassign $rectangle left bottom right top
+  set above 0
+  set below 0
+  foreach bank $banks {
+    lassign $bank bank_left bank_bottom bank_right bank_top
+    if {$bank_left < $right && $bank_right > $left} {
+      if {$bank_bottom == $top} { set above 1 }
+      if {$bank_top == $bottom} { set below 1 }
+    }
+  }
+  if {$above && $below && $top - $bottom < $strip_height} {
+    lappend strips $index
+  }
+  incr index
+}
+puts "clock spine: [llength $rectangles] free rectangles between [llength $banks] banks, strips $strips"
+
+proc rectangle_of {x y} {
+  set index 0
+  foreach rectangle $::rectangles {
+    lassign $rectangle left bottom right top
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+set strip_min_sinks 16
+set strip_inset 4.0
+proc strip_branches {net anchor_x anchor_y label} {
+  set groups {}
+  foreach term [clock_sinks $net] {
+    set inst [$term getInst]
+    if {[string match clock_* [$inst getName]] || [string match *_gate.u_cell [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend groups [rectangle_of [microns $x] [microns $y]] $term
+  }
+  dict for {index sinks} $groups {
+    if {$index ni $::strips || [llength $sinks] < $::strip_min_sinks} continue
+    lassign [lindex $::rectangles $index] left bottom right top
+    set x [expr {min(max($anchor_x, $left + $::strip_inset), $right - 2 * $::strip_inset)}]
+    set y [expr {min(max($anchor_y, $bottom + $::strip_inset), $top - 2 * $::strip_inset)}]
+    add_clock_buffer "clock_branch_${label}_strip$index" $net $x $y $sinks
+    puts [format "clock spine: %s, strip branch at (%.1f, %.1f) for %d sinks between %.0f and %.0f um" $label $x $y \
+      [llength $sinks] $bottom $top]
+  }
+}
+
+foreach gate $gate_cells {
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_name [string map {\\ {} .u_cell {}} [$gate getName]]
+  regexp {u_lane\[(\d+)\]\.u_lane\.u_(\w+)_core_gate} $gate_name -> lane direction
+  strip_branches [[$gate findITerm GCLK] getNet] [microns $gate_x] [expr {[microns $gate_y] - 8.0}] \
+    "lane${lane}_$direction"
+}
+
 # one branch per side of the centre column at each root gate
 foreach gate $gate_cells {
   lassign [$gate getLocation] gate_x gate_y
   set net [[$gate findITerm GCLK] getNet]
   set sides {}
   foreach term [clock_sinks $net] {
+    if {[string match clock_branch_* [[$term getInst] getName]]} continue
     lassign [[$term getInst] getLocation] x y
     dict lappend sides [expr {$x < $gate_x ? "west" : "east"}] $term
   }
