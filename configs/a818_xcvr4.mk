@@ -40,3 +40,13 @@ EXTRACT_LEF_VIAS := 1
 # slow edges into their last cells took the timing model 13 ps from the
 # netlist (run 24).
 PORT_DRIVER_SLEW := 0.4
+
+# SRAM clock pins about 1.0 ns ahead of their capture flops, each behind a
+# buffer of its own. A_DIN and A_BM hold 1.05 ns after A_CLK at the slow
+# corner, and at 0.5 ns they took 964 hold chains on run 29's placement.
+SRAM_CLOCK_EARLY := 1.0
+SRAM_CLOCK_DRIVER := sg13g2_buf_8
+
+# spare flop taps brought forward on global routes to the latest functional
+# register (run 29: lane 1 spares latest, 3.22 ns at global routing)
+SPARE_CLOCK_TRIM := 1

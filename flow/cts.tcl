@@ -118,12 +118,16 @@ proc remove_dead_clock_buffer {net} {
 # clock pin moves up its branch to the net whose arrival lies closest to the
 # designed amount before the mean arrival at its capture flops, which may sit
 # behind repair buffers. Only nets with room under the fanout limit are taken.
+# Every target is set before the first pin moves. With SRAM_CLOCK_DRIVER the
+# pin hangs on a buffer of that cell beside the net's driver, since a bank's
+# wire on a net near the root gate slowed every register behind that net by
+# up to 0.5 ns in a trial of 1.0 ns on run 29's placement.
 set early $::env(SRAM_CLOCK_EARLY)
+set sram_driver $::env(SRAM_CLOCK_DRIVER)
 set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-set moved {}
+set captures {}
 foreach inst $srams {
   set name [$inst getName]
-  set clock_term [$inst findITerm A_CLK]
   set capture_arrivals {}
   set pending {}
   foreach term [$inst getITerms] {
@@ -147,9 +151,15 @@ foreach inst $srams {
   if {![llength $capture_arrivals]} {
     error "SRAM $name has no capture flops at A_DOUT"
   }
-  set capture [expr {[tcl::mathop::+ {*}$capture_arrivals] / [llength $capture_arrivals]}]
+  lappend captures [expr {[tcl::mathop::+ {*}$capture_arrivals] / [llength $capture_arrivals]}]
+}
+set moved {}
+set sram_index 0
+foreach inst $srams capture $captures {
+  set clock_term [$inst findITerm A_CLK]
   set target [expr {$capture - $early}]
   set best ""
+  set best_driver ""
   set best_gap 1e9
   set net [$clock_term getNet]
   while {$net ne "NULL"} {
@@ -165,6 +175,7 @@ foreach inst $srams {
     set loads [expr {[llength [$net getITerms]] - 1}]
     if {$gap < $best_gap && ($net eq [$clock_term getNet] || $loads < 8)} {
       set best $net
+      set best_driver [$driver getInst]
       set best_gap $gap
     }
     set driver_inst [$driver getInst]
@@ -174,10 +185,26 @@ foreach inst $srams {
   set old [$clock_term getNet]
   if {$best ne $old} {
     $clock_term disconnect
-    $clock_term connect $best
+    if {$sram_driver ne ""} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_driver] clkbuf_sram_$sram_index]
+      set buffer_net [odb::dbNet_create $block clkbuf_sram_${sram_index}_out]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm X] connect $buffer_net
+      $clock_term connect $buffer_net
+      lassign [$best_driver getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr sram_index
+    } else {
+      $clock_term connect $best
+    }
     remove_dead_clock_buffer $old
   }
   lappend moved $inst $capture
+}
+if {$sram_index > 0} {
+  detailed_placement
 }
 
 estimate_parasitics -placement

@@ -30,6 +30,79 @@ global_route -congestion_report_file $build_dir/reports/5_global_route_congestio
 # 0.3 ns away from their extracted values, and hold repair here added 2,528
 # buffers to run 15 where the worst hold slack was +0.001 ns.
 estimate_parasitics -global_routing
+
+# spare flop trees on global routes
+# The spare flops of a band are few and far apart, so their tree's nets are
+# long and go round the banks, and the tree builder balances them on
+# placement estimates. On run 29's placement lane 1's spares came out 0.28 ns
+# after the latest functional register at global routing. The buffers of one
+# load that the tree builder put ahead of each spare tap for that balance are
+# taken out, one at a time from the tap, until the spares' latest arrival
+# lies within half a stage of the latest functional register's.
+proc register_clock_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        lappend pending [$output getNet]
+      } elseif {[[$term getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins "[$inst getName]/CLK"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc latest_arrival {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+
+if {$::env(SPARE_CLOCK_TRIM) eq "1"} {
+  set block [ord::get_db_block]
+  set functional {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match spare_* [get_full_name $cell]]} continue
+    lappend functional $pin
+  }
+  set functional_latest [latest_arrival $functional]
+  set taps [lmap inst [$block getInsts] { expr {[string match clock_tap_spare_lane* [$inst getName]] ? [$inst getName] : [continue]} }]
+  foreach name $taps {
+    set tap [$block findInst $name]
+    set spares [register_clock_pins [[$tap findITerm X] getNet]]
+    set removed 0
+    while {1} {
+      set spare_latest [latest_arrival $spares]
+      set input [[$tap findITerm A] getNet]
+      set driver ""
+      foreach term [$input getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "" || [llength [$input getITerms]] != 2 || ![string match clkbuf_* [$driver getName]]} break
+      set stage [expr {[get_property [get_pins "[$driver getName]/X"] arrival_max_rise] - \
+        [get_property [get_pins "[$driver getName]/A"] arrival_max_rise]}]
+      if {$spare_latest - $stage / 2.0 < $functional_latest} break
+      set upstream [[$driver findITerm A] getNet]
+      [$tap findITerm A] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $input
+      [$tap findITerm A] connect $upstream
+      estimate_parasitics -global_routing
+      incr removed
+    }
+    puts [format "spare clock: %s, %d buffers taken out, spares latest %.3f ns, functional latest %.3f ns" \
+      [$tap getName] $removed [latest_arrival $spares] $functional_latest]
+  }
+}
+
 free_test_inputs
 repair_design -case_ports -cap_margin 30 -slew_margin 20
 if {$::env(PORT_DRIVER_SLEW) ne ""} {
