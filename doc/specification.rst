@@ -517,6 +517,22 @@ of the column get trees of their own. The spare flops of each lane band have a b
 cells). The tree builder buffers the port's net down to the taps with buf_16 stages on Metal4 and Metal5 and balances
 all branches behind them.
 
+No vertical layer crosses an SRAM bank, so a tree net with pins in the strip between the two bank rows of a band and
+pins outside it is routed round the banks, and the placement estimates that the tree builder balances on do not see
+it. The strips are the free rectangles under 200 um high with banks above and below, and at each root gate the sinks
+of each strip, where they are 16 or more, get a buf_16 of their own at the strip's point nearest the gate, so that no
+tree below it leaves the strip. The spare flop taps get no strip branches, since on run 29's placement they put the
+spares' trees later. Instead, on global routes the buffers of one load that the tree builder put ahead of a spare tap
+to balance it are taken out, one at a time from the tap, until the spares' latest arrival lies within half a stage
+of the latest functional register's.
+
+Each SRAM clock pin moves up its branch to the net whose arrival lies about 1.0 ns before the mean arrival at the
+bank's capture flops, where the three-lane block takes 0.5 ns, and hangs there on a buf_8 of its own beside the net's
+driver. A_DIN and A_BM hold 1.05 ns after A_CLK at the slow corner, which the 0.5 ns paid for with hold buffers on
+nearly every data pin, and the buffer keeps the bank's wire off the tree net, which otherwise slowed every register
+behind that net by up to 0.5 ns. The write setup is negative and A_WEN's is at most 0.85 ns, so the inputs afford the
+earlier edge, and the read gains it.
+
 The tree is designed from a split of release 1.1's routed tree: 0.822 ns of trunk to the farthest root gate, 2,015 um
 from the pin (0.408 ns/mm), and up to 1.954 ns behind a root gate. Lane 3's gates stand 2,791 um from the pin, so with
 that gate-to-leaf delay the trunk may take 0.348 ns/mm to meet 3.0 ns. A buf_16 every 1.25 to 1.5 mm gives 0.28 ns/mm on
