@@ -136,9 +136,15 @@ module lane_csr
   rx_config_t rx_written;
   tx_config_t tx_held;
   rx_config_t rx_held;
+  logic       commit_write;
+  logic       commit_request;
   logic       commit_queued;
   logic       commit_active;
   logic       commit_launch;
+  logic       tx_dirty;
+  logic       rx_dirty;
+  logic       tx_free;
+  logic       rx_free;
   logic       tx_update_request;
   logic       rx_update_request;
   logic       tx_update_busy;
@@ -289,9 +295,11 @@ module lane_csr
   end
 
   // access completion
-  // Counter reads finish when their snapshot has arrived, every other access at once.
+  // Counter reads finish when their snapshot has arrived, a COMMIT write once its copy is made,
+  // every other access at once.
   assign counter_read = !access_write && (link_counter_hit || core_counter_hit);
-  assign access_done = (access_start && !counter_read) || core_read_complete || link_read_complete;
+  assign access_done = (access_start && !counter_read && !commit_write) || commit_launch || core_read_complete
+                       || link_read_complete;
 
   always_comb begin
     core_snapshot_word = 16'd0;
@@ -312,22 +320,48 @@ module lane_csr
     end
   end
 
+  // directions written since the last commit
+  always_ff @(posedge reg_gclk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      tx_dirty <= 1'b0;
+      rx_dirty <= 1'b0;
+    end else if (commit_launch) begin
+      tx_dirty <= 1'b0;
+      rx_dirty <= 1'b0;
+    end else if (register_write) begin
+      if (word_offset == CTRL_OFFSET) begin
+        tx_dirty <= tx_dirty || (access_wdata[0] != tx_written.enable);
+        rx_dirty <= rx_dirty || (access_wdata[1] != rx_written.enable);
+      end
+      if (word_offset >= TX_FORMAT_OFFSET && word_offset <= TX_HDR_XID_OFFSET) begin
+        tx_dirty <= 1'b1;
+      end
+      if (word_offset >= RX_FORMAT_OFFSET && word_offset <= LOCK_OFFSET_OFFSET) begin
+        rx_dirty <= 1'b1;
+      end
+    end
+  end
+
   // commit
-  // A commit copies the written registers into the held copies once no update is in
-  // flight. A second commit waits in commit_queued and takes the values of that time.
-  // While it waits, it cancels in each direction an update that no unit has begun to take.
-  assign commit_launch = commit_queued && !tx_update_busy && !rx_update_busy && !tx_cancel_busy && !rx_cancel_busy;
-  assign tx_cancel_request = commit_queued && tx_update_busy;
-  assign rx_cancel_request = commit_queued && rx_update_busy;
+  // Each direction written since the last commit is copied into its held copy. An update
+  // still in flight there is cancelled first, which the core side answers within a round
+  // trip, and the COMMIT write is acknowledged only once the copy is made, so no later write
+  // reaches it. While the core crossing is isolated, the core side reads no held copy and the
+  // forced update after the reset carries the copy, so the copy is made at once.
+  assign commit_write = register_write && word_offset == COMMIT_OFFSET;
+  assign commit_request = commit_write || commit_queued;
+  assign tx_free = !tx_dirty || (core_reg_reg_isolate ? tx_force_needed : !tx_update_busy && !tx_cancel_busy);
+  assign rx_free = !rx_dirty || (core_reg_reg_isolate ? rx_force_needed : !rx_update_busy && !rx_cancel_busy);
+  assign commit_launch = commit_request && tx_free && rx_free;
+  assign tx_cancel_request = commit_queued && tx_dirty && tx_update_busy;
+  assign rx_cancel_request = commit_queued && rx_dirty && rx_update_busy;
   assign storage_wake = commit_queued;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       commit_queued <= 1'b0;
-    end else if (register_write && word_offset == COMMIT_OFFSET) begin
-      commit_queued <= 1'b1;
-    end else if (commit_launch) begin
-      commit_queued <= 1'b0;
+    end else begin
+      commit_queued <= commit_request && !commit_launch;
     end
   end
 
@@ -345,17 +379,21 @@ module lane_csr
     if (!reg_held_rst_n) begin
       tx_held <= TX_RESET;
       rx_held <= RX_RESET;
-    end else if (commit_launch) begin
-      tx_held <= tx_written;
-      rx_held <= rx_written;
+    end else begin
+      if (commit_launch && tx_dirty) begin
+        tx_held <= tx_written;
+      end
+      if (commit_launch && rx_dirty) begin
+        rx_held <= rx_written;
+      end
     end
   end
 
   // forced updates
   // The bridge reset of either side sets force_needed, so the held configuration is
   // sent again to apply at once whenever the core domain or the registers leave reset.
-  assign tx_update_request = !tx_update_busy && (tx_force_needed || commit_launch);
-  assign rx_update_request = !rx_update_busy && (rx_force_needed || commit_launch);
+  assign tx_update_request = !tx_update_busy && (tx_force_needed || (commit_launch && tx_dirty));
+  assign rx_update_request = !rx_update_busy && (rx_force_needed || (commit_launch && rx_dirty));
 
   always_ff @(posedge reg_clk or negedge core_reg_reg_rst_n) begin
     if (!core_reg_reg_rst_n) begin
@@ -377,7 +415,7 @@ module lane_csr
 
   // configuration crossings into core_clk
   // The core domain reads the held copies only while pending is 1, and they change
-  // only while no update is in flight.
+  // only while no update is in flight or the crossing is isolated.
   toggle_handshake u_tx_update (
     .request_clk     (reg_clk),
     .request_rst_n   (core_reg_reg_rst_n),

@@ -6,6 +6,7 @@ module tx_framer (
   input  logic                 config_force,
   input  logic                 config_allowed,
   output logic                 config_loaded,
+  input  logic                 withdraw,
   input  logic                 line_valid,
   input  logic                 line_tuser,
   input  logic                 line_load,
@@ -165,7 +166,9 @@ module tx_framer (
       config_loaded <= 1'b0;
     end else begin
       config_loaded <= load_now | load_container;
-      if (load_now | load_container) begin
+      if (withdraw) begin
+        enable <= 1'b0;
+      end else if (load_now | load_container) begin
         enable <= tx_config.enable;
         format <= tx_config.format;
         pixels <= tx_config.pixels;

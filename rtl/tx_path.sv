@@ -91,6 +91,7 @@ module tx_path (
   logic        both_loaded;
   logic        update_open;
   logic        cancelled;
+  logic        withdrawn;
 
   tx_pixel_in u_pixel_in (
     .core_clk       (core_clk),
@@ -108,6 +109,7 @@ module tx_path (
     .config_force   (tx_config_force),
     .config_allowed (pixel_allowed),
     .config_loaded  (pixel_loaded),
+    .withdraw       (withdrawn),
     .enable         (pixel_enable),
     .line_push      (line_push),
     .line_tuser     (line_tuser),
@@ -201,6 +203,7 @@ module tx_path (
     .config_force     (tx_config_force),
     .config_allowed   (framer_allowed),
     .config_loaded    (framer_loaded),
+    .withdraw         (withdrawn),
     .line_valid       (info_valid),
     .line_tuser       (info[info_read][13]),
     .line_load        (info[info_read][12]),
@@ -224,11 +227,13 @@ module tx_path (
   // configuration taken once both copies are loaded
   // A unit is held off between its load and the taken pulse, and again until
   // pending has fallen, so no copy loads twice from one update.
-  // An update that neither unit has begun to load is dropped and answered as taken
-  // when the register side cancels it, and both units are held off in that cycle.
-  // A forced update is never cancelled.
-  assign update_open = !taken_wait & !pixel_seen & !pixel_loaded & !framer_seen & !framer_loaded;
-  assign cancelled = tx_config_cancel & tx_config_pending & !tx_config_force & update_open;
+  // An update that the register side cancels is answered as taken, and both units are
+  // held off in that cycle. If the pixel input has already loaded it at a frame start,
+  // both units are closed as by a disable, so the framer never sends that frame in its
+  // old configuration. A forced update is never cancelled.
+  assign update_open = !pixel_seen & !pixel_loaded & !framer_seen & !framer_loaded;
+  assign cancelled = tx_config_cancel & tx_config_pending & !tx_config_force & !taken_wait & !both_loaded;
+  assign withdrawn = cancelled & !update_open;
   assign pixel_allowed = !cancelled & !taken_wait & !pixel_seen & !pixel_loaded;
   assign framer_allowed = !cancelled & !taken_wait & !framer_seen & !framer_loaded;
   assign both_loaded = (pixel_seen | pixel_loaded) & (framer_seen | framer_loaded);

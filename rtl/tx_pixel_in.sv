@@ -14,6 +14,7 @@ module tx_pixel_in (
   input  logic                 config_force,
   input  logic                 config_allowed,
   output logic                 config_loaded,
+  input  logic                 withdraw,
   output logic                 enable,
   output logic                 line_push,
   output logic                 line_tuser,
@@ -214,7 +215,10 @@ module tx_pixel_in (
       config_loaded <= load;
       short_line <= close_line | (emit & head_last & !at_limit);
       long_line <= emit & at_limit & !head_last;
-      if (load) begin
+      if (withdraw) begin
+        enable <= 1'b0;
+        state <= WAIT_FRAME;
+      end else if (load) begin
         enable <= tx_config.enable;
         format <= tx_config.format;
         pixels <= tx_config.pixels;
