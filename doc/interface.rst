@@ -593,10 +593,12 @@ earlier one is pending replaces it in each direction that has not yet taken it, 
 register, no written value is lost. A commit that disables a direction is therefore taken there at once, whatever is
 pending. At the clock table's periods it takes effect within 300 ns of the rise of ``csr_ack`` for its ``COMMIT`` write:
 ``s_pix_tready`` is 0 in TX, and RX drops frames and holds its outputs at 0. After a commit that disables both
-directions, ``COMMIT`` reads 0 within the same time. A receiver whose source has changed its D_ID is moved to the new
-D_ID by a commit that disables RX and then a commit that enables it with the new ``RX_HDR_DID``. After a commit of new H
-or V timing the outputs are free until ``RX_LOCKED`` is 1 again. Reads of configuration registers return the written
-value.
+directions, ``COMMIT`` reads 0 within the same time. The ``csr_ack`` of a ``COMMIT`` write comes once the registers are
+copied, which waits until the core domain has taken or dropped a commit still on its way in a direction that the new one
+changes. At the clock table's periods it then comes at most 200 ns later than that of any other write. A receiver whose
+source has changed its D_ID is moved to the new D_ID by a commit that disables RX and then a commit that enables it with
+the new ``RX_HDR_DID``. After a commit of new H or V timing the outputs are free until ``RX_LOCKED`` is 1 again. Reads
+of configuration registers return the written value.
 
 .. list-table::
    :header-rows: 1
@@ -925,13 +927,13 @@ Requests that meet
    * - A configuration register is written while the lane uses it
      - nothing changes in the lane until ``COMMIT``, and then at the next frame start as above
    * - ``COMMIT`` is written while a commit is pending
-     - the later commit replaces the pending one in each direction that has not yet taken it, with the register values
-       at the later write
-   * - A commit that disables TX is written while the pixel input has taken a pending commit at an ``s_pix_tuser`` and
-       the framer has not yet reached that frame's container
-     - against the rule of section Lane configuration, the disable waits until the framer reaches that container, and
-       the pixel input takes beats until then, so the wait can last as long as the framer takes to send the containers
-       ahead of it
+     - the later commit replaces the pending one, with the register values at the later write, in each direction that
+       has not yet taken it and whose registers were written in between (for ``CTRL``, whose enable bit was changed);
+       in any other direction the pending one, which holds the same values, goes on
+   * - A commit replaces a pending one that the pixel input has taken at an ``s_pix_tuser`` while the framer has not
+       yet reached that frame's container
+     - TX is closed as by a disable, so a frame in progress ends with EOFa and the lines that wait in the line buffer
+       are dropped, and TX then takes the later commit at once
    * - A counter's snapshot is taken in the cycle of an increment
      - the increment is in the snapshot if it was counted before the snapshot cycle, otherwise in the next snapshot
    * - An event sets an ``IRQ_STATUS`` bit in the cycle of a write that clears it

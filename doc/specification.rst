@@ -237,13 +237,24 @@ one clock tree to another, and no chain ends on a synchronizer's first stage.
 Configuration commits
 ~~~~~~~~~~~~~~~~~~~~~
 
-A commit copies the written registers into the held copies and sends each direction an update through a toggle handshake
-into core_clk. A commit written while an update is still in flight waits in ``lane_csr`` and sends that direction a
-cancel through a second handshake (``u_tx_cancel``, ``u_rx_cancel``). The core side drops an update that none of its
-units has begun to load (the pixel input and the framer for TX, the deframer for RX) and answers it as taken, and it
-completes first an update that one unit has already loaded, and every forced update. The TX path keeps its per-unit load
-marks only while an update is pending, so a register reset that drops a half-taken update leaves both units free to take
-the forced update at once.
+A commit copies the written registers of a direction into its held copy and sends that direction an update through a
+toggle handshake into core_clk. ``lane_csr`` marks each direction whose registers were written since the last commit
+(``tx_dirty``, ``rx_dirty``), and a commit copies and updates only the marked ones, so a commit that changes RX alone
+leaves a TX update in flight alone. If an update is still in flight in a marked direction, the commit waits in
+``lane_csr`` and sends that direction a cancel through a second handshake (``u_tx_cancel``, ``u_rx_cancel``). The copy is
+made once the cancel is answered, and the ``COMMIT`` write is acknowledged only then, so no register written after it
+reaches the copy.
+
+The core side answers the cancel of any update that is not forced as taken, within one round trip of the handshakes. An
+update that none of its units has begun to load (the pixel input and the framer for TX, the deframer for RX) is dropped.
+A TX update that the pixel input has loaded at an ``s_pix_tuser`` while the framer has not yet reached that frame's
+container is withdrawn by closing both units as a disable does. The framer ends a frame in progress with EOFa and
+flushes the line buffer and the line information, and the lines taken under the withdrawn values are never sent. Both
+units are then disabled and take the next update at once. The deframer loads an RX update in one cycle and has no
+half-taken state. A forced update is never cancelled and loads at once. While the register side of the crossing is
+isolated by a core or register reset, the core side reads no held copy, so a commit makes its copy at once and the
+forced update after the reset carries it. The TX path keeps its per-unit load marks only while an update is pending, so
+a register reset that drops a half-taken update leaves both units free to take the forced update at once.
 
 While the register side is in reset, its held copies stand at their reset values, and the core side loads them as a
 forced update in both directions. The held reset reaches core_clk through a synchronizer (``u_held_reset_sync``), and
@@ -261,34 +272,39 @@ held low (review finding F1), and the forced update after the release applies th
      - ``COMMIT`` clear
    * - alone
      - 8.0 ns
-     - 52 to 56 ns
-     - 40 to 44 ns
-     - 120 ns
+     - 28 to 32 ns
+     - 20 to 24 ns
+     - 90 ns
    * - alone
      - 7.692 ns
-     - 49 to 55 ns
-     - 38 to 43 ns
-     - 100 ns
+     - 26 to 31 ns
+     - 18 to 23 ns
+     - 90 ns
    * - behind a commit that no unit has taken
      - 8.0 ns
-     - 132 to 136 ns
-     - 120 to 132 ns
-     - 180 to 200 ns
+     - 28 to 32 ns
+     - 20 to 24 ns
+     - 90 ns
    * - behind a commit that no unit has taken
      - 7.692 ns
-     - 127 to 134 ns
-     - 116 to 129 ns
-     - 180 to 200 ns
+     - 24 to 29 ns
+     - 16 to 21 ns
+     - 90 ns
+   * - behind a commit that the pixel input has taken
+     - 8.0 ns
+     - 48 to 52 ns before
+     - 28 to 32 ns
+     - 110 ns
+   * - behind a commit that the pixel input has taken
+     - 7.692 ns
+     - 49 to 55 ns before
+     - 24 to 29 ns
+     - 90 to 110 ns
 
-The RX outputs follow the deframer's disable by 14 core_clk cycles, and the probe saw them at 0 from at most 236 ns
-after ``csr_ack``. These figures give the interface specification's bound of 300 ns (section Lane configuration).
-
-A disable behind an update that the pixel input has loaded at an ``s_pix_tuser`` and the framer has not yet loaded waits
-until the framer reaches that frame's container, and the pixel input goes on taking beats meanwhile. This departs from
-the rule of the interface specification, section Lane configuration, that a commit that disables a direction is taken at
-once. The framer holds at most four lines of line information ahead of it besides the line it sends, so the wait lasts
-up to about five ``TX_LINE_PERIOD`` (about 2.6 ms at the largest value), and as long as a link reset stalls the framer.
-In a probe with ``TX_LINE_PERIOD`` 1,000 and frames of three lines it lasted 38.1 us.
+The ``csr_ack`` of the ``COMMIT`` write came 150 ns after ``csr_req`` rose in both cases behind a commit, against 50 ns
+alone, and the pixel input behind a half-taken commit was closed by the cancel before it. The RX outputs follow the
+deframer's disable by 14 core_clk cycles, so they are at 0 from at most 144 ns after ``csr_ack``. These figures give the
+interface specification's bounds of 300 ns and of 200 ns for the later ``csr_ack`` (section Lane configuration).
 
 Clock gating
 ~~~~~~~~~~~~
