@@ -346,8 +346,9 @@ module lane_csr
   // Each direction written since the last commit is copied into its held copy. An update
   // still in flight there is cancelled first, which the core side answers within a round
   // trip, and the COMMIT write is acknowledged only once the copy is made, so no later write
-  // reaches it. While the core crossing is isolated, the core side reads no held copy and the
-  // forced update after the reset carries the copy, so the copy is made at once.
+  // reaches it. A direction not written since keeps an update in flight, as it carries the
+  // same values. While the core crossing is isolated, the core side reads no held copy and
+  // the forced update after the reset carries the copy, so the copy is made at once.
   assign commit_write = register_write && word_offset == COMMIT_OFFSET;
   assign commit_request = commit_write || commit_queued;
   assign tx_free = !tx_dirty || (core_reg_reg_isolate ? tx_force_needed : !tx_update_busy && !tx_cancel_busy);
@@ -392,8 +393,8 @@ module lane_csr
   // forced updates
   // The bridge reset of either side sets force_needed, so the held configuration is
   // sent again to apply at once whenever the core domain or the registers leave reset.
-  assign tx_update_request = !tx_update_busy && (tx_force_needed || (commit_launch && tx_dirty));
-  assign rx_update_request = !rx_update_busy && (rx_force_needed || (commit_launch && rx_dirty));
+  assign tx_update_request = !tx_update_busy && (tx_force_needed || commit_launch);
+  assign rx_update_request = !rx_update_busy && (rx_force_needed || commit_launch);
 
   always_ff @(posedge reg_clk or negedge core_reg_reg_rst_n) begin
     if (!core_reg_reg_rst_n) begin
