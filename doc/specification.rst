@@ -239,11 +239,12 @@ Configuration commits
 
 A commit copies the written registers of a direction into its held copy and sends that direction an update through a
 toggle handshake into core_clk. ``lane_csr`` marks each direction whose registers were written since the last commit
-(``tx_dirty``, ``rx_dirty``), and a commit copies and updates only the marked ones, so a commit that changes RX alone
-leaves a TX update in flight alone. If an update is still in flight in a marked direction, the commit waits in
-``lane_csr`` and sends that direction a cancel through a second handshake (``u_tx_cancel``, ``u_rx_cancel``). The copy is
-made once the cancel is answered, and the ``COMMIT`` write is acknowledged only then, so no register written after it
-reaches the copy.
+(``tx_dirty``, ``rx_dirty``). A direction that is not marked holds the same values as an update of it still in flight,
+so that update goes on and no new one is sent. A commit that changes RX alone therefore leaves a TX update in flight
+alone, and TX is sent the same values again only when it has none in flight. If an update is still in flight in a marked
+direction, the commit waits in ``lane_csr`` and sends that direction a cancel through a second handshake
+(``u_tx_cancel``, ``u_rx_cancel``). The copy is made once the cancel is answered, and the ``COMMIT`` write is
+acknowledged only then, so no register written after it reaches the copy.
 
 The core side answers the cancel of any update that is not forced as taken, within one round trip of the handshakes. An
 update that none of its units has begun to load (the pixel input and the framer for TX, the deframer for RX) is dropped.
