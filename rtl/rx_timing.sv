@@ -365,8 +365,8 @@ module rx_timing
 
   // Loop update at a container arrival, spread over several cycles because it
   // runs once a frame. The raster place that a set gives follows the strobes
-  // from the arrival on, except the two in the compare and wrap cycles, so a
-  // set lands at most two beats behind and the loop takes up the rest.
+  // from the arrival on, except those in the compare, wrap and set cycles, so
+  // a set lands at most three beats behind and the loop takes up the rest.
   always_comb begin
     if (integrator_sum > 33'sh0_7FFF_FFFF) begin
       integrator_next = 32'sh7FFF_FFFF;
