@@ -31,11 +31,11 @@ module rx_deframer
   output logic        status_valid,
   output logic [11:0] status_first_line,
   output logic [11:0] status_last_line,
-  output logic        status_good,
   output logic [10:0] status_base,
   output logic [10:0] status_end,
   output logic        status_landed,
   output logic [10:0] status_line_end,
+  output logic [11:0] status_closed,
   output logic [10:0] status_clear_end,
   input  logic        status_step,
   input  logic        status_pop,
@@ -49,13 +49,28 @@ module rx_deframer
   output logic        busy
 );
 
+  localparam int STATUS_ENTRIES = 8;
+  localparam int INDEX_BITS = $clog2(STATUS_ENTRIES);
+
   typedef struct packed {
     logic [11:0] first_line;
     logic [11:0] last_line;
-    logic        good;
-    logic [10:0] base;
     logic [10:0] end_ptr;
-  } line_status_t;
+  } good_run_t;
+
+  typedef struct packed {
+    logic        words;
+    logic [11:0] line;
+    logic        good;
+    logic [10:0] end_ptr;
+    logic [11:0] closed;
+  } line_close_t;
+
+  typedef struct packed {
+    logic [11:0] line;
+    logic        good;
+    logic [10:0] end_ptr;
+  } line_end_t;
 
   // active configuration
   logic        active_enable;
@@ -144,24 +159,29 @@ module rx_deframer
   logic        decide_commit;
   logic        decide_overflow;
   logic        close_current;
+  logic [11:0] expect_next;
+  logic [11:0] frame_next;
   logic        second_valid;
-  line_status_t second_status;
+  line_end_t   second_status;
   logic [12:0] bad_count;
 
   // status queue
-  line_status_t queue [8];
-  line_status_t queue_written [8];
-  logic [3:0]  queue_count;
-  logic [2:0]  queue_last;
+  good_run_t   queue [STATUS_ENTRIES];
+  good_run_t   queue_written [STATUS_ENTRIES];
+  logic [INDEX_BITS:0] queue_count;
+  logic [INDEX_BITS-1:0] queue_last;
+  logic        queue_full;
   logic        queue_pop;
   logic        push;
-  line_status_t push_status;
-  logic        tail_good;
-  logic [11:0] tail_last_line;
-  logic [10:0] tail_end;
+  line_close_t push_status;
+  logic        push_words;
   logic        extend;
   logic        store;
+  logic        absorb;
   logic        status_lost;
+  logic [11:0] queue_closed;
+  logic [10:0] head_base;
+  logic [10:0] landed_line;
   logic [10:0] landed_distance;
 
   assign fifo_ready = 1'b1;
@@ -417,6 +437,8 @@ module rx_deframer
   // so the time-out is ignored in that cycle.
   assign close_current = (check_container & decide_good) | decide_leave
                          | (timeout & in_container & !check_valid & !container_arrival);
+  assign expect_next = expect_line + 12'd1;
+  assign frame_next = frame_line[11:0] + 12'd1;
   assign bad_line = bad_count != '0;
 
   // lines closed as bad, counted one a cycle
@@ -481,7 +503,8 @@ module rx_deframer
       second_valid <= 1'b0;
       if (second_valid) begin
         push <= 1'b1;
-        push_status <= second_status;
+        push_status <= '{1'b1, second_status.line, second_status.good, second_status.end_ptr,
+                         second_status.line + 12'd1};
       end
       bad_count <= bad_count - {12'd0, bad_line} + bad_add;
 
@@ -489,7 +512,7 @@ module rx_deframer
       if (close_current) begin
         if (in_container & (expect_words != '0)) begin
           push <= 1'b1;
-          push_status <= '{expect_line, expect_line, 1'b0, line_base, next_base};
+          push_status <= '{1'b1, expect_line, 1'b0, next_base, expect_next};
         end
         line_base <= next_base;
         expect_words <= '0;
@@ -505,9 +528,9 @@ module rx_deframer
       // a line frame lost or refused: earlier lines and its own close as bad
       if (decide_overflow) begin
         push <= 1'b1;
-        push_status <= '{expect_line, frame_line[11:0], 1'b0, line_base, next_base};
+        push_status <= '{expect_words != '0, expect_line, 1'b0, next_base, frame_next};
         line_base <= next_base;
-        expect_line <= frame_line[11:0] + 12'd1;
+        expect_line <= frame_next;
         expect_words <= '0;
         line_bad <= 1'b0;
       end
@@ -516,20 +539,19 @@ module rx_deframer
         commit_ptr <= plan_start + check_end_words[10:0] - word_offset[10:0];
         if (frame_ahead) begin
           push <= 1'b1;
-          push_status <= '{expect_line, frame_line[11:0] - 12'd1, 1'b0, line_base, next_base};
+          push_status <= '{expect_words != '0, expect_line, 1'b0, next_base, frame_line[11:0]};
         end
         if (check_complete) begin
           second_valid <= frame_ahead;
           if (frame_ahead) begin
-            second_status <= '{frame_line[11:0], frame_line[11:0], word_offset == '0, next_base,
-                               next_base + line_words[10:0]};
+            second_status <= '{frame_line[11:0], word_offset == '0, next_base + line_words[10:0]};
           end else begin
             push <= 1'b1;
-            push_status <= '{frame_line[11:0], frame_line[11:0], !line_bad & (word_offset == expect_words),
-                             line_base, line_base + line_words[10:0]};
+            push_status <= '{1'b1, frame_line[11:0], !line_bad & (word_offset == expect_words),
+                             line_base + line_words[10:0], frame_next};
           end
           line_base <= (frame_ahead ? next_base : line_base) + line_words[10:0];
-          expect_line <= frame_line[11:0] + 12'd1;
+          expect_line <= frame_next;
           expect_words <= '0;
           line_bad <= 1'b0;
         end else begin
@@ -543,19 +565,21 @@ module rx_deframer
   end
 
   // status queue to the reader, its head in entry 0
-  // A status that continues the last entry (same kind, next line, next word)
-  // extends it in place, so a run of good lines takes one entry. The head is
-  // never extended, because the reader may take it in the same cycle. A good
-  // status that finds all eight entries taken is lost and counted as an
-  // overflow, and a bad one is dropped.
-  assign queue_last = queue_count[2:0] - 3'd1;
-  assign tail_good = queue[queue_last].good;
-  assign tail_last_line = queue[queue_last].last_line;
-  assign tail_end = queue[queue_last].end_ptr;
-  assign extend = push & (queue_count >= 4'd2) & (tail_good == push_status.good)
-                  & (tail_last_line + 12'd1 == push_status.first_line) & (tail_end == push_status.base);
-  assign store = push & !extend & (queue_count != 4'd8);
-  assign status_lost = push & !extend & (queue_count == 4'd8) & push_status.good & !status_clear;
+  // Only runs of good lines take entries. A line that holds no words is a gap
+  // in the line numbers, closed below queue_closed, and a bad line's words are
+  // given to the run before it, which frees them when it is passed or shown.
+  // The next good line of the tail's run extends it in place. The head is never
+  // extended, because the reader may take it in the same cycle. A good line
+  // that finds every entry taken is lost and counted as an overflow, and its
+  // words go to the tail as well.
+  assign queue_last = queue_count[INDEX_BITS-1:0] - 1'b1;
+  assign queue_full = queue_count == (INDEX_BITS + 1)'(STATUS_ENTRIES);
+  assign push_words = push & push_status.words;
+  assign extend = push_words & push_status.good & (queue_count >= 2)
+                  & (queue[queue_last].last_line + 12'd1 == push_status.line);
+  assign store = push_words & push_status.good & !extend & !queue_full;
+  assign absorb = push_words & (!push_status.good | (!extend & queue_full));
+  assign status_lost = absorb & push_status.good & !status_clear;
   assign queue_pop = status_pop & status_valid;
 
   // a good container header ends the lines of earlier ones, which are no longer shown
@@ -568,22 +592,22 @@ module rx_deframer
   end
 
   // The entries move down one place when the reader takes the head, so the
-  // reader sees registers and not a selection among eight entries. A step
-  // takes the first line of a run at the head, which then starts a line later
-  // and W words on.
+  // reader sees registers and not a selection among the entries. A step takes
+  // the first line of the head's run.
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < STATUS_ENTRIES; i++) begin
       queue_written[i] = queue[i];
       if (status_step & (i == 0)) begin
         queue_written[i].first_line = queue[i].first_line + 12'd1;
-        queue_written[i].base = status_line_end;
       end
-      if (extend & (queue_last == 3'(i))) begin
-        queue_written[i].last_line = push_status.last_line;
+      if ((extend | absorb) & (queue_count != '0) & (queue_last == INDEX_BITS'(i))) begin
         queue_written[i].end_ptr = push_status.end_ptr;
       end
-      if (store & (queue_count[2:0] == 3'(i))) begin
-        queue_written[i] = push_status;
+      if (extend & (queue_last == INDEX_BITS'(i))) begin
+        queue_written[i].last_line = push_status.line;
+      end
+      if (store & (queue_count == (INDEX_BITS + 1)'(i))) begin
+        queue_written[i] = '{push_status.line, push_status.line, push_status.end_ptr};
       end
     end
   end
@@ -591,31 +615,64 @@ module rx_deframer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < STATUS_ENTRIES; i++) begin
         queue[i] <= '0;
       end
     end else if (!active_enable | status_clear) begin
       queue_count <= '0;
     end else begin
-      for (int i = 0; i < 7; i++) begin
+      for (int i = 0; i < STATUS_ENTRIES - 1; i++) begin
         queue[i] <= queue_pop ? queue_written[i + 1] : queue_written[i];
       end
-      queue[7] <= queue_written[7];
-      queue_count <= queue_count + {3'd0, store} - {3'd0, queue_pop};
+      queue[STATUS_ENTRIES - 1] <= queue_written[STATUS_ENTRIES - 1];
+      queue_count <= queue_count + store - queue_pop;
     end
   end
 
-  // The last line of a good entry may still be on its way to the banks, so the
-  // reader takes it only once the entry's words have landed.
-  assign landed_distance = landed_ptr - queue[0].end_ptr;
+  // The head's line starts where the run before it ended, and moves on by W
+  // words at each step. Words given to an empty queue move the start of the
+  // next run.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_closed <= '0;
+      head_base <= '0;
+    end else if (!active_enable | status_clear) begin
+      queue_closed <= '0;
+      head_base <= line_base;
+    end else begin
+      if (push) begin
+        queue_closed <= push_status.closed;
+      end
+      if (queue_pop) begin
+        head_base <= queue_written[0].end_ptr;
+      end else if ((queue_count == '0) & absorb) begin
+        head_base <= push_status.end_ptr;
+      end else if (status_step) begin
+        head_base <= status_line_end;
+      end
+    end
+  end
+
+  // The head's line may still be on its way to the banks, so the reader takes
+  // it only once its words have landed. The landed pointer is taken a cycle
+  // late, W words back, so that the check is one subtraction of registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landed_line <= '0;
+    end else begin
+      landed_line <= landed_ptr - line_words[10:0];
+    end
+  end
+
+  assign landed_distance = landed_line - head_base;
   assign status_valid = queue_count != '0;
   assign status_landed = landed_distance < 11'd1024;
   assign status_first_line = queue[0].first_line;
   assign status_last_line = queue[0].last_line;
-  assign status_good = queue[0].good;
-  assign status_base = queue[0].base;
+  assign status_base = head_base;
   assign status_end = queue[0].end_ptr;
-  assign status_line_end = queue[0].base + line_words[10:0];
+  assign status_line_end = head_base + line_words[10:0];
+  assign status_closed = queue_closed;
   assign status_clear_end = line_base;
 
   assign flush = !active_enable;

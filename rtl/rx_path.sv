@@ -74,11 +74,11 @@ module rx_path
   logic        status_valid;
   logic [11:0] status_first_line;
   logic [11:0] status_last_line;
-  logic        status_good;
   logic [10:0] status_base;
   logic [10:0] status_end;
   logic        status_landed;
   logic [10:0] status_line_end;
+  logic [11:0] status_closed;
   logic        status_step;
   logic [10:0] status_clear_end;
   logic        status_pop;
@@ -93,6 +93,7 @@ module rx_path
   logic        line_last;
   logic        line_start;
   logic [11:0] line_number;
+  logic        line_follows;
   logic        timeout;
 
   // beats and events
@@ -109,6 +110,7 @@ module rx_path
   logic        deframer_busy;
   logic        unpacker_busy;
   logic        timing_busy;
+  logic        raster_settling;
   logic        output_busy;
 
   rx_aligner u_aligner (
@@ -184,11 +186,11 @@ module rx_path
     .status_valid      (status_valid),
     .status_first_line (status_first_line),
     .status_last_line  (status_last_line),
-    .status_good       (status_good),
     .status_base       (status_base),
     .status_end        (status_end),
     .status_landed     (status_landed),
     .status_line_end   (status_line_end),
+    .status_closed     (status_closed),
     .status_clear_end  (status_clear_end),
     .status_step       (status_step),
     .status_pop        (status_pop),
@@ -230,16 +232,18 @@ module rx_path
     .active            (active),
     .line_start        (line_start),
     .line_number       (line_number),
+    .line_follows      (line_follows),
+    .raster_settling   (raster_settling),
     .status_clear      (status_clear),
     .status_clear_end  (status_clear_end),
     .status_valid      (status_valid),
     .status_first_line (status_first_line),
     .status_last_line  (status_last_line),
-    .status_good       (status_good),
     .status_base       (status_base),
     .status_end        (status_end),
     .status_landed     (status_landed),
     .status_line_end   (status_line_end),
+    .status_closed     (status_closed),
     .status_step       (status_step),
     .status_pop        (status_pop),
     .read_valid        (read_valid),
@@ -267,9 +271,11 @@ module rx_path
     .line_last         (line_last),
     .line_start        (line_start),
     .line_number       (line_number),
+    .line_follows      (line_follows),
     .running           (running),
     .timeout           (timeout),
     .locked            (rx_locked),
+    .settling          (raster_settling),
     .busy              (timing_busy)
   );
 

@@ -16,9 +16,11 @@ module rx_timing
   output logic        line_last,
   output logic        line_start,
   output logic [11:0] line_number,
+  output logic        line_follows,
   output logic        running,
   output logic        timeout,
   output logic        locked,
+  output logic        settling,
   output logic        busy
 );
 
@@ -104,6 +106,7 @@ module rx_timing
   logic        in_window;
   logic        set_pending;
   logic        raster_set;
+  logic        set_landing;
   logic signed [32:0] integrator_sum;
   logic signed [31:0] integrator_next;
   logic signed [31:0] integrator;
@@ -321,6 +324,8 @@ module rx_timing
   end
 
   // outputs for the new raster place, one cycle after the strobe
+  // The line number and whether another active line follows in the frame are
+  // taken in every cycle, so that they follow a set before the next strobe.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flags_due <= 1'b0;
@@ -332,9 +337,12 @@ module rx_timing
       line_last <= 1'b0;
       line_start <= 1'b0;
       line_number <= '0;
+      line_follows <= 1'b0;
     end else begin
       flags_due <= strobe & live & !raster_set;
       beat <= flags_due & live;
+      line_number <= v - v_active_start;
+      line_follows <= (v >= v_active_start) & ({1'b0, v} + 13'd1 < {1'b0, v_active_end});
       if (flags_due) begin
         active <= (h >= h_active_start) & (h < h_active_end) & (v >= v_active_start) & (v < v_active_end);
         hsync <= h < h_sync;
@@ -342,7 +350,6 @@ module rx_timing
         frame_first <= (h == h_active_start) & (v == v_active_start);
         line_last <= (h == h_active_last) & (v >= v_active_start) & (v < v_active_end);
         line_start <= (h == '0) & (v >= v_active_start) & (v < v_active_end);
-        line_number <= v - v_active_start;
       end
     end
   end
@@ -353,6 +360,17 @@ module rx_timing
   // the loop sets the raster several cycles after the arrival, and the tree
   // has to run until then
   assign busy = container_arrival | (loop_state != LOOP_IDLE);
+
+  // until the raster can no longer be set and the line number has followed a set
+  assign settling = container_arrival | ((loop_state != LOOP_IDLE) & (loop_state <= LOOP_INTEGRATE)) | set_landing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_landing <= 1'b0;
+    end else begin
+      set_landing <= raster_set;
+    end
+  end
 
   // lock status leaves through a synchronizer, so it comes from one flop
   always_ff @(posedge clk or negedge rst_n) begin

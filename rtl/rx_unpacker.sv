@@ -13,17 +13,19 @@ module rx_unpacker
   input  logic        active,
   input  logic        line_start,
   input  logic [11:0] line_number,
+  input  logic        line_follows,
+  input  logic        raster_settling,
 
   input  logic        status_clear,
   input  logic [10:0] status_clear_end,
   input  logic        status_valid,
   input  logic [11:0] status_first_line,
   input  logic [11:0] status_last_line,
-  input  logic        status_good,
   input  logic [10:0] status_base,
   input  logic [10:0] status_end,
   input  logic        status_landed,
   input  logic [10:0] status_line_end,
+  input  logic [11:0] status_closed,
   output logic        status_step,
   output logic        status_pop,
 
@@ -39,7 +41,7 @@ module rx_unpacker
   output logic        busy
 );
 
-  // resolve delay ahead of the read stage, covers four passed entries or lines and the decision
+  // resolve delay ahead of the read stage, covers four passed gaps or lines and the decision
   localparam int RESOLVE_DELAY = 6;
 
   logic [1:0]  format;
@@ -47,9 +49,11 @@ module rx_unpacker
   logic [11:0] image_lines;
   logic [3:0]  beat_bytes;
 
-  // head of the status queue
+  // head of the statuses
+  logic [11:0] floor_line;
+  logic [11:0] gap_end;
+  logic        in_gap;
   logic        head_at_last;
-  logic [11:0] head_high;
   logic        head_ready;
   logic [10:0] unit_end;
 
@@ -58,9 +62,17 @@ module rx_unpacker
   logic        in_image;
   logic        resolving;
   logic        resolve_step;
+  logic        early;
+  logic        walk_open;
   logic        walking;
+  logic [11:0] reach_line;
+  logic        gap_reached;
+  logic        gap_covered;
+  logic        run_below;
+  logic        run_at;
   logic        passed;
   logic        taken;
+  logic        run_used;
   logic        drained;
   logic [11:0] target_line;
   logic        slot_valid;
@@ -118,27 +130,64 @@ module rx_unpacker
     endcase
   end
 
-  // head entry, which a step through a run of good lines moves on by one line
+  // The head is a gap of closed lines without words, from the floor (the
+  // lowest line not yet taken or dropped) to the first line of the head entry,
+  // or to the closed count while the queue is empty, and otherwise the head
+  // entry, a run of good lines that a step moves on by one line.
+  assign gap_end = status_valid ? status_first_line : status_closed;
+  assign in_gap = floor_line < gap_end;
   assign head_at_last = status_first_line == status_last_line;
-  assign head_high = status_good ? status_first_line : status_last_line;
-  assign head_ready = status_valid & (!status_good | !head_at_last | status_landed);
-  assign unit_end = (status_good & !head_at_last) ? status_line_end : status_end;
+  assign head_ready = in_gap | (status_valid & status_landed);
+  assign unit_end = in_gap ? status_base : (head_at_last ? status_end : status_line_end);
 
   // Each active line below RX_LINES is resolved at its start. Between line
-  // starts, lines whose slot has passed are dropped one a cycle, so that a
-  // resolve rarely meets more than the line it looks for. Lines at or above
-  // RX_LINES have no status and are neither resolved nor counted.
+  // starts, lines whose slot has passed are dropped, a gap or a line a cycle,
+  // so that a resolve rarely meets more than the line it looks for. Lines at or
+  // above RX_LINES have no status and are neither resolved nor counted.
+  // After a container header the drop runs on early up to the current line,
+  // if the next line start is the next active line of the same frame, since
+  // that start drops them. Their words are freed only from that start, and the
+  // drop waits for the timing loop, which may set the raster.
   assign line_begin = beat & line_start;
   assign in_image = line_number < image_lines;
   assign resolve_step = running & resolving & !line_begin & !stage_start & !status_clear;
-  assign walking = running & !resolving & !line_begin & slot_valid & !status_clear;
-  assign passed = head_ready & ((resolve_step & (head_high < target_line))
-                                | (walking & (head_high <= target_line)));
-  assign taken = head_ready & resolve_step & (head_high >= target_line) & (status_first_line <= target_line);
-  assign drained = !running & status_valid & (!status_good | status_landed) & !status_clear;
-  assign status_step = (passed | taken) & status_good & !head_at_last;
-  assign status_pop = drained | ((passed | taken) & (status_good ? head_at_last
-                                                    : (passed | (status_last_line == target_line))));
+  assign walk_open = early ? (line_follows & !raster_settling) : slot_valid;
+  assign walking = running & !resolving & !line_begin & walk_open & !status_clear;
+  assign reach_line = early ? line_number : target_line;
+  assign gap_reached = floor_line <= reach_line;
+  assign gap_covered = gap_end <= reach_line;
+  assign run_below = status_first_line < reach_line;
+  assign run_at = status_first_line == reach_line;
+  assign passed = head_ready & (in_gap ? ((resolve_step & gap_covered) | (walking & gap_reached))
+                                       : ((resolve_step & run_below) | (walking & (run_below | run_at))));
+  assign taken = head_ready & resolve_step & (in_gap ? (gap_reached & !gap_covered) : run_at);
+  assign run_used = (passed | taken) & !in_gap;
+  assign drained = !running & status_valid & status_landed & !status_clear;
+  assign status_step = run_used & !head_at_last;
+  assign status_pop = drained | (run_used & head_at_last);
+
+  // lines below the floor have been taken or dropped
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_line <= '0;
+      early <= 1'b0;
+    end else if (flush) begin
+      floor_line <= '0;
+      early <= 1'b0;
+    end else if (status_clear) begin
+      floor_line <= '0;
+      early <= !line_begin;
+    end else begin
+      if (line_begin) begin
+        early <= 1'b0;
+      end
+      if (run_used) begin
+        floor_line <= status_first_line + 12'd1;
+      end else if (passed | taken) begin
+        floor_line <= gap_covered ? gap_end : reach_line + 12'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,10 +245,10 @@ module rx_unpacker
           taken_end <= unit_end;
         end else begin
           resolving <= 1'b0;
-          next_show <= taken & status_good;
+          next_show <= taken & !in_gap;
           next_base <= status_base;
           if (taken) begin
-            free_to <= status_good ? status_base : status_end;
+            free_to <= status_base;
             taken_end <= unit_end;
           end else begin
             underflow <= 1'b1;
@@ -207,7 +256,7 @@ module rx_unpacker
         end
       end else if (passed) begin
         taken_end <= unit_end;
-        if (!next_show & !showing) begin
+        if (!next_show & !showing & !early) begin
           free_to <= unit_end;
         end
       end
