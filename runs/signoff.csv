@@ -17,43 +17,43 @@ a818_xcvr,setup_slack_ns,0.062344
 a818_xcvr,synth_cells,115005
 a818_xcvr,timed_endpoints,137542
 a818_xcvr,wire_length_um,7.80202e+06
-a818_xcvr4,bench_idle_from_ns,21126
-a818_xcvr4,bench_idle_to_ns,37120
+a818_xcvr4,bench_idle_from_ns,20166
+a818_xcvr4,bench_idle_to_ns,36160
 a818_xcvr4,bench_lane_mpixel_s,137.37
-a818_xcvr4,bench_power_from_ns,132960
-a818_xcvr4,bench_power_to_ns,162592
-a818_xcvr4,cell_area_um2,3.57682e+06
+a818_xcvr4,bench_power_from_ns,130560
+a818_xcvr4,bench_power_to_ns,160192
+a818_xcvr4,cell_area_um2,3.54554e+06
 a818_xcvr4,core_area_um2,7.04141e+06
 a818_xcvr4,die_area_um2,7.1592e+06
 a818_xcvr4,excepted_endpoints,6346
 a818_xcvr4,exceptions,8
-a818_xcvr4,hold_slack_ns,0.053334
+a818_xcvr4,hold_slack_ns,0.061039
 a818_xcvr4,max_delays_ns,7.5
 a818_xcvr4,period_ns,8
-a818_xcvr4,power_mw,286.619
-a818_xcvr4,setup_slack_ns,0.389556
-a818_xcvr4,synth_cells,158610
-a818_xcvr4,timed_endpoints,189052
-a818_xcvr4,wire_length_um,1.1469e+07
-a818_xcvr4_eco,bench_idle_from_ns,21126
-a818_xcvr4_eco,bench_idle_to_ns,37120
+a818_xcvr4,power_mw,281.468
+a818_xcvr4,setup_slack_ns,0.937328
+a818_xcvr4,synth_cells,158488
+a818_xcvr4,timed_endpoints,187180
+a818_xcvr4,wire_length_um,1.08799e+07
+a818_xcvr4_eco,bench_idle_from_ns,20166
+a818_xcvr4_eco,bench_idle_to_ns,36160
 a818_xcvr4_eco,bench_lane_mpixel_s,137.37
-a818_xcvr4_eco,bench_power_from_ns,132960
-a818_xcvr4_eco,bench_power_to_ns,162592
-a818_xcvr4_eco,cell_area_um2,3.57685e+06
+a818_xcvr4_eco,bench_power_from_ns,130560
+a818_xcvr4_eco,bench_power_to_ns,160192
+a818_xcvr4_eco,cell_area_um2,3.54671e+06
 a818_xcvr4_eco,core_area_um2,7.04141e+06
 a818_xcvr4_eco,die_area_um2,7.1592e+06
-a818_xcvr4_eco,eco_change_share,1.56378e-05
+a818_xcvr4_eco,eco_change_share,0.000912637
 a818_xcvr4_eco,excepted_endpoints,6346
 a818_xcvr4_eco,exceptions,8
-a818_xcvr4_eco,hold_slack_ns,0.057201
+a818_xcvr4_eco,hold_slack_ns,0.061236
 a818_xcvr4_eco,max_delays_ns,7.5
 a818_xcvr4_eco,period_ns,7.692
-a818_xcvr4_eco,power_mw,293.427
-a818_xcvr4_eco,setup_slack_ns,0.081557
-a818_xcvr4_eco,synth_cells,158610
-a818_xcvr4_eco,timed_endpoints,189052
-a818_xcvr4_eco,wire_length_um,1.1469e+07
+a818_xcvr4_eco,power_mw,288.148
+a818_xcvr4_eco,setup_slack_ns,0.629401
+a818_xcvr4_eco,synth_cells,158488
+a818_xcvr4_eco,timed_endpoints,187180
+a818_xcvr4_eco,wire_length_um,1.08815e+07
 a818_xcvr_eco,bench_idle_from_ns,17286
 a818_xcvr_eco,bench_idle_to_ns,33280
 a818_xcvr_eco,bench_lane_mpixel_s,137.37
