@@ -171,6 +171,15 @@ foreach gate $gate_cells {
 }
 
 # one branch per side of the centre column at each root gate
+# The tree builder roots each branch's tree at the centre of its sinks, so a
+# side whose sinks reach far north and south of the gate gets a tree that
+# runs from the gate to that centre and back out to both ends. On run 30 the
+# deepest side trees, 1,000 to 1,700 sinks over 1,000 to 1,200 um of height,
+# took 1.0 to 1.2 ns from the branch buffer to their latest register, and the
+# routed insertion delay was 3.149 ns. A side whose sinks span more than
+# branch_split_span (500 um) in height is therefore split at its median height into
+# a south and a north branch, each with its own buffer at the gate.
+set branch_split_span 500.0
 foreach gate $gate_cells {
   lassign [$gate getLocation] gate_x gate_y
   set net [[$gate findITerm GCLK] getNet]
@@ -185,9 +194,23 @@ foreach gate $gate_cells {
   regexp {u_lane\[(\d+)\]\.u_lane\.u_(\w+)_core_gate} $gate_name -> lane direction
   dict for {side sinks} $sides {
     set offset [expr {$side eq "west" ? -12.0 : 12.0}]
-    add_clock_buffer "clock_branch_lane${lane}_${direction}_$side" $net [expr {[microns $gate_x] + $offset}] \
-      [expr {[microns $gate_y] - 8.0}] $sinks
-    puts [format "clock spine: lane %d %s gate, %s branch for %d sinks" $lane $direction $side [llength $sinks]]
+    set rows [lsort -real -index 1 [lmap term $sinks { list $term [microns [lindex [[$term getInst] getLocation] 1]] }]]
+    set span [expr {[lindex $rows end 1] - [lindex $rows 0 1]}]
+    if {$span > $::branch_split_span} {
+      set half [expr {[llength $rows] / 2}]
+      set parts [list s [lmap row [lrange $rows 0 [expr {$half - 1}]] { lindex $row 0 }] \
+        n [lmap row [lrange $rows $half end] { lindex $row 0 }]]
+    } else {
+      set parts [list "" $sinks]
+    }
+    foreach {part part_sinks} $parts {
+      set suffix [expr {$part eq "" ? "" : "_$part"}]
+      set dy [expr {$part eq "n" ? 8.0 : -8.0}]
+      add_clock_buffer "clock_branch_lane${lane}_${direction}_$side$suffix" $net [expr {[microns $gate_x] + $offset}] \
+        [expr {[microns $gate_y] + $dy}] $part_sinks
+      puts [format "clock spine: lane %d %s gate, %s%s branch for %d sinks over %.0f um" $lane $direction $side $suffix \
+        [llength $part_sinks] $span]
+    }
   }
 }
 
