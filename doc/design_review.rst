@@ -239,5 +239,6 @@ mends. Bench runs are named by their plusargs in design.json.
        that line (line 10 of a 20-line mono 8 container at ``LOCK_OFFSET`` 1105) shows zero pixels in 6 of 8 frames
        and counts in ``RX_UNDERFLOWS``, although it closed 952 ns before its output started.
      - minor
-     - None yet. The design specification lists it as a departure from the interface specification.
-     - probe only; no bench run
+     - After a header inside the active area the unpacker drops the new container's lines up to the current line as
+       they close, once the timing loop can no longer set the raster, and frees their words from the next line start.
+     - bench ``test=port_rx`` (a header 40 beats into active line 8 of 20-line YCbCr containers)

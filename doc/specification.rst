@@ -122,36 +122,47 @@ however many arrive.
 Line statuses
 ~~~~~~~~~~~~~
 
-The deframer passes line statuses to the unpacker through a queue of eight entries of 47 bits: first line (12 bits),
-last line (12), good (1), base (11) and end (11). An entry describes consecutive lines of one kind, good or bad, by its
-first and last line, the word where its first line begins and the word after its last one. A status of the same kind
-whose line follows the last entry's and starts at that entry's end extends the entry in place, so a run of good lines
-takes one entry, and a new entry is taken only where a good run meets a bad or missing line. The head is never extended,
-because the unpacker may take it in the same cycle. The entries move down one place when the head is taken, so the
-unpacker decides from registers. The unpacker takes a run one line at a time, and each step moves the head's first line
-on by one and its base by W words. The last line of a good entry is taken only once its words have landed in the banks.
+The deframer passes line statuses to the unpacker through a queue of eight entries of 35 bits, each a run of good lines:
+first line (12 bits), last line (12) and end (11), the word after the run's words. Lines follow each other around the
+buffer, so a run begins where the one before it ends, and the deframer holds the word where the head's first line
+begins. A line that holds no words, because none of its frames was committed, takes no entry and is a gap in the line
+numbers. A bad line that holds words takes no entry either. Its words are added to the end of the last entry, or move
+the start of the next run while the queue is empty, and they are freed when that entry is passed or shown, which is no
+later than the bad line's own output line. Beside the queue the deframer gives the count of closed lines of the
+container, so that a line below it that is in no entry is known to be closed without words.
 
-Each active line below ``RX_LINES`` is resolved at its start, six cycles ahead of its read, and between line starts the
-unpacker drops, one a cycle, every line whose output line in the current frame has started. A resolve that is still
-undecided at the read shows the line as zero pixels and counts an underflow. Active lines at or above ``RX_LINES`` are
-not resolved. A good container header empties the queue in the next cycle and moves the release pointer to the word
-after the last one that the earlier container wrote, and a line still being shown then ends in zero pixels. While a
-time-out has stopped the raster, the unpacker takes each status as it arrives and frees its words, and RX disable
-flushes the queue and the buffer.
+A good line that follows the last entry's last line extends that entry in place, so a run of good lines takes one entry,
+and a new entry is taken only where a bad or missing line ends a run. The head is never extended, because the unpacker
+may take it in the same cycle. The entries move down one place when the head is taken, so the unpacker decides from
+registers. The unpacker takes a run one line at a time, and each step moves the head's first line on by one and its
+start by W words. The head's line is taken only once its words have landed in the banks.
 
-The queue fills only when four or more separate bad, lost or refused runs of lines wait to be shown. A good status that
-then finds no entry is lost and counted in ``RX_OVERFLOWS``, a bad one is dropped, and either line shows zero pixels and
-counts in ``RX_UNDERFLOWS``. This departs from the rule of the interface specification, section Line buffer, that
-every line that fits in the 1,024 words is kept. The bench's ``test=buffer_bad_lines``, which no sign-off run lists,
-shows it with 16 lines of 48 words whose lines 1, 3, 5, 7 and 9 are lost to CRC errors: good lines 8 and 10 to 15 show
-zero pixels, and ``RX_OVERFLOWS`` reads 7.
+The unpacker keeps a floor, the lowest line of the container that it has neither taken nor dropped. The lines from the
+floor up to the head's first line, or up to the closed count while the queue is empty, form a gap, which the unpacker
+takes or drops in one cycle and which shows zero pixels without an underflow. Each active line below ``RX_LINES`` is
+resolved at its start, six cycles ahead of its read, and between line starts the unpacker drops, a gap or a line a
+cycle, every line whose output line in the current frame has started. A line below the floor, a line not yet closed and
+a resolve still undecided at the read show zero pixels and count an underflow. Active lines at or above ``RX_LINES`` are
+not resolved. While a time-out has stopped the raster, the unpacker takes each run as it arrives and frees its words,
+and RX disable flushes the queue and the buffer.
 
-A good container header clears the drop of passed lines along with the queue, so the first active line start after a
-header that arrives inside the active area walks the new container's statuses one entry or line a cycle within the
-six cycles of its resolve. Where more than four of the container's lines have closed by then, that line shows zero
-pixels and counts in ``RX_UNDERFLOWS``, although it has arrived. This departs from the interface specification,
-section Timing regeneration, and is review finding F2. A probe showed it with 20 lines of mono 8 at 16 pixels and
-``LOCK_OFFSET`` 1105, in 6 of 8 frames; no bench run covers it.
+A good container header empties the queue in the next cycle and moves the release pointer to the word after the last one
+that the earlier container wrote, and a line still being shown then ends in zero pixels. When the header arrives in an
+active line that another active line of the frame follows, the start of that next line drops every line of the new
+container up to the current one. The unpacker therefore drops those lines as they close, and frees their words only from
+that start. It begins once the timing loop can no longer set the raster and the line number has followed a set, which is
+8 core_clk cycles after the arrival, or 32 when the header takes a commit and the frame size is derived again. The
+timing generator gives the line number and whether another active line follows in every cycle for this. At the link word
+rate at most two lines of the new container close in 32 cycles, so the first resolve after the header is decided in time
+however many lines have closed.
+
+The queue fills only when eight runs of good lines, each parted from the next by a bad or missing line, wait to be
+shown. A good line that then finds no entry is lost and counted in ``RX_OVERFLOWS``, its words go to the last entry, and
+it shows zero pixels. This departs from the rule of the interface specification, section Line buffer, that every line
+that fits in the 1,024 words is kept. Since only the head's run can take two entries, a loss needs at least 16 lines in
+the container, and eight entries of at least W words beside the new line fit the 1,024 words only for W of at most 127.
+With ``RX_LINES`` at most 15, or with lines of 128 words or more, every line that fits the buffer is kept. A container
+of 16 mono 8 lines of 113 words whose even lines 2 to 14 are lost, all waiting at once, loses line 15.
 
 Container time-out
 ~~~~~~~~~~~~~~~~~~
@@ -530,7 +541,11 @@ lanes, and each TX gate's tree east to the framer and back west to the pixel inp
 therefore placed before the tree is built (``flow/clock_spine.tcl``). Each lane has a buf_16 tap in the centre column
 at the height of its root gates, which takes that lane's share of the port net, its two root gates and the ungated
 registers of the lane. Each root gate drives one buf_16 for each side of the centre column, so the sinks west and east
-of the column get trees of their own. The spare flops of each lane band have a buf_16 tap of their own (section Spare
+of the column get trees of their own. A side whose sinks span more than 500 um in height is split at its median height
+into a south and a north branch, each with its own buf_16 at the gate, since the tree builder's tree for the whole side
+ran from the gate out to the centre of its sinks and back to both ends: on run 30 such side trees took 1.0 to 1.2 ns
+from their buffer to their latest register, and run 31, with the split, reads 2.964 ns of insertion delay where run 30
+read 3.149 ns. The spare flops of each lane band have a buf_16 tap of their own (section Spare
 cells). The tree builder buffers the port's net down to the taps with buf_16 stages on Metal4 and Metal5 and balances
 all branches behind them.
 
