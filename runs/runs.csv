@@ -35,3 +35,6 @@ run 26,2026-12-27,4,GDS and ECO round (mended RTL; die solved from the netlist),
 run 27,2026-12-27,4,GDS and ECO round (fixed outline),147821,+0.048,0,+0.058,none,0,84.8,"whole run stopped after 11 min: bench, coverage, equiv, crossings, slack pass; electrical 15 of 19 (tie net slew 0.383 ns at SRAM BIST pins, 304 fF); 2,567 hold cells; ECO 592 cells",r22_port_faults.rst
 run 28,2026-12-27,4,GDS and ECO round (register reset mend F1),147679,+0.202,0,+0.058,none,0,84.7,"signoff --only: slack 42 of 42, electrical 11 of 19 (tie net slew 0.968 ns at SRAM byte-mask pins, 304 fF); core_clk 2.195 to 3.749 ns and pixel ports within 0.570 ns (flow's extraction); ECO 321 cells",r22_port_faults.rst
 run 29,2026-12-28,4,"GDS and ECO round (tie cells within 100 um, chains begin on core_clk flops, second routed repair of loads)",147679,+0.389,0,+0.057,none,0,84.9,"whole runs with --record: base SIGNOFF OPEN at 5887870 (27 passed; mutants 13 of 20 with the earlier bench), setup +0.390, hold +0.053, 286.62 mW; revision SIGNOFF PASS at 3156255 (29 passed), setup +0.082 at 7.692 ns, hold +0.057, 293.43 mW; ECO 3 cells; a second whole run of the base at 3156255 was killed for memory after 30 min",r23_run29_signoff.rst
+run 30,2026-12-28,4,"GDS and ECO round (RTL of every port mend; strip branches, buffered early SRAM clocks, spare trim)",147822,+0.936,0,+0.073,none,0,84.5,"whole runs with --record: base SIGNOFF PASS at 2ae4d54 (29 passed), setup +0.937, hold +0.061, 281.47 mW; revision SIGNOFF PASS at e9cf0ae (30 passed), setup +0.629 at 7.692 ns, hold +0.061, 288.15 mW; ECO 175 cells; clock report 3.149 ns (limit 3.0, fail); 1,831 hold cells",r24_run31_signoff.rst
+three-lane build 31,2026-12-28,3,"detailed routing, route check failed (shift hold -0.013 ns at the fast corner)",110934,+0.205,0,+0.033,none,0,83.9,not signed off,r24_run31_signoff.rst
+run 31,2026-12-28,4,"GDS and ECO round (run 30's placement; side branches over 500 um split)",147822,+0.735,0,+0.085,none,0,85.2,"whole runs with --record at 0e295fe: base SIGNOFF PASS (29 passed), setup +0.736, hold +0.085, 287.02 mW; revision ended by the kernel for lack of memory after 30 min (17 checks passed, no verdict); ECO 0 cells; clock report 2.964 ns (pass); 5,949 hold cells (limit 3,000, fail)",r24_run31_signoff.rst
