@@ -178,9 +178,11 @@ Four-lane block
 instance name in its netlist, SPEF and resolved constraints starts with ``u_xcvr.``. ``make DESIGN=a818_xcvr4`` builds
 it into ``build/a818_xcvr4``, and ``signoff/a818_xcvr4.toml`` judges it. Its clocks, modes, port names, port budgets,
 resets and register map are those of the three-lane block, with every per-lane bus four lanes wide (interface
-specification, section Ports). Each figure of this section names its run. Those of scan, spare cells and views are
-from run 25, the others from run 23, the block's first full pass. Neither is signed off yet, and the figures will be
-replaced by those of the run that closes the block. The figures are the base's at core_clk 8.0 ns unless they name
+specification, section Ports). Each figure of this section names its run. Those of IR drop, power, clocks, scan and
+views are from run 31, the layout of the mended RTL, whose base is signed off whole (its revision's whole run ended without a
+verdict, record r24); those of the
+outline, pins and spare cells are from runs 23 and 25, which run 31 keeps (the outline and pin order are fixed at
+freeze, and the spare cells were not counted again). The figures are the base's at core_clk 8.0 ns unless they name
 the 130 MHz revision ``a818_xcvr4_eco``.
 
 Four-lane outline and pins
@@ -253,25 +255,25 @@ as the VDD and VSS pins, and nothing on TopMetal2. The top level feeds it as it 
 TopMetal2 straps across the TopMetal1 straps, one strap of each net every 100 um with the nets interleaved. Over the
 larger outline that gives 1,426 VDD and 1,410 VSS feed points (``signoff/a818_xcvr4.power.toml``).
 
-.. list-table:: Static IR drop at sign-off, run 23
+.. list-table:: Static IR drop at sign-off, run 31
    :header-rows: 1
 
    * - rail
      - drop
      - limit
    * - VDD
-     - 0.202% (2.42 mV)
+     - 0.078% (0.93 mV)
      - 2.5%
    * - VSS
-     - 0.050% (0.60 mV)
+     - 0.106% (1.27 mV)
      - 2.5%
 
-The workload power of run 23 is 274.48 mW at the typical corner.
+The workload power of run 31 is 287.02 mW at the typical corner.
 
 Four-lane clocks
 ~~~~~~~~~~~~~~~~
 
-.. list-table:: Clock latency, run 23
+.. list-table:: Clock latency, run 31
    :header-rows: 1
 
    * - clock
@@ -280,21 +282,22 @@ Four-lane clocks
      - latency at the fast corner (minimum RC)
    * - ``core_clk``
      - 8.0 ns
-     - mean 2.515 ns, insertion delay 2.885 ns
-     - mean 1.163 ns, insertion delay 1.323 ns
+     - mean 2.618 ns, insertion delay 2.964 ns
+     - mean 1.198 ns, insertion delay 1.377 ns
    * - ``link_clk``
      - 9.411 ns, from the SerDes, asynchronous to the others
-     - mean 2.520 ns
-     - mean 1.124 ns
+     - mean 2.721 ns
+     - mean 1.303 ns
    * - ``reg_clk``
      - 20.0 ns, asynchronous to the others
-     - mean 2.664 ns
-     - mean 1.153 ns
+     - mean 2.767 ns
+     - mean 1.226 ns
 
 The means and insertion delays are defined as for the three-lane block (section Clocks). The means come from the
-resolved constraints of run 23's views and the insertion delays from ``make DESIGN=a818_xcvr4 clock-report`` on run 23.
-The pixel-port registers of run 23 lie within 0.151 ns (slow) and 0.093 ns (fast) of their mean. The core_clk tree
-gets a tap in each lane and a branch on each side of each root gate before the tree builder runs, and the link_clk and
+resolved constraints of run 31's views and the insertion delays from ``make DESIGN=a818_xcvr4 clock-report`` on run 31's
+layout. The pixel-port registers of run 31 lie within 0.165 ns (slow) and 0.123 ns (fast) of their mean. The core_clk
+tree gets a tap in each lane, a branch on each side of each root gate (two where the side's sinks span more than
+500 um in height) and a branch for each strip between bank rows before the tree builder runs, and the link_clk and
 reg_clk trees are delayed at their roots to core_clk's arrival, as in the three-lane block. Every tree is built inside
 the block.
 
@@ -302,15 +305,15 @@ Four-lane port budgets and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets and the reset rules are those of sections Port budgets and Resets, from the same constraints. The
-resolved constraints of the hand-off give the budgets of run 23 against the clock at the port at each corner.
+resolved constraints of the hand-off give the budgets of run 31 against the clock at the port at each corner.
 
 Four-lane scan
 ~~~~~~~~~~~~~~
 
 Scan works as in the three-lane block (section Scan), except that every chain begins with its share of the core_clk
-flops and then goes on to link_clk and reg_clk flops. Run 29 holds 33,629 flops, 202 of them spare flops, on 16
-chains of 2,101 or 2,102 flops, from ``scan_in[i]`` to ``scan_out[i]``, with 17 lockup latches.
-``make DESIGN=a818_xcvr4 scan-shift`` shifted a pattern through every chain of run 29's final netlist.
+flops and then goes on to link_clk and reg_clk flops. Run 31 holds 33,317 flops, 202 of them spare flops, on 16
+chains of 2,082 or 2,083 flops, from ``scan_in[i]`` to ``scan_out[i]``, with one lockup latch on each chain.
+``make DESIGN=a818_xcvr4 scan-shift`` shifted a pattern through every chain of run 31's final netlist.
 
 Four-lane spare cells
 ~~~~~~~~~~~~~~~~~~~~~
@@ -349,51 +352,51 @@ Four-lane views
 macro, the Liberty cell, the GDS top cell and the netlist module are all named ``a818_xcvr4``, and the Liberty
 libraries ``a818_xcvr4_slow`` and ``a818_xcvr4_fast``.
 
-.. list-table:: Manifest of the base's views, run 25
+.. list-table:: Manifest of the base's views, run 31 (written by ``scripts/manifest.py``)
    :header-rows: 1
 
    * - file
      - bytes
      - SHA-256, first 16 digits
    * - ``a818_xcvr4.def``
-     - 230,339,250
-     - 30295afa93437613
+     - 232,674,423
+     - 6fc413f5b5285aaf
    * - ``a818_xcvr4.func.fast.sdc``
-     - 203,773
-     - 9888578da3ffba4b
+     - 203,793
+     - 071212f150145687
    * - ``a818_xcvr4.func.slow.sdc``
-     - 203,763
-     - 0ed6c1e531fb0dd4
+     - 203,776
+     - 3dc6a2d3a159fc0d
    * - ``a818_xcvr4.gds``
-     - 241,236,188
-     - 5350e8bbfa6a27fa
+     - 244,449,742
+     - 1af2d6e8f343e21c
    * - ``a818_xcvr4.lef``
-     - 1,160,176
-     - fab1c3b67e6d7129
+     - 1,095,971
+     - dbdfe62852dc2ede
    * - ``a818_xcvr4.pins.csv``
-     - 45,698
-     - 4059631ddc807814
+     - 45,820
+     - 215be2843a777387
    * - ``a818_xcvr4.shift.fast.sdc``
-     - 203,946
-     - a45edad707591811
+     - 203,941
+     - f9e5dec76e5150ff
    * - ``a818_xcvr4.shift.slow.sdc``
      - 203,950
-     - e7eca875647f0155
+     - 47f8dd8a2827924c
    * - ``a818_xcvr4.v``
-     - 35,849,799
-     - dd9d4615b9dd53ce
+     - 37,110,849
+     - 8f0d5972f6e397d3
    * - ``a818_xcvr4_fast.lib``
-     - 2,825,602
-     - dca6d9f20ebbfacc
+     - 2,834,067
+     - f37555dfbb1a524e
    * - ``a818_xcvr4_fast.spef``
-     - 228,938,540
-     - dbff21b8d7a75e33
+     - 229,322,754
+     - de2ad157ea873042
    * - ``a818_xcvr4_slow.lib``
-     - 2,804,930
-     - 8dc684aaa3190521
+     - 2,822,864
+     - 29f00c7cc2de472f
    * - ``a818_xcvr4_slow.spef``
-     - 228,792,750
-     - f0dc46092e1a1c31
+     - 229,182,531
+     - 167596199bf91676
 
 The timing models are checked against the netlist as in section Views, on 414 outputs. ``scan_out`` is constant in
 the functional mode and not timed. On run 23 the slow model's latest arrival at ``csr_rdata[30]`` lay 12 ps after the
@@ -402,7 +405,7 @@ those whose last cell saw an edge of 0.8 to 1.5 ns at its input, from a small bu
 up to half the die. Since run 25 the flow resizes the buffers and inverters that drive such an edge over 0.4 ns to
 size 8 at global route (``flow/port_drivers.tcl``), and both revisions' models are within tolerance.
 
-.. list-table:: Timing models against the netlist, model minus netlist, run 25
+.. list-table:: Timing models against the netlist, model minus netlist, run 31
    :header-rows: 1
 
    * - model, arrival
@@ -414,12 +417,12 @@ size 8 at global route (``flow/port_drivers.tcl``), and both revisions' models a
      - 0 to +8 ps (``s_pix_tready[2]``)
      - pass
    * - ``a818_xcvr4_slow.lib``, earliest
-     - -2 to +2 ps
-     - -2 to +2 ps
+     - -5 to +2 ps (``csr_ack``)
+     - -5 to +2 ps (``csr_ack``)
      - pass
    * - ``a818_xcvr4_fast.lib``, latest
-     - 0 to +3 ps
-     - 0 to +3 ps
+     - -2 to +3 ps
+     - -2 to +3 ps
      - pass
    * - ``a818_xcvr4_fast.lib``, earliest
      - -2 to +1 ps
@@ -471,7 +474,7 @@ Differences from the three-lane block
 
    * - figure
      - ``a818_xcvr``, release 1.1
-     - ``a818_xcvr4``, run 23
+     - ``a818_xcvr4``, run 31
    * - outline
      - 2033.60 x 2643.32 um
      - 2346.08 x 3051.56 um
@@ -486,22 +489,25 @@ Differences from the three-lane block
      - under ``u_xcvr.``
    * - flops on the 16 chains
      - 24,418, 1,526 or 1,527 a chain
-     - 32,498, 2,031 or 2,032 a chain
+     - 33,317, 2,082 or 2,083 a chain
    * - core_clk insertion delay, slow and fast
      - 2.851 and 1.364 ns
-     - 2.885 and 1.323 ns
+     - 2.964 and 1.377 ns
    * - core_clk mean latency, slow and fast
      - 2.391 and 1.070 ns
-     - 2.515 and 1.163 ns
+     - 2.618 and 1.198 ns
    * - static IR drop, VDD
      - 0.098%
-     - 0.202%
+     - 0.078%
    * - workload power, typical corner
      - 201.73 mW
-     - 274.48 mW
+     - 287.02 mW
    * - timing models against the netlist
      - within 10 ps on 319 outputs
-     - 414 outputs, slow latest 12 ps on ``csr_rdata[30]`` (fail)
+     - within 8 ps on 414 outputs
+   * - RTL
+     - release 1.1's, with the port faults
+     - with the port faults mended
    * - revisions
      - base and 130 MHz revision, signed off
-     - base only, not signed off
+     - base signed off whole; the 130 MHz revision's whole run ended without a verdict (record r24)

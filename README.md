@@ -11,10 +11,9 @@ the housekeeping clock configures the lanes and reads their status.
 The block is built with `LANES = 3`, the lane count that brings the synthesized size nearest the planned 110,000 cells
 (see Size below). It is delivered in two revisions with one outline, pin order, clock tree and power grid: the base,
 core_clk at 125 MHz (8.0 ns), and the ECO revision at 130 MHz (7.692 ns), made from the base's routed database by one
-scripted ECO round. A four-lane configuration, `a818_xcvr4`, is built from the same RTL. Ten faults that tests at the
-block's ports found in the RTL of release 1.1 are mended in this checkout, so release 1.1 carries them; the four-lane
-block is laid out again from the mended RTL and its 130 MHz revision is signed off, while its base still lacks a
-passing whole run (see Four-lane configuration and Open items).
+scripted ECO round. A four-lane configuration, `a818_xcvr4`, is built from the same RTL. Thirteen faults that tests at
+the block's ports found in the RTL of release 1.1 are mended in this checkout, so release 1.1 carries them; the
+four-lane block is laid out again from the mended RTL in run 31 (see Four-lane configuration and Open items).
 
 ![Routed layout of run 21, the base of release 1.1](runs/layout.png)
 
@@ -35,16 +34,20 @@ standard-cell area from 2,611,615 um2 to 2,550,237 um2 (`runs/r14_hold_ties_rele
 
 Release 1.0 was built from commit c4d07ed. A checkout of that commit and `make signoff` rebuild it and its sign-off.
 
-Release 1.1 carries the ten port faults that this checkout mends (`runs/r22_port_faults.rst`): the CRC word is sent
-high byte first, EOFa is sent as FC's EOFdt, a commit that waits for a frame start keeps a lane from being disabled,
-the container time-out counts frame wraps, line statuses of ended containers hold their words, the receiver keeps at
-most four lines that have not begun to show, `rst_reg_n` during a half-taken TX commit leaves the pixel input open,
-a first container after the raster stopped is taken a frame late, every line is framed as 0xFFFF after 65,535 lines
-without `s_pix_tuser`, and active lines at or above `RX_LINES` count as underflows. The three-lane block has not been
-laid out or signed off with the mended RTL. Its release views, `make release-compare` (release 1.1's SHA-256) and
-`make mutant-equivalence` (survivors of release 1.1's RTL) hold for the RTL of release 1.1 and run from a checkout of
-commit 6aff85a, the last with that RTL; from this checkout `make handoff` and `make two-blocks` build three-lane views
-of the mended RTL, which are not signed off.
+Release 1.1 carries the port faults that this checkout mends (`runs/r22_port_faults.rst`, `runs/r24_run31_signoff.rst`):
+the CRC word is sent high byte first, EOFa is sent as FC's EOFdt, a commit that waits for a frame start keeps a lane
+from being disabled, the container time-out counts frame wraps, line statuses of ended containers hold their words, the
+receiver keeps at most four lines that have not begun to show, `rst_reg_n` during a half-taken TX commit leaves the
+pixel input open, a first container after the raster stopped is taken a frame late, every line is framed as 0xFFFF after
+65,535 lines without `s_pix_tuser`, active lines at or above `RX_LINES` count as underflows, a disable behind a commit
+that the pixel input has taken waits for the framer and takes registers written after it, line statuses are lost when
+good and bad lines alternate among the lines that wait, and the first active line after a container header inside the
+active area shows zero pixels. The three-lane block has not been signed off with the mended RTL: one build of it from
+that RTL failed its route check by -0.013 ns of hold in shift mode at the fast corner (record r24), and no layout of it
+followed. Its release views, `make release-compare` (release 1.1's SHA-256) and `make mutant-equivalence` (survivors of
+release 1.1's RTL) hold for the RTL of release 1.1 and run from a checkout of commit 6aff85a, the last with that RTL;
+from this checkout `make handoff` and `make two-blocks` build three-lane views of the mended RTL, which are not signed
+off.
 
 The views of both revisions are rebuilt from a checkout by `make handoff`, which builds the layouts that it needs, or
 with everything else by `make signoff`. They go to `build/a818_xcvr/handoff` (base) and `build/a818_xcvr_eco/handoff`
@@ -64,43 +67,37 @@ builds it into `build/a818_xcvr4`, and `signoff/a818_xcvr4.toml` judges it. Its 
 register map are those of the three-lane block, with each per-lane bus four lanes wide and lane 3's registers at 0x800.
 The bench takes its lane count from the define `A818_LANES`, which `designs/a818_xcvr4.json` sets to 4.
 
-The four-lane block is laid out from the mended RTL in run 29 (`runs/r23_run29_signoff.rst`), and both levels were
-signed off whole with `--record`. The revision at 130 MHz gave SIGNOFF PASS at commit 3156255 (29 checks passed). The
-base at 125 MHz gave SIGNOFF OPEN at commit 5887870, with 27 checks passed and only the mutant check open, since that
-commit's bench caught 13 of the control draw's 20 mutants (bar 14); the bench of commit 3156255 catches 18 of 20 on
-the base configuration in CI, but the base's whole run with it was stopped by the kernel for lack of memory and not
-repeated, so the base has no SIGNOFF PASS yet. Release 2.0 is not yet made. Run 25's layouts, of
-the RTL of release 1.1, were signed off at both levels with `make signoff SIGNOFF_FLAGS=--record` (record r21) and
-carry the ten faults.
+The four-lane block is laid out from the RTL of every port mend in run 31 (`runs/r24_run31_signoff.rst`), run 30's
+placement with the deep side branches of the root gates split, and both levels were run through whole sign-off with
+`--record`, one run at a time: the base gave SIGNOFF PASS (29 checks passed) and the revision has no verdict: its whole run ended after 30 min 39 s when the kernel stopped its main process for lack of memory (47 GB of 47 in use, with nothing else running), after 17 of its checks had passed, slack 42 of 42 and frozen 5 of 5 among them. Run 30, the same RTL without the split, passed whole sign-off at both levels (base 29
+checks passed, revision 30) but missed the insertion delay limit (3.149 ns). Release 2.0 is not made.
 
-- The mended RTL adds the line status runs, the commit cancels, the held-reset load and the time-out count: 147,679
-  synthesized cells without buffers and ties against run 25's 142,774, and 2,768,265 um2 of standard cells against
-  2,683,019. The die stays the fixed outline of 2346.08 x 3051.56 um, which the netlist fills to 63.9% at the start
-  against 62.0%.
-- Run 29 took 14 min 37 s with 8 threads from placement to GDS on run 28's synthesis and floorplan, and its route
-  stage, run again with the second repair of loads, 6 min 36 s. The route check
-  reads setup slack +0.389 ns and hold slack +0.057 ns, with no router violation, and 84.9% utilization after routing.
-- Tie cells hold pins within 100 um of each other (`TIE_SPAN`), since tie nets are kept from repair and run 28's
-  longest crossed an SRAM bank; every scan chain begins on core_clk flops (`SCAN_FIRST_CLOCK`), so that no scan input
-  meets a crossing bound; and a second repair on the routed wires reads them with 20% more capacitance than the kit's
-  rules (`ROUTED_LOAD_RULES`). Run 28 had failed sign-off's electrical check on a tie net.
-- The ECO round to 130 MHz changed 3 cells (0.00%), since the base already met 7.692 ns with the ECO's margin on its
-  own extraction.
-- core_clk insertion delay at the slow corner is 3.413 ns by the clock report on run 29, over the plan's 3.0 ns (run
-  25: 2.792 ns), and the pixel port registers lie within 0.236 ns of their mean arrival (limit 0.3 ns). The tree
-  stage ends at 2.597 ns; routing adds the rest, where clock nets of the lane branches go round the SRAM banks
-  (Open items).
-- The base carries 202 spare-cell groups, and the scan chains hold the spare flops: 16 chains of 2,101 to 2,102 flops,
-  33,629 in all, with 17 lockup latches.
-- On run 29's base the project's checks pass but two: scan shift (16 chains, 33,629 flops), the four-state reset
-  check, reset isolation, clock gates, TopMetal2 (no shape), the equivalence of the routed netlist (EQUIVALENT) and the
-  idle ratio (0.109 against 0.15: 24.71 mW idle against 227.75 mW of workload standard-cell power, typical corner, the
-  check's own estimate). The clock report fails on insertion delay, as above, and the area breakdown counts 3,293
-  hold cells against its limit of 3,000 (run 25: 1,750). Power by group of the base's first sign-off run: clock trees
-  71.13 mW, registers 162.99, combinational logic 29.20, SRAMs 23.30. On the revision scan shift, TopMetal2 and the
-  equivalence check (`make eco-equivalence`) pass; its other project checks were not run.
+- The mended RTL: 147,822 synthesized cells without buffers and ties against run 25's 142,774 (release 1.1's RTL). The
+  die stays the fixed outline of 2346.08 x 3051.56 um.
+- Run 31 took 11 min 56 s with 8 threads from the tree stage to the ECO round on run 30's synthesis, floorplan and
+  placement, whose inputs had not changed in content. The route check reads setup slack +0.735 ns and hold slack
+  +0.187 ns (slow) and +0.085 ns (fast), with no router violation, and 85.2% utilization after routing.
+- The core_clk tree has a tap per lane, a branch per side of each root gate, split in two where the side's sinks span
+  more than 500 um in height, a branch per strip between bank rows, SRAM clocks 1.0 ns early on buffers of their own,
+  and spare taps brought forward on global routes where they are late. Insertion delay at the slow corner is 2.964 ns by
+  the clock report (limit 3.0 ns; run 30: 3.149 ns), 1.377 ns at the fast corner, and the pixel port registers lie
+  within 0.165 ns of their mean arrival (limit 0.3 ns).
+- The ECO round to 130 MHz changed no cell, since the base already meets 7.692 ns with the ECO's margin on its own
+  extraction.
+- On run 31's base the project's checks pass but one: scan shift (16 chains of 2,082 or 2,083 flops, 33,317 in all,
+  with 16 lockup latches), the four-state reset check, reset isolation, clock gates, TopMetal2 (no shape), the
+  equivalence of the routed netlist (EQUIVALENT), the idle ratio (0.114 against 0.15: 26.36 mW idle against 231.10 mW
+  of workload standard-cell power, typical corner, the check's own estimate) and the clock report pass; the area
+  breakdown counts 5,949 hold cells against its limit of 3,000 (run 30: 1,831). The revision's routed DEF differs from
+  the base's only in the order of the pins that 49 nets list, since its ECO round changed no cell; on it scan shift,
+  the four-state reset check, reset isolation, clock gates, TopMetal2 and the equivalence check (EQUIVALENT) pass, and
+  idle power and the clock report were not run.
+- Hand-off views of both revisions (`make handoff`) are from run 31; their timing models lie within 8 ps of the
+  netlist on 414 outputs at both corners.
+- The ECO round is the scripted round of `flow/eco.tcl` with the router's repair, which the new layouts run; no script
+  or patch of an earlier ECO round or metal change is left that they no longer need.
 
-![Routed layout of run 29, the four-lane base of the mended RTL](runs/layout_a818_xcvr4.png)
+![Routed layout of run 31, the four-lane base of the mended RTL](runs/layout_a818_xcvr4.png)
 
 The floorplan has four mirrored lane bands, with both SRAM pairs of a band side by side at its outer edge, and the
 core_clk tree gets a tap per lane and a branch per side of each root gate before the tree builder runs
@@ -143,6 +140,27 @@ at the release commit. Both revisions share the RTL, the bench and the clock tre
 | static IR drop per rail | at most 2.5% | 0.098% | 0.102% | sign-off ir |
 | LVS, DRC | clean, no waiver | 10 of 10, 3 of 3 | 10 of 10, 3 of 3 | sign-off lvs, drc |
 | timing models against the netlist | every output within 10 ps | 319 outputs, model 0 to 8 ps later (slow), within 2 ps (fast) | 319 outputs, model 0 to 9 ps later (slow), within 2 ps (fast) | `make handoff` |
+
+The four-lane block, run 31 of the mended RTL (`runs/r24_run31_signoff.rst`), from `make signoff SIGNOFF_FLAGS=--record`
+at commit 0e295fe, the project's checks of that run on the base, and the hand-off views of both revisions:
+
+| target | limit | base, 125 MHz | revision, 130 MHz | judged by |
+|---|---|---|---|---|
+| whole sign-off | SIGNOFF PASS | PASS, 29 checks | no verdict (run ended for lack of memory; 17 checks passed before) | `signoff run` |
+| lane throughput (`bench_lane_mpixel_s`) | at least 129.6 Mpixel/s | 137.37 | 137.37 (bench passed) | sign-off bench |
+| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.736 ns at 8.0 ns | met at 7.692 ns (slack 42 of 42; figure not read) | sign-off slack |
+| hold, slow and fast corners, both modes | slack at least 0 | +0.085 ns | met (slack 42 of 42) | sign-off slack |
+| hold cells (hold buffers and resizing to delay cells) | at most 3,000 | 5,949 (missed; run 30: 1,831) | same layout, not counted | `make area-breakdown` |
+| workload power (typical corner) | none set | 287.02 mW | not reached | sign-off power; `make power-groups` |
+| ECO size | at most 3% of standard cells, no flop added | not applicable | 0 cells | `make eco-changes`; sign-off goals |
+| idle standard-cell power over workload | at most 15% | 11.4% | not run | `make idle-power` |
+| core_clk insertion delay, slow corner (maximum RC) | at most 3.0 ns | 2.964 ns (fast 1.377 ns; run 30: 3.149 ns) | same layout, not run | `make clock-report` |
+| pixel-port register spread | 300 ps built (500 ps sign-off) | 165 ps slow, 123 ps fast | same layout, not run | `make clock-report` |
+| static IR drop per rail | at most 2.5% | 0.078% VDD, 0.106% VSS | not reached | sign-off ir |
+| bench, mutants | pass; 85% of 30 and 70% of 20 | 17 of 17; 26 of 30 and 18 of 20 | 17 of 17; mutants not reached | sign-off bench, mutants |
+| scan, reset, isolation, clock gates, TopMetal2 | pass | pass (16 chains of 2,082 or 2,083 flops) | pass | `make checks` |
+| equivalence of the routed netlist | proved | EQUIVALENT | EQUIVALENT | `make equivalence`, `make eco-equivalence` |
+| timing models against the netlist | every output within 10 ps | 414 outputs, within 8 ps | 414 outputs, within 8 ps | `make handoff` |
 
 ## Size
 
@@ -198,53 +216,56 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists run 29's clock report and hold-cell count, both the project's own checks. These are known and
+`signoff/pending` lists run 31's hold-cell count, a project check's limit that the layout misses. These are known and
 not closed:
 
-- The four-lane base has no SIGNOFF PASS: its whole run at commit 5887870 is open on the mutant check of that
-  commit's bench, and its whole run with the bench of commit 3156255 was stopped for lack of memory 30 minutes in
-  (record r23). `signoff run signoff/a818_xcvr4.toml --record` on run 29's layout, with the machine to itself, is the
-  next step.
-- Release 2.0 is not made: the release runs (`signoff run --release`) of both four-lane levels were not run, nor were
-  the hand-off views, worst-path tables and power by group of run 29, or the project's checks on its revision other
-  than scan shift, TopMetal2 and equivalence (the revision differs from the base by 3 cells). The three-lane block has not been laid out or signed off with the
-  mended RTL. A whole four-lane sign-off run takes 1 h 10 min to 1 h 20 min with the machine to itself and held up to
-  40.2 GB of 47 in record r23, so two cannot run side by side.
-- Run 29's base holds 3,293 hold cells (buffers named hold*) against the area breakdown's limit of 3,000, carried
-  over from release 1.1's targets (run 25: 1,750; runs 26 and 27 of the mended RTL: 3,068 and 2,567). Their cause has
-  not been read out of the paths.
-- core_clk insertion delay at the slow corner is 3.413 ns by the clock report (run 29) against the plan's 3.0 ns. The
-  tree stage ends at 2.597 ns by the flow's estimate, and routing adds the rest: on run 28 one clock net of lane 1's
-  ungated branch, with pins 717 um apart, was routed 3,633 um round the SRAM banks, which no vertical layer crosses.
-  A length bound on every clock net at global routing changed nothing. The trunk that the plan builds by hand, and
-  clock buffers kept out of the channels between SRAM banks, are not tried.
-- Departures of the mended RTL from the interface specification, each stated in the design specification: the line
-  status queue loses good lines when four or more separate bad or lost runs of lines wait to be shown (bench
-  `test=buffer_bad_lines`, a listed miss in no sign-off run); a disable behind a commit that the pixel input has taken
-  and the framer not yet waits until the framer reaches that container (up to about five `TX_LINE_PERIOD`, no bench
-  run); the first active line after a container header that arrives inside the active area can show zero pixels when
-  more than four of its lines have closed (review finding F2, probe only); the release pointer steps back for one cycle
-  at a time-out; a raster set can land up to three beats behind the arrival (a comment in `rx_timing` says two); and
-  there is no time-out while the loop's increment is clamped to 0.
+- The revision of run 31 has no sign-off verdict: its whole run, alone on the machine, took all 47 GB 28 minutes in,
+  and the kernel stopped its main process (record r24). The base's whole run peaked at 42.8 GB. A second attempt, with
+  nothing else running, is the next step; run 30's revision, with a tree that differs only in the split, passed whole
+  (30 checks).
+- Release 2.0 is not made: the release runs (`signoff run --release`) of both four-lane levels were not run. A whole
+  four-lane sign-off run takes about 1 h 13 min with the machine to itself and held up to 40.2 GB of 47 in record r23,
+  so two cannot run side by side.
+- The three-lane block is not signed off with the mended RTL, so release 1.1 carries the thirteen port faults. One
+  build from the mended RTL routed with one route check miss, -0.013 ns of hold in shift mode at the fast corner on a
+  removal check from `rst_reg_n` (record r24); it was not mended or laid out further.
+- The insertion delay of run 31 (2.964 ns) leaves 36 ps against the limit. Behind it, 0.09 to 0.19 ns of the lane taps'
+  arrivals on run 30 came from routing the tree builder's trunk up and down the centre column; a trunk built by hand
+  (record r24, trial B) was tried and not kept.
+- The line status queue holds eight separate runs of good lines. With `RX_LINES` up to 15, or lines of 128 words or
+  more, every line that fits the buffer is kept; a container of 16 or more lines of at most 127 words with eight
+  separate good runs waiting at once can lose a good line (a probe of 16 mono 8 lines of 113 words, even lines 2 to 14
+  lost: line 15 lost, `RX_OVERFLOWS` 1), which departs from the interface specification, section Line buffer. No bench
+  run covers this bound.
+- A commit that writes TX behind a half-taken TX update closes TX as a disable does: the frame in progress ends with
+  EOFa and the lines that wait are dropped, so TX is cut more often than before the mend, and a commit that writes RX
+  alone sends TX its values again when TX has no update in flight. The `csr_ack` of a `COMMIT` write comes up to about
+  150 ns after a commit in flight (50 ns alone), within the 200 ns that the interface specification allows; the copy
+  made while the core reset isolates the crossing has no targeted test.
+- The release pointer steps back for one cycle at a time-out, and there is no time-out while the loop's increment is
+  clamped to 0.
 - Lines already closed as bad but still being counted (one a cycle) are lost from `RX_BAD_LINES` if RX is disabled in
   those cycles (found by reading the RTL, not mended).
-- Mutants: with the mended RTL and the port tests, the draw over all modules meets its bar (survivors 3, 11, 16 and
-  26) and the control draw catches 18 of 20 against its bar of 14. Its survivors are 95 (the deframer's busy term) and
-  100 (a TX gate enable flop never reset). At three lanes the mutants have not been run with this bench.
-- CI (`make ci` through `.ci/run`, in a fresh clone with an empty HOME) passed whole at commit 3156255 in 2,171 s,
-  beside the whole sign-off runs of record r23, so its times are longer than alone: the four-lane bench, coverage and
-  mutants 2,171 s, the four-lane route 1,226 s after placement's 143 s, reset isolation 1,101 s, the three-lane bench
-  1,074 s, the early sign-off 585 s, the layout sign-off checks 255 s, equivalence 89 s, GDS 35 s, the floorplan check
-  15 s and the model tests 1 s. Alone at commit d61ffd7 it took 1,329 s. Its route at 6 threads gave the route check
-  of run 29 at 8 threads to the picosecond.
+- Hold cells: run 31 holds 5,949 against the area breakdown's limit of 3,000, carried over from release 1.1's targets
+  (run 30: 1,831). The split side branches are balanced by the tree builder each on its own and differ after routing,
+  and the first routed repair inserted 4,690 hold buffers, most on loads of the TX framer's header registers, the RX
+  timing generator's configuration registers, the pixel input queue's scan inputs and the aligner (record r24). Run 30
+  met the limit and missed the insertion delay; no layout yet meets both.
+- Mutants: on run 31's base the draw over all modules catches 26 of 30 (bar 85%) and the control draw 18 of 20 (bar
+  70%). The survivors are 4 (`tx_update_busy` stuck at 0 in the TX update request), 11 (`!pixel_enable` stuck at 0 in
+  the TX line information clear), 26 (the RX timing busy term stuck at 1), 31 (the deframer's expected-line increment)
+  and, in the control draw, 97 (the deframer's busy term inverted) and 102 (lane 1's `tx_core_running` never reset). No
+  test has been written for them yet. At three lanes the mutants have not been run with this bench.
+- CI (`make ci` through `.ci/run`, in a fresh clone with an empty HOME) passed whole at commit e9cf0ae in 2,225 s.
+  At commit 3156255, beside the whole sign-off runs of record r23, it took 2,171 s, and alone at commit d61ffd7
+  1,329 s; its route at 6 threads gave the route check of run 29 at 8 threads to the picosecond.
 - The interface specification does not say in which counter a line frame that runs past its line's end is counted;
   the RTL counts a header error, the reference model document a sequence error, and the bench accepts either.
 - The frame-cut sweep can count a cut of another frame as a cut after word 3, and the specification does not say how a
   cut frame is padded before its EOFa, so the padding is not checked. The bench's RX_FRAMES reading ahead of a lost
   container header is bounded to two frames, not exact.
-- Spare cells: 202 groups against the plan's about 180, since the strips between the SRAMs need their own; the spare
-  flops of lane 1 are the latest core_clk sinks, 14 ps after the latest functional one, and their free-running taps
-  raise the idle ratio from 0.096 (run 23) to 0.111.
+- Spare cells: 202 groups against the plan's about 180, since the strips between the SRAMs need their own; their
+  free-running taps raise the idle ratio (run 31: 0.114).
 - The route check read hold within 3 ps of sign-off on runs 24 and 25 and setup within 29 ps; the flow's stage
   summaries time only the first functional scene.
 - With the bench's lane-count define, a test was tried in which a source restarts in mid-container and the next
