@@ -331,6 +331,14 @@ timing model, written in a session that holds its corner alone, lies within the 
 outputs: slow latest 0 to +8 ps (``s_pix_tready[2]``), slow earliest -5 to +2 ps (``csr_ack``), fast latest -2 to +3 ps,
 fast earliest -2 to +1 ps, for both revisions.
 
+Worst paths
+~~~~~~~~~~~
+
+``make worst-paths`` on run 31's views wrote ``runs/r24_worst_paths_base.rst`` and ``runs/r24_worst_paths_eco.rst``.
+The worst functional setup path of the base at the slow corner, +0.736 ns, runs from the link-domain reset
+synchronizer ``u_core_link_link_reset.clear_n`` to a reset pin of lane 1's RX FIFO read synchronizer, 7.164 ns of it
+in logic and buffers across the die.
+
 Not run, or not met
 -------------------
 
