@@ -337,7 +337,7 @@ Worst paths
 ``make worst-paths`` on run 31's views wrote ``runs/r24_worst_paths_base.rst`` and ``runs/r24_worst_paths_eco.rst``.
 The worst functional setup path of the base at the slow corner, +0.736 ns, runs from the link-domain reset
 synchronizer ``u_core_link_link_reset.clear_n`` to a reset pin of lane 1's RX FIFO read synchronizer, 7.164 ns of it
-in logic and buffers across the die.
+in logic and buffers.
 
 Not run, or not met
 -------------------
