@@ -122,7 +122,7 @@ however many arrive.
 Line statuses
 ~~~~~~~~~~~~~
 
-The deframer passes line statuses to the unpacker through a queue of eight entries of 35 bits, each a run of good lines:
+The deframer passes line statuses to the unpacker through a queue of 16 entries of 35 bits, each a run of good lines:
 first line (12 bits), last line (12) and end (11), the word after the run's words. Lines follow each other around the
 buffer, so a run begins where the one before it ends, and the deframer holds the word where the head's first line
 begins. A line that holds no words, because none of its frames was committed, takes no entry and is a gap in the line
@@ -156,13 +156,17 @@ timing generator gives the line number and whether another active line follows i
 rate at most two lines of the new container close in 32 cycles, so the first resolve after the header is decided in time
 however many lines have closed.
 
-The queue fills only when eight runs of good lines, each parted from the next by a bad or missing line, wait to be
-shown. A good line that then finds no entry is lost and counted in ``RX_OVERFLOWS``, its words go to the last entry, and
-it shows zero pixels. This departs from the rule of the interface specification, section Line buffer, that every line
-that fits in the 1,024 words is kept. Since only the head's run can take two entries, a loss needs at least 16 lines in
-the container, and eight entries of at least W words beside the new line fit the 1,024 words only for W of at most 127.
-With ``RX_LINES`` at most 15, or with lines of 128 words or more, every line that fits the buffer is kept. A container
-of 16 mono 8 lines of 113 words whose even lines 2 to 14 are lost, all waiting at once, loses line 15.
+Each entry holds at least one good line that waits, the head's second entry too, and each good line holds W words of
+the 1,024, so the entries in use are never more than the good lines that the buffer holds. The 16 entries are counted
+from the words, 1,024 / 64: with lines of 64 words or more, every line that fits in the 1,024 words is kept, whatever
+the pattern of good, bad and missing lines, as the interface specification, section Line buffer, asks. With shorter
+lines, a good line that finds the 16 entries taken, which needs it and 16 or more other good lines waiting at once in
+separate runs (32 lines or more), is lost and counted in ``RX_OVERFLOWS``, its words go to the last entry, and it shows
+zero pixels.
+That departs from the interface specification for lines of under 64 words. Keeping every pattern of short lines needs
+state that grows with the lines the buffer can hold: with one-word lines, which up to 1,024 good lines among the 4,095
+lines of a container can wait, the choice of those lines alone is 3,317 bits a lane, some 13,000 flops over four lanes
+beside the block's 33,317, for which the fixed outline, about 85% full after routing, has no room.
 
 Container time-out
 ~~~~~~~~~~~~~~~~~~

@@ -49,7 +49,13 @@ module rx_deframer
   output logic        busy
 );
 
-  localparam int STATUS_ENTRIES = 8;
+  // Line statuses: one entry for each run of good lines that waits. Each entry
+  // holds at least one good line, and every good line holds W words of the
+  // 1,024, so the entries are counted from the words: 1,024 / 64, an entry for
+  // every good line that the buffer can hold in lines of 64 words or more.
+  localparam int BUFFER_WORDS = 1024;
+  localparam int STATUS_LINE_WORDS = 64;
+  localparam int STATUS_ENTRIES = BUFFER_WORDS / STATUS_LINE_WORDS;
   localparam int INDEX_BITS = $clog2(STATUS_ENTRIES);
 
   typedef struct packed {
@@ -569,9 +575,11 @@ module rx_deframer
   // in the line numbers, closed below queue_closed, and a bad line's words are
   // given to the run before it, which frees them when it is passed or shown.
   // The next good line of the tail's run extends it in place. The head is never
-  // extended, because the reader may take it in the same cycle. A good line
-  // that finds every entry taken is lost and counted as an overflow, and its
-  // words go to the tail as well.
+  // extended, because the reader may take it in the same cycle, so its run may
+  // take a second entry, and the entries in use are still no more than the good
+  // lines that wait. A good line that finds every entry taken, which needs lines
+  // of under 64 words, is lost and counted as an overflow, and its words go to
+  // the tail as well.
   assign queue_last = queue_count[INDEX_BITS-1:0] - 1'b1;
   assign queue_full = queue_count == (INDEX_BITS + 1)'(STATUS_ENTRIES);
   assign push_words = push & push_status.words;

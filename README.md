@@ -232,11 +232,13 @@ not closed:
 - The insertion delay of run 31 (2.964 ns) leaves 36 ps against the limit. Behind it, 0.09 to 0.19 ns of the lane taps'
   arrivals on run 30 came from routing the tree builder's trunk up and down the centre column; a trunk built by hand
   (record r24, trial B) was tried and not kept.
-- The line status queue holds eight separate runs of good lines. With `RX_LINES` up to 15, or lines of 128 words or
-  more, every line that fits the buffer is kept; a container of 16 or more lines of at most 127 words with eight
-  separate good runs waiting at once can lose a good line (a probe of 16 mono 8 lines of 113 words, even lines 2 to 14
-  lost: line 15 lost, `RX_OVERFLOWS` 1), which departs from the interface specification, section Line buffer. No bench
-  run covers this bound.
+- The line status queue holds 16 entries, one for each run of good lines that waits, counted from the 1,024 words at
+  lines of 64 words (design specification, section Line statuses). With lines of 64 words or more every line that fits
+  the buffer is kept, whatever the pattern of good, bad and missing lines; with shorter lines, a good line that finds
+  the 16 entries taken (17 or more good lines waiting in separate runs) is lost and counted in `RX_OVERFLOWS`, which
+  departs from the interface specification, section Line buffer. Keeping every pattern of one-word lines needs 3,317
+  bits of line status a lane, for which the fixed outline has no room. The bench's `port_rx` test covers 16 runs of
+  64-word lines that fill the buffer, and no bench run covers lines of under 64 words with more than 16 runs.
 - A commit that writes TX behind a half-taken TX update closes TX as a disable does: the frame in progress ends with
   EOFa and the lines that wait are dropped, so TX is cut more often than before the mend, and a commit that writes RX
   alone sends TX its values again when TX has no update in flight. The `csr_ack` of a `COMMIT` write comes up to about
