@@ -550,8 +550,9 @@ into a south and a north branch, each with its own buf_16 at the gate, since the
 ran from the gate out to the centre of its sinks and back to both ends: on run 30 such side trees took 1.0 to 1.2 ns
 from their buffer to their latest register, and run 31, with the split, reads 2.964 ns of insertion delay where run 30
 read 3.149 ns. The spare flops of each lane band have a buf_16 tap of their own (section Spare
-cells). The tree builder buffers the port's net down to the taps with buf_16 stages on Metal4 and Metal5 and balances
-all branches behind them.
+cells). The tree builder buffers the port's net down to the taps on Metal4 and Metal5 and balances all branches behind
+them. It picks the trunk's stages itself: on run 32 it reached lane 3's gates, the farthest, in four or five stages at
+1.22 to 1.33 ns, and lane 2's in six, through a buf_8, at 1.66 ns, which put run 32's insertion delay at 3.244 ns.
 
 No vertical layer crosses an SRAM bank, so a tree net with pins in the strip between the two bank rows of a band and
 pins outside it is routed round the banks, and the placement estimates that the tree builder balances on do not see
