@@ -22,19 +22,19 @@ a818_xcvr4,bench_idle_to_ns,36160
 a818_xcvr4,bench_lane_mpixel_s,137.37
 a818_xcvr4,bench_power_from_ns,130560
 a818_xcvr4,bench_power_to_ns,160192
-a818_xcvr4,cell_area_um2,3.59422e+06
+a818_xcvr4,cell_area_um2,3.68218e+06
 a818_xcvr4,core_area_um2,7.04141e+06
 a818_xcvr4,die_area_um2,7.1592e+06
 a818_xcvr4,excepted_endpoints,6346
 a818_xcvr4,exceptions,8
-a818_xcvr4,hold_slack_ns,0.084779
+a818_xcvr4,hold_slack_ns,0.067527
 a818_xcvr4,max_delays_ns,7.5
 a818_xcvr4,period_ns,8
-a818_xcvr4,power_mw,287.022
-a818_xcvr4,setup_slack_ns,0.735502
-a818_xcvr4,synth_cells,158488
-a818_xcvr4,timed_endpoints,187180
-a818_xcvr4,wire_length_um,1.1039e+07
+a818_xcvr4,power_mw,294.146
+a818_xcvr4,setup_slack_ns,0.844865
+a818_xcvr4,synth_cells,164888
+a818_xcvr4,timed_endpoints,193912
+a818_xcvr4,wire_length_um,1.14357e+07
 a818_xcvr4_eco,bench_idle_from_ns,20166
 a818_xcvr4_eco,bench_idle_to_ns,36160
 a818_xcvr4_eco,bench_lane_mpixel_s,137.37
