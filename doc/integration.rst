@@ -179,9 +179,8 @@ instance name in its netlist, SPEF and resolved constraints starts with ``u_xcvr
 it into ``build/a818_xcvr4``, and ``signoff/a818_xcvr4.toml`` judges it. Its clocks, modes, port names, port budgets,
 resets and register map are those of the three-lane block, with every per-lane bus four lanes wide (interface
 specification, section Ports). Each figure of this section names its run. Those of IR drop, power, clocks, scan and
-views are from run 31, the layout of the mended RTL, whose base is signed off whole (its revision's whole run ended without a
-verdict, record r24); those of the
-outline, pins and spare cells are from runs 23 and 25, which run 31 keeps (the outline and pin order are fixed at
+views are from run 32, the layout of the RTL of commit a2fc622 (record r25); those of the
+outline, pins and spare cells are from runs 23 and 25, which run 32 keeps (the outline and pin order are fixed at
 freeze, and the spare cells were not counted again). The figures are the base's at core_clk 8.0 ns unless they name
 the 130 MHz revision ``a818_xcvr4_eco``.
 
@@ -255,25 +254,25 @@ as the VDD and VSS pins, and nothing on TopMetal2. The top level feeds it as it 
 TopMetal2 straps across the TopMetal1 straps, one strap of each net every 100 um with the nets interleaved. Over the
 larger outline that gives 1,426 VDD and 1,410 VSS feed points (``signoff/a818_xcvr4.power.toml``).
 
-.. list-table:: Static IR drop at sign-off, run 31
+.. list-table:: Static IR drop at sign-off, run 32
    :header-rows: 1
 
    * - rail
      - drop
      - limit
    * - VDD
-     - 0.078% (0.93 mV)
+     - 0.07% (0.84 mV)
      - 2.5%
    * - VSS
-     - 0.106% (1.27 mV)
+     - 0.06% (0.71 mV)
      - 2.5%
 
-The workload power of run 31 is 287.02 mW at the typical corner.
+The workload power of run 32 is 294.15 mW at the typical corner.
 
 Four-lane clocks
 ~~~~~~~~~~~~~~~~
 
-.. list-table:: Clock latency, run 31
+.. list-table:: Clock latency, run 32
    :header-rows: 1
 
    * - clock
@@ -282,20 +281,20 @@ Four-lane clocks
      - latency at the fast corner (minimum RC)
    * - ``core_clk``
      - 8.0 ns
-     - mean 2.618 ns, insertion delay 2.964 ns
-     - mean 1.198 ns, insertion delay 1.377 ns
+     - mean 2.830 ns, insertion delay 3.244 ns (limit 3.0 ns, missed)
+     - mean 1.281 ns, insertion delay 1.492 ns
    * - ``link_clk``
      - 9.411 ns, from the SerDes, asynchronous to the others
-     - mean 2.721 ns
-     - mean 1.303 ns
+     - mean 2.717 ns
+     - mean 1.207 ns
    * - ``reg_clk``
      - 20.0 ns, asynchronous to the others
-     - mean 2.767 ns
-     - mean 1.226 ns
+     - mean 2.830 ns
+     - mean 1.247 ns
 
 The means and insertion delays are defined as for the three-lane block (section Clocks). The means come from the
-resolved constraints of run 31's views and the insertion delays from ``make DESIGN=a818_xcvr4 clock-report`` on run 31's
-layout. The pixel-port registers of run 31 lie within 0.165 ns (slow) and 0.123 ns (fast) of their mean. The core_clk
+resolved constraints of run 32's views and the insertion delays from ``make DESIGN=a818_xcvr4 clock-report`` on run 32's
+layout. The pixel-port registers of run 32 lie within 0.228 ns (slow) and 0.144 ns (fast) of their mean. The core_clk
 tree gets a tap in each lane, a branch on each side of each root gate (two where the side's sinks span more than
 500 um in height) and a branch for each strip between bank rows before the tree builder runs, and the link_clk and
 reg_clk trees are delayed at their roots to core_clk's arrival, as in the three-lane block. Every tree is built inside
@@ -305,15 +304,15 @@ Four-lane port budgets and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets and the reset rules are those of sections Port budgets and Resets, from the same constraints. The
-resolved constraints of the hand-off give the budgets of run 31 against the clock at the port at each corner.
+resolved constraints of the hand-off give the budgets of run 32 against the clock at the port at each corner.
 
 Four-lane scan
 ~~~~~~~~~~~~~~
 
 Scan works as in the three-lane block (section Scan), except that every chain begins with its share of the core_clk
-flops and then goes on to link_clk and reg_clk flops. Run 31 holds 33,317 flops, 202 of them spare flops, on 16
-chains of 2,082 or 2,083 flops, from ``scan_in[i]`` to ``scan_out[i]``, with one lockup latch on each chain.
-``make DESIGN=a818_xcvr4 scan-shift`` shifted a pattern through every chain of run 31's final netlist.
+flops and then goes on to link_clk and reg_clk flops. Run 32 holds 34,439 flops, 202 of them spare flops, on 16
+chains of 2,152 or 2,153 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``make DESIGN=a818_xcvr4 scan-shift``
+shifted a pattern through every chain of run 32's final netlist.
 
 Four-lane spare cells
 ~~~~~~~~~~~~~~~~~~~~~
@@ -352,51 +351,51 @@ Four-lane views
 macro, the Liberty cell, the GDS top cell and the netlist module are all named ``a818_xcvr4``, and the Liberty
 libraries ``a818_xcvr4_slow`` and ``a818_xcvr4_fast``.
 
-.. list-table:: Manifest of the base's views, run 31 (written by ``scripts/manifest.py``)
+.. list-table:: Manifest of the base's views, run 32 (written by ``scripts/manifest.py``)
    :header-rows: 1
 
    * - file
      - bytes
      - SHA-256, first 16 digits
    * - ``a818_xcvr4.def``
-     - 232,674,423
-     - 6fc413f5b5285aaf
+     - 245,051,796
+     - 9fed088f7f3a76cc
    * - ``a818_xcvr4.func.fast.sdc``
-     - 203,793
-     - 071212f150145687
+     - 203,781
+     - 88c10cf1282b30ce
    * - ``a818_xcvr4.func.slow.sdc``
-     - 203,776
-     - 3dc6a2d3a159fc0d
+     - 203,771
+     - fa0a1684c21425ac
    * - ``a818_xcvr4.gds``
-     - 244,449,742
-     - 1af2d6e8f343e21c
+     - 258,128,624
+     - 44bac91d16cb88a7
    * - ``a818_xcvr4.lef``
-     - 1,095,971
-     - dbdfe62852dc2ede
+     - 1,047,207
+     - 8f9728f44de89e90
    * - ``a818_xcvr4.pins.csv``
-     - 45,820
-     - 215be2843a777387
+     - 45,760
+     - b108e2793b7d8c46
    * - ``a818_xcvr4.shift.fast.sdc``
-     - 203,941
-     - f9e5dec76e5150ff
-   * - ``a818_xcvr4.shift.slow.sdc``
      - 203,950
-     - 47f8dd8a2827924c
+     - ed4eec83ae97e509
+   * - ``a818_xcvr4.shift.slow.sdc``
+     - 203,941
+     - 1c4479ef7ff98c94
    * - ``a818_xcvr4.v``
-     - 37,110,849
-     - 8f0d5972f6e397d3
+     - 37,501,550
+     - 272a8715afb3031a
    * - ``a818_xcvr4_fast.lib``
-     - 2,834,067
-     - f37555dfbb1a524e
+     - 2,840,357
+     - f4c3c2331e48fecf
    * - ``a818_xcvr4_fast.spef``
-     - 229,322,754
-     - de2ad157ea873042
+     - 246,869,915
+     - d1c0270ffbd76b85
    * - ``a818_xcvr4_slow.lib``
-     - 2,822,864
-     - 29f00c7cc2de472f
+     - 2,822,486
+     - 8c893bdcccc0180a
    * - ``a818_xcvr4_slow.spef``
-     - 229,182,531
-     - 167596199bf91676
+     - 246,714,261
+     - 6c138add6fb3cc05
 
 The timing models are checked against the netlist as in section Views, on 414 outputs. ``scan_out`` is constant in
 the functional mode and not timed. On run 23 the slow model's latest arrival at ``csr_rdata[30]`` lay 12 ps after the
@@ -405,7 +404,7 @@ those whose last cell saw an edge of 0.8 to 1.5 ns at its input, from a small bu
 up to half the die. Since run 25 the flow resizes the buffers and inverters that drive such an edge over 0.4 ns to
 size 8 at global route (``flow/port_drivers.tcl``), and both revisions' models are within tolerance.
 
-.. list-table:: Timing models against the netlist, model minus netlist, run 31
+.. list-table:: Timing models against the netlist, model minus netlist, run 32
    :header-rows: 1
 
    * - model, arrival
@@ -413,20 +412,20 @@ size 8 at global route (``flow/port_drivers.tcl``), and both revisions' models a
      - revision
      - result
    * - ``a818_xcvr4_slow.lib``, latest
-     - 0 to +8 ps (``s_pix_tready[2]``)
-     - 0 to +8 ps (``s_pix_tready[2]``)
+     - -1 to +8 ps (``csr_rdata[16]``)
+     - -1 to +8 ps (``csr_rdata[17]``)
      - pass
    * - ``a818_xcvr4_slow.lib``, earliest
-     - -5 to +2 ps (``csr_ack``)
-     - -5 to +2 ps (``csr_ack``)
+     - -3 to +2 ps (``ser_tx_data[116]``)
+     - -3 to +2 ps (``ser_tx_data[116]``)
      - pass
    * - ``a818_xcvr4_fast.lib``, latest
-     - -2 to +3 ps
-     - -2 to +3 ps
+     - -1 to +3 ps
+     - -1 to +2 ps
      - pass
    * - ``a818_xcvr4_fast.lib``, earliest
-     - -2 to +1 ps
-     - -2 to +1 ps
+     - -1 to +1 ps
+     - -1 to +1 ps
      - pass
 
 Both blocks in one chip
@@ -474,7 +473,7 @@ Differences from the three-lane block
 
    * - figure
      - ``a818_xcvr``, release 1.1
-     - ``a818_xcvr4``, run 31
+     - ``a818_xcvr4``, run 32
    * - outline
      - 2033.60 x 2643.32 um
      - 2346.08 x 3051.56 um
@@ -489,19 +488,19 @@ Differences from the three-lane block
      - under ``u_xcvr.``
    * - flops on the 16 chains
      - 24,418, 1,526 or 1,527 a chain
-     - 33,317, 2,082 or 2,083 a chain
+     - 34,439, 2,152 or 2,153 a chain
    * - core_clk insertion delay, slow and fast
      - 2.851 and 1.364 ns
-     - 2.964 and 1.377 ns
+     - 3.244 and 1.492 ns
    * - core_clk mean latency, slow and fast
      - 2.391 and 1.070 ns
-     - 2.618 and 1.198 ns
+     - 2.830 and 1.281 ns
    * - static IR drop, VDD
      - 0.098%
-     - 0.078%
+     - 0.07%
    * - workload power, typical corner
      - 201.73 mW
-     - 287.02 mW
+     - 294.15 mW
    * - timing models against the netlist
      - within 10 ps on 319 outputs
      - within 8 ps on 414 outputs
@@ -510,4 +509,4 @@ Differences from the three-lane block
      - with the port faults mended
    * - revisions
      - base and 130 MHz revision, signed off
-     - base signed off whole; the 130 MHz revision's whole run ended without a verdict (record r24)
+     - base signed off whole (run 32); the 130 MHz revision's whole run had not finished (record r25)

@@ -13,7 +13,7 @@ The block is built with `LANES = 3`, the lane count that brings the synthesized 
 core_clk at 125 MHz (8.0 ns), and the ECO revision at 130 MHz (7.692 ns), made from the base's routed database by one
 scripted ECO round. A four-lane configuration, `a818_xcvr4`, is built from the same RTL. Thirteen faults that tests at
 the block's ports found in the RTL of release 1.1 are mended in this checkout, so release 1.1 carries them; the
-four-lane block is laid out again from the mended RTL in run 31 (see Four-lane configuration and Open items).
+four-lane block is laid out again from the mended RTL in run 32 (see Four-lane configuration and Open items).
 
 ![Routed layout of run 21, the base of release 1.1](runs/layout.png)
 
@@ -67,37 +67,38 @@ builds it into `build/a818_xcvr4`, and `signoff/a818_xcvr4.toml` judges it. Its 
 register map are those of the three-lane block, with each per-lane bus four lanes wide and lane 3's registers at 0x800.
 The bench takes its lane count from the define `A818_LANES`, which `designs/a818_xcvr4.json` sets to 4.
 
-The four-lane block is laid out from the RTL of every port mend in run 31 (`runs/r24_run31_signoff.rst`), run 30's
-placement with the deep side branches of the root gates split, and both levels were run through whole sign-off with
-`--record`, one run at a time: the base gave SIGNOFF PASS (29 checks passed) and the revision has no verdict: its whole run ended after 30 min 39 s when the kernel stopped its main process for lack of memory (47 GB of 47 in use, with nothing else running), after 17 of its checks had passed, slack 42 of 42 and frozen 5 of 5 among them. Run 30, the same RTL without the split, passed whole sign-off at both levels (base 29
-checks passed, revision 30) but missed the insertion delay limit (3.149 ns). Release 2.0 is not made.
+The four-lane block is laid out from the RTL of commit a2fc622 in run 32 (`runs/r25_run32_signoff.rst`): every port
+mend, and the line status queue of 16 entries. Both levels were put through whole sign-off runs with `--record`: the base
+gave SIGNOFF PASS (29 checks passed) at commit a2fc622, and the revision's run, at commit 9a89f5e, which changes a
+document only, had not finished at this commit (Open items). Run 32 meets the area breakdown's hold-cell limit (2,329 of 3,000)
+and misses the clock report's core_clk insertion delay limit (3.244 ns against 3.0 ns), which `signoff/pending`
+lists. Run 31, the RTL before the queue change on the same flow, met the insertion delay (2.964 ns) and missed the
+hold cells (5,949); no layout yet meets both. Release 2.0 is not made.
 
-- The mended RTL: 147,822 synthesized cells without buffers and ties against run 25's 142,774 (release 1.1's RTL). The
-  die stays the fixed outline of 2346.08 x 3051.56 um.
-- Run 31 took 11 min 56 s with 8 threads from the tree stage to the ECO round on run 30's synthesis, floorplan and
-  placement, whose inputs had not changed in content. The route check reads setup slack +0.735 ns and hold slack
-  +0.187 ns (slow) and +0.085 ns (fast), with no router violation, and 85.2% utilization after routing.
+- The RTL of run 32: 153,814 synthesized cells without buffers and ties (run 31: 147,822), 34,237 flops (33,115); the
+  16 entries of the four lanes' status queues take the difference. The die stays the fixed outline of
+  2346.08 x 3051.56 um.
+- Run 32 took 59 s from synthesis to placement, 8 min 47 s from the tree stage to the route check and 1 min 39 s for
+  the GDS and the ECO round, with 8 threads, from an empty build folder. The route check reads setup slack +0.843 ns
+  and hold slack +0.145 ns (slow) and +0.073 ns (fast), with no router violation, and 86.4% utilization after
+  routing.
 - The core_clk tree has a tap per lane, a branch per side of each root gate, split in two where the side's sinks span
   more than 500 um in height, a branch per strip between bank rows, SRAM clocks 1.0 ns early on buffers of their own,
-  and spare taps brought forward on global routes where they are late. Insertion delay at the slow corner is 2.964 ns by
-  the clock report (limit 3.0 ns; run 30: 3.149 ns), 1.377 ns at the fast corner, and the pixel port registers lie
-  within 0.165 ns of their mean arrival (limit 0.3 ns).
-- The ECO round to 130 MHz changed no cell, since the base already meets 7.692 ns with the ECO's margin on its own
-  extraction.
-- On run 31's base the project's checks pass but one: scan shift (16 chains of 2,082 or 2,083 flops, 33,317 in all,
-  with 16 lockup latches), the four-state reset check, reset isolation, clock gates, TopMetal2 (no shape), the
-  equivalence of the routed netlist (EQUIVALENT), the idle ratio (0.114 against 0.15: 26.36 mW idle against 231.10 mW
-  of workload standard-cell power, typical corner, the check's own estimate) and the clock report pass; the area
-  breakdown counts 5,949 hold cells against its limit of 3,000 (run 30: 1,831). The revision's routed DEF differs from
-  the base's only in the order of the pins that 49 nets list, since its ECO round changed no cell; on it scan shift,
-  the four-state reset check, reset isolation, clock gates, TopMetal2 and the equivalence check (EQUIVALENT) pass, and
-  idle power and the clock report were not run.
-- Hand-off views of both revisions (`make handoff`) are from run 31; their timing models lie within 8 ps of the
+  and spare taps brought forward on global routes where they are late. Insertion delay at the slow corner is 3.244 ns by
+  the clock report (limit 3.0 ns), 1.492 ns at the fast corner, and the pixel port registers lie within 0.228 ns of
+  their mean arrival (limit 0.3 ns). The tree builder's trunk reaches lane 2's root gates 0.44 ns after lane 3's,
+  though lane 3 lies farther from the port (record r25).
+- The ECO round to 130 MHz changed 345 cells (0.17%), no flop or latch.
+- On run 32's base the area breakdown counts 2,329 hold cells (limit 3,000), the equivalence of the routed netlist is
+  EQUIVALENT, scan shift (16 chains of 2,152 or 2,153 flops, 34,439 in all), the four-state reset check, reset
+  isolation, clock gates and TopMetal2 (no shape) pass, and the clock report fails on the insertion delay. Idle power
+  had not finished at this commit. On the revision's layout no project check was run.
+- Hand-off views of both revisions (`make handoff`) are from run 32; their timing models lie within 8 ps of the
   netlist on 414 outputs at both corners.
 - The ECO round is the scripted round of `flow/eco.tcl` with the router's repair, which the new layouts run; no script
   or patch of an earlier ECO round or metal change is left that they no longer need.
 
-![Routed layout of run 31, the four-lane base of the mended RTL](runs/layout_a818_xcvr4.png)
+![Routed layout of run 32, the four-lane base of the mended RTL](runs/layout_a818_xcvr4.png)
 
 The floorplan has four mirrored lane bands, with both SRAM pairs of a band side by side at its outer edge, and the
 core_clk tree gets a tap per lane and a branch per side of each root gate before the tree builder runs
@@ -141,25 +142,25 @@ at the release commit. Both revisions share the RTL, the bench and the clock tre
 | LVS, DRC | clean, no waiver | 10 of 10, 3 of 3 | 10 of 10, 3 of 3 | sign-off lvs, drc |
 | timing models against the netlist | every output within 10 ps | 319 outputs, model 0 to 8 ps later (slow), within 2 ps (fast) | 319 outputs, model 0 to 9 ps later (slow), within 2 ps (fast) | `make handoff` |
 
-The four-lane block, run 31 of the mended RTL (`runs/r24_run31_signoff.rst`), from `make signoff SIGNOFF_FLAGS=--record`
-at commit 0e295fe, the project's checks of that run on the base, and the hand-off views of both revisions:
+The four-lane block, run 32 (`runs/r25_run32_signoff.rst`), from whole `signoff run --record` of the base at
+commit a2fc622 (`-j 8`) and of the revision at commit 9a89f5e (`-j 6`), the project's checks of that run, and the hand-off views of both
+revisions:
 
 | target | limit | base, 125 MHz | revision, 130 MHz | judged by |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 29 checks | no verdict (run ended for lack of memory; 17 checks passed before) | `signoff run` |
-| lane throughput (`bench_lane_mpixel_s`) | at least 129.6 Mpixel/s | 137.37 | 137.37 (bench passed) | sign-off bench |
-| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.736 ns at 8.0 ns | met at 7.692 ns (slack 42 of 42; figure not read) | sign-off slack |
-| hold, slow and fast corners, both modes | slack at least 0 | +0.085 ns | met (slack 42 of 42) | sign-off slack |
-| hold cells (hold buffers and resizing to delay cells) | at most 3,000 | 5,949 (missed; run 30: 1,831) | same layout, not counted | `make area-breakdown` |
-| workload power (typical corner) | none set | 287.02 mW | not reached | sign-off power; `make power-groups` |
-| ECO size | at most 3% of standard cells, no flop added | not applicable | 0 cells | `make eco-changes`; sign-off goals |
-| idle standard-cell power over workload | at most 15% | 11.4% | not run | `make idle-power` |
-| core_clk insertion delay, slow corner (maximum RC) | at most 3.0 ns | 2.964 ns (fast 1.377 ns; run 30: 3.149 ns) | same layout, not run | `make clock-report` |
-| pixel-port register spread | 300 ps built (500 ps sign-off) | 165 ps slow, 123 ps fast | same layout, not run | `make clock-report` |
-| static IR drop per rail | at most 2.5% | 0.078% VDD, 0.106% VSS | not reached | sign-off ir |
-| bench, mutants | pass; 85% of 30 and 70% of 20 | 17 of 17; 26 of 30 and 18 of 20 | 17 of 17; mutants not reached | sign-off bench, mutants |
-| scan, reset, isolation, clock gates, TopMetal2 | pass | pass (16 chains of 2,082 or 2,083 flops) | pass | `make checks` |
-| equivalence of the routed netlist | proved | EQUIVALENT | EQUIVALENT | `make equivalence`, `make eco-equivalence` |
+| whole sign-off | SIGNOFF PASS | PASS, 29 checks | run not finished at this commit (15 checks passed and none failed by then) | `signoff run` |
+| lane throughput (`bench_lane_mpixel_s`) | at least 129.6 Mpixel/s | 137.37 | not finished at this commit | sign-off bench |
+| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.845 ns at 8.0 ns | met at 7.692 ns (slack 42 of 42); figure not yet read | sign-off slack |
+| hold, slow and fast corners, both modes | slack at least 0 | +0.068 ns | met (slack 42 of 42); figure not yet read | sign-off slack |
+| hold cells (hold buffers and resizing to delay cells) | at most 3,000 | 2,329 | not counted | `make area-breakdown` |
+| workload power (typical corner) | none set | 294.15 mW | not finished at this commit | sign-off power |
+| ECO size | at most 3% of standard cells, no flop added | not applicable | 345 cells (0.17%), no flop | `make eco-changes`; sign-off goals |
+| core_clk insertion delay, slow corner (maximum RC) | at most 3.0 ns | 3.244 ns (missed; fast 1.492 ns) | same tree, not run | `make clock-report` |
+| pixel-port register spread | 300 ps built (500 ps sign-off) | 228 ps slow, 144 ps fast | same tree, not run | `make clock-report` |
+| static IR drop per rail | at most 2.5% | 0.07% VDD, 0.06% VSS | not finished at this commit | sign-off ir |
+| bench, mutants | pass; 85% of 30 and 70% of 20 | 17 of 17; 26 of 30 and 17 of 20 | not finished at this commit | sign-off bench, mutants |
+| equivalence of the routed netlist | proved | EQUIVALENT | not run | `make equivalence`, `make eco-equivalence` |
+| project checks (scan, reset, isolation, clock gates, TopMetal2, idle power) | pass | pass: scan shift (16 chains of 2,152 or 2,153 flops), four-state reset, reset isolation, clock gates, TopMetal2 (no shape); idle power not finished at this commit | not run | `make checks` |
 | timing models against the netlist | every output within 10 ps | 414 outputs, within 8 ps | 414 outputs, within 8 ps | `make handoff` |
 
 ## Size
@@ -216,22 +217,24 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists run 31's hold-cell count, a project check's limit that the layout misses. These are known and
-not closed:
+`signoff/pending` lists run 32's core_clk insertion delay, a project check's limit that the layout misses. These are
+known and not closed:
 
-- The revision of run 31 has no sign-off verdict: its whole run, alone on the machine, took all 47 GB 28 minutes in,
-  and the kernel stopped its main process (record r24). The base's whole run peaked at 42.8 GB. A second attempt, with
-  nothing else running, is the next step; run 30's revision, with a tree that differs only in the split, passed whole
-  (30 checks).
+- The revision of run 32 has no sign-off verdict at this commit: its whole run (`signoff run
+  signoff/a818_xcvr4_eco.toml --record -j 6`) was still running, with 15 checks passed (slack 42 of 42 and frozen 5 of 5 among them) and none failed
+  (record r25). Its project checks,
+  its equivalence check and its clock report were not run. Run 31's revision had ended without a verdict for lack of
+  memory at the default job count; run 30's passed whole.
 - Release 2.0 is not made: the release runs (`signoff run --release`) of both four-lane levels were not run. A whole
   four-lane sign-off run takes about 1 h 13 min with the machine to itself and held up to 40.2 GB of 47 in record r23,
   so two cannot run side by side.
 - The three-lane block is not signed off with the mended RTL, so release 1.1 carries the thirteen port faults. One
   build from the mended RTL routed with one route check miss, -0.013 ns of hold in shift mode at the fast corner on a
   removal check from `rst_reg_n` (record r24); it was not mended or laid out further.
-- The insertion delay of run 31 (2.964 ns) leaves 36 ps against the limit. Behind it, 0.09 to 0.19 ns of the lane taps'
-  arrivals on run 30 came from routing the tree builder's trunk up and down the centre column; a trunk built by hand
-  (record r24, trial B) was tried and not kept.
+- The insertion delay of run 32 is 3.244 ns against 3.0 ns. The tree builder's trunk from the port reaches lane 2's
+  root gates in six stages, through a buf_8, at 1.657 ns, and lane 3's, the farthest, in four or five at 1.217 to
+  1.325 ns (`make clock-budget`, record r25). A trunk that feeds each lane tap by its shortest chain was not built;
+  one built by hand on run 30 (record r24, trial B) was not kept.
 - The line status queue holds 16 entries, one for each run of good lines that waits, counted from the 1,024 words at
   lines of 64 words (design specification, section Line statuses). With lines of 64 words or more every line that fits
   the buffer is kept, whatever the pattern of good, bad and missing lines; with shorter lines, a good line that finds
@@ -248,17 +251,19 @@ not closed:
   clamped to 0.
 - Lines already closed as bad but still being counted (one a cycle) are lost from `RX_BAD_LINES` if RX is disabled in
   those cycles (found by reading the RTL, not mended).
-- Hold cells: run 31 holds 5,949 against the area breakdown's limit of 3,000, carried over from release 1.1's targets
-  (run 30: 1,831). The split side branches are balanced by the tree builder each on its own and differ after routing,
-  and the first routed repair inserted 4,690 hold buffers, most on loads of the TX framer's header registers, the RX
-  timing generator's configuration registers, the pixel input queue's scan inputs and the aligner (record r24). Run 30
-  met the limit and missed the insertion delay; no layout yet meets both.
-- Mutants: on run 31's base the draw over all modules catches 26 of 30 (bar 85%) and the control draw 18 of 20 (bar
+- Hold cells: run 32 holds 2,329 against the area breakdown's limit of 3,000, and run 31, with the same flow on the
+  RTL before the queue change, held 5,949. Traced on run 31, the largest group sat behind load muxes of the TX
+  framer's header registers whose other input comes from the register block's held configuration on reg_clk, a
+  crossing that only the shift mode times (record r25); which tree gives few hold cells changes with the placement.
+- Mutants: on run 32's base the draw over all modules catches 26 of 30 (bar 85%) and the control draw 17 of 20 (bar
   70%). The survivors are 4 (`tx_update_busy` stuck at 0 in the TX update request), 11 (`!pixel_enable` stuck at 0 in
   the TX line information clear), 26 (the RX timing busy term stuck at 1), 31 (the deframer's expected-line increment)
-  and, in the control draw, 97 (the deframer's busy term inverted) and 102 (lane 1's `tx_core_running` never reset). No
-  test has been written for them yet. At three lanes the mutants have not been run with this bench.
-- CI (`make ci` through `.ci/run`, in a fresh clone with an empty HOME) passed whole at commit e9cf0ae in 2,225 s.
+  and, in the control draw, 97 (the deframer's busy term inverted), 102 (lane 1's `tx_core_running` never reset) and
+  112 (in the deframer's status queue, the compare that picks the last entry for an extension stuck at 1, so an
+  extension writes its last line into every entry). No test has been written for them yet. At three lanes the mutants have not been run with
+  this bench.
+- CI (`make ci` through `.ci/run`, in a fresh clone with an empty HOME) passed whole at commit e9cf0ae in 2,225 s; it
+  was not run on the RTL of commit a2fc622.
   At commit 3156255, beside the whole sign-off runs of record r23, it took 2,171 s, and alone at commit d61ffd7
   1,329 s; its route at 6 threads gave the route check of run 29 at 8 threads to the picosecond.
 - The interface specification does not say in which counter a line frame that runs past its line's end is counted;
