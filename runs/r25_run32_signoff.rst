@@ -229,7 +229,7 @@ On the base, beside the revision's sign-off run, with ``CHECK_THREADS=4``:
   make reset-isolation: BENCH PASS (tests resets and registers)
   make clock-gates:    BENCH PASS (tests idle, counters and cuts), 0 failures where the trees stop
   make gds-layers:     GDS_LAYERS a818_xcvr4 TopMetal2 0 TopVia2 0 TopMetal1 33546 PASS
-  make idle-power:     not finished at this commit
+  make idle-power:     IDLE_RATIO 0.110 limit 0.15 PASS (25.97 mW idle, 236.69 mW workload, standard cells, typical)
 
 On the revision's layout no project check, equivalence check or clock report was run.
 

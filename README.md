@@ -91,8 +91,9 @@ hold cells (5,949); no layout yet meets both. Release 2.0 is not made.
 - The ECO round to 130 MHz changed 345 cells (0.17%), no flop or latch.
 - On run 32's base the area breakdown counts 2,329 hold cells (limit 3,000), the equivalence of the routed netlist is
   EQUIVALENT, scan shift (16 chains of 2,152 or 2,153 flops, 34,439 in all), the four-state reset check, reset
-  isolation, clock gates and TopMetal2 (no shape) pass, and the clock report fails on the insertion delay. Idle power
-  had not finished at this commit. On the revision's layout no project check was run.
+  isolation, clock gates, TopMetal2 (no shape) and the idle ratio (0.110 against 0.15: 25.97 mW idle against 236.69 mW
+  of workload standard-cell power, typical corner, the check's own estimate) pass, and the clock report fails on the
+  insertion delay. On the revision's layout no project check was run.
 - Hand-off views of both revisions (`make handoff`) are from run 32; their timing models lie within 8 ps of the
   netlist on 414 outputs at both corners.
 - The ECO round is the scripted round of `flow/eco.tcl` with the router's repair, which the new layouts run; no script
@@ -160,7 +161,7 @@ revisions:
 | static IR drop per rail | at most 2.5% | 0.07% VDD, 0.06% VSS | not finished at this commit | sign-off ir |
 | bench, mutants | pass; 85% of 30 and 70% of 20 | 17 of 17; 26 of 30 and 17 of 20 | not finished at this commit | sign-off bench, mutants |
 | equivalence of the routed netlist | proved | EQUIVALENT | not run | `make equivalence`, `make eco-equivalence` |
-| project checks (scan, reset, isolation, clock gates, TopMetal2, idle power) | pass | pass: scan shift (16 chains of 2,152 or 2,153 flops), four-state reset, reset isolation, clock gates, TopMetal2 (no shape); idle power not finished at this commit | not run | `make checks` |
+| project checks (scan, reset, isolation, clock gates, TopMetal2, idle power) | pass | pass: scan shift (16 chains of 2,152 or 2,153 flops), four-state reset, reset isolation, clock gates, TopMetal2 (no shape), idle ratio 0.110 | not run | `make checks` |
 | timing models against the netlist | every output within 10 ps | 414 outputs, within 8 ps | 414 outputs, within 8 ps | `make handoff` |
 
 ## Size
