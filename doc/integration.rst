@@ -509,4 +509,4 @@ Differences from the three-lane block
      - with the port faults mended
    * - revisions
      - base and 130 MHz revision, signed off
-     - base signed off whole (run 32); the 130 MHz revision's whole run had not finished (record r25)
+     - base and 130 MHz revision, each signed off whole (run 32)

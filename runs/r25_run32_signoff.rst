@@ -174,8 +174,7 @@ stopped.
 ::
 
   base:     SIGNOFF PASS a818_xcvr4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-  revision: not finished at this commit; lock, design, size, placement, antenna, structure, grid, crossings,
-            frozen (5 of 5), equiv, electrical, parasitics, corners, slack (42 of 42) and macros had passed
+  revision: SIGNOFF PASS a818_xcvr4_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. list-table:: Run 32 at sign-off
    :header-rows: 1
@@ -185,34 +184,34 @@ stopped.
      - revision, 7.692 ns
    * - setup slack (ns)
      - +0.845
-     - met (slack 42 of 42); figure not yet read
+     - +0.537
    * - hold slack (ns)
      - +0.068
-     - met (slack 42 of 42); figure not yet read
+     - +0.068
    * - workload power (mW)
      - 294.15
-     - not finished
+     - 301.29
    * - cell area (um2)
      - 3,682,180
-     - not finished
+     - 3,684,600
    * - wire length (um)
      - 1.144e7
-     - not finished
+     - 1.144e7
    * - static IR drop, VDD / VSS
      - 0.07% / 0.06%
-     - not finished
+     - 0.07% / 0.06%
    * - mutants, all modules / control
      - 26 of 30 (bar 85%) / 17 of 20 (bar 70%)
-     - not finished
+     - 26 of 30 / 17 of 20 (three runs ended as hung)
    * - run time, largest process
      - 1 h 52 min 5 s, 17.0 GB
-     - not finished
+     - 2 h 55 min 36 s, 20.1 GB
 
 The bench passed 17 of 17 (its runs took 49 s in all). The survivors of the draw over all modules are 4, 11, 26 and
 31, those of record r24, and of the control draw 97, 102 and 112; 112 is new: in the deframer's status queue the
 compare that picks the last entry for an extension, stuck at 1, writes an extension's last line into every entry. No
 bench case extends a run of good lines while an earlier run waits in another entry, so none catches it. No test was
-written for the survivors in this round. Both figure sets are in ``runs/signoff.csv`` as the runs wrote them.
+written for the survivors in this round. The revision's draws left the same survivors. Both figure sets are in ``runs/signoff.csv`` as the runs wrote them.
 
 Project checks on run 32
 ------------------------
@@ -247,5 +246,5 @@ Not met
   the RTL before the queue change and missed the hold cells; no layout yet meets both.
 - The line status queue keeps every line that fits only for lines of 64 words or more (design specification, section
   Line statuses); with shorter lines and 17 or more good lines waiting in separate runs, a good line is lost.
-- The revision has no sign-off verdict at this commit.
+- On the revision's layout no project check, equivalence check or clock report was run.
 - Release 2.0 is not made, and CI was not run on this RTL.

@@ -39,4 +39,4 @@ run 30,2026-12-28,4,"GDS and ECO round (RTL of every port mend; strip branches, 
 three-lane build 31,2026-12-28,3,"detailed routing, route check failed (shift hold -0.013 ns at the fast corner)",110934,+0.205,0,+0.033,none,0,83.9,not signed off,r24_run31_signoff.rst
 run 31,2026-12-28,4,"GDS and ECO round (run 30's placement; side branches over 500 um split)",147822,+0.735,0,+0.085,none,0,85.2,"whole runs with --record at 0e295fe: base SIGNOFF PASS (29 passed), setup +0.736, hold +0.085, 287.02 mW; revision ended by the kernel for lack of memory after 30 min (17 checks passed, no verdict); ECO 0 cells; clock report 2.964 ns (pass); 5,949 hold cells (limit 3,000, fail)",r24_run31_signoff.rst
 trials A and C,2026-12-29,4,"GDS (run 31's placement, 4 threads; A: no side split, C: split over 1,000 um)",147822,"+0.936 (A), +0.970 (C)",0,"+0.073 (A), +0.067 (C)",none,0,"84.5 (A), 84.3 (C)","not signed off; clock report 3.149 ns (A), 3.291 ns (C); hold cells 1,831 (A), 2,285 (C)",r25_run32_signoff.rst
-run 32,2026-12-29,4,"GDS and ECO round (status queue of 16 entries; run 31's flow from an empty build folder)",153814,+0.843,0,+0.073,none,0,86.4,"whole runs with --record: base SIGNOFF PASS at a2fc622 (-j 8) (29 passed), setup +0.845, hold +0.068, 294.15 mW; revision at 9a89f5e (-j 6) not finished at this commit; ECO 345 cells; clock report 3.244 ns (limit 3.0, fail); 2,329 hold cells (pass)",r25_run32_signoff.rst
+run 32,2026-12-29,4,"GDS and ECO round (status queue of 16 entries; run 31's flow from an empty build folder)",153814,+0.843,0,+0.073,none,0,86.4,"whole runs with --record: base SIGNOFF PASS at a2fc622 (-j 8) (29 passed), setup +0.845, hold +0.068, 294.15 mW; revision SIGNOFF PASS at 9a89f5e (-j 6, 30 passed), setup +0.537 at 7.692 ns, hold +0.068, 301.29 mW; ECO 345 cells; clock report 3.244 ns (limit 3.0, fail); 2,329 hold cells (pass)",r25_run32_signoff.rst

@@ -40,20 +40,20 @@ a818_xcvr4_eco,bench_idle_to_ns,36160
 a818_xcvr4_eco,bench_lane_mpixel_s,137.37
 a818_xcvr4_eco,bench_power_from_ns,130560
 a818_xcvr4_eco,bench_power_to_ns,160192
-a818_xcvr4_eco,cell_area_um2,3.54671e+06
+a818_xcvr4_eco,cell_area_um2,3.6846e+06
 a818_xcvr4_eco,core_area_um2,7.04141e+06
 a818_xcvr4_eco,die_area_um2,7.1592e+06
-a818_xcvr4_eco,eco_change_share,0.000912637
+a818_xcvr4_eco,eco_change_share,0.00173344
 a818_xcvr4_eco,excepted_endpoints,6346
 a818_xcvr4_eco,exceptions,8
-a818_xcvr4_eco,hold_slack_ns,0.061236
+a818_xcvr4_eco,hold_slack_ns,0.067526
 a818_xcvr4_eco,max_delays_ns,7.5
 a818_xcvr4_eco,period_ns,7.692
-a818_xcvr4_eco,power_mw,288.148
-a818_xcvr4_eco,setup_slack_ns,0.629401
-a818_xcvr4_eco,synth_cells,158488
-a818_xcvr4_eco,timed_endpoints,187180
-a818_xcvr4_eco,wire_length_um,1.08815e+07
+a818_xcvr4_eco,power_mw,301.291
+a818_xcvr4_eco,setup_slack_ns,0.536865
+a818_xcvr4_eco,synth_cells,164888
+a818_xcvr4_eco,timed_endpoints,193912
+a818_xcvr4_eco,wire_length_um,1.14399e+07
 a818_xcvr_eco,bench_idle_from_ns,17286
 a818_xcvr_eco,bench_idle_to_ns,33280
 a818_xcvr_eco,bench_lane_mpixel_s,137.37

@@ -70,7 +70,7 @@ The bench takes its lane count from the define `A818_LANES`, which `designs/a818
 The four-lane block is laid out from the RTL of commit a2fc622 in run 32 (`runs/r25_run32_signoff.rst`): every port
 mend, and the line status queue of 16 entries. Both levels were put through whole sign-off runs with `--record`: the base
 gave SIGNOFF PASS (29 checks passed) at commit a2fc622, and the revision's run, at commit 9a89f5e, which changes a
-document only, had not finished at this commit (Open items). Run 32 meets the area breakdown's hold-cell limit (2,329 of 3,000)
+document only, gave SIGNOFF PASS (30 checks passed). Run 32 meets the area breakdown's hold-cell limit (2,329 of 3,000)
 and misses the clock report's core_clk insertion delay limit (3.244 ns against 3.0 ns), which `signoff/pending`
 lists. Run 31, the RTL before the queue change on the same flow, met the insertion delay (2.964 ns) and missed the
 hold cells (5,949); no layout yet meets both. Release 2.0 is not made.
@@ -149,17 +149,17 @@ revisions:
 
 | target | limit | base, 125 MHz | revision, 130 MHz | judged by |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 29 checks | run not finished at this commit (15 checks passed and none failed by then) | `signoff run` |
-| lane throughput (`bench_lane_mpixel_s`) | at least 129.6 Mpixel/s | 137.37 | not finished at this commit | sign-off bench |
-| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.845 ns at 8.0 ns | met at 7.692 ns (slack 42 of 42); figure not yet read | sign-off slack |
-| hold, slow and fast corners, both modes | slack at least 0 | +0.068 ns | met (slack 42 of 42); figure not yet read | sign-off slack |
+| whole sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | `signoff run` |
+| lane throughput (`bench_lane_mpixel_s`) | at least 129.6 Mpixel/s | 137.37 | 137.37 | sign-off bench |
+| setup, slow corner, 5% OCV, both modes | slack at least 0 | +0.845 ns at 8.0 ns | +0.537 ns at 7.692 ns | sign-off slack |
+| hold, slow and fast corners, both modes | slack at least 0 | +0.068 ns | +0.068 ns | sign-off slack |
 | hold cells (hold buffers and resizing to delay cells) | at most 3,000 | 2,329 | not counted | `make area-breakdown` |
-| workload power (typical corner) | none set | 294.15 mW | not finished at this commit | sign-off power |
+| workload power (typical corner) | none set | 294.15 mW | 301.29 mW (workload at 7.692 ns) | sign-off power |
 | ECO size | at most 3% of standard cells, no flop added | not applicable | 345 cells (0.17%), no flop | `make eco-changes`; sign-off goals |
 | core_clk insertion delay, slow corner (maximum RC) | at most 3.0 ns | 3.244 ns (missed; fast 1.492 ns) | same tree, not run | `make clock-report` |
 | pixel-port register spread | 300 ps built (500 ps sign-off) | 228 ps slow, 144 ps fast | same tree, not run | `make clock-report` |
-| static IR drop per rail | at most 2.5% | 0.07% VDD, 0.06% VSS | not finished at this commit | sign-off ir |
-| bench, mutants | pass; 85% of 30 and 70% of 20 | 17 of 17; 26 of 30 and 17 of 20 | not finished at this commit | sign-off bench, mutants |
+| static IR drop per rail | at most 2.5% | 0.07% VDD, 0.06% VSS | 0.07% VDD, 0.06% VSS | sign-off ir |
+| bench, mutants | pass; 85% of 30 and 70% of 20 | 17 of 17; 26 of 30 and 17 of 20 | 17 of 17; 26 of 30 and 17 of 20 | sign-off bench, mutants |
 | equivalence of the routed netlist | proved | EQUIVALENT | not run | `make equivalence`, `make eco-equivalence` |
 | project checks (scan, reset, isolation, clock gates, TopMetal2, idle power) | pass | pass: scan shift (16 chains of 2,152 or 2,153 flops), four-state reset, reset isolation, clock gates, TopMetal2 (no shape), idle ratio 0.110 | not run | `make checks` |
 | timing models against the netlist | every output within 10 ps | 414 outputs, within 8 ps | 414 outputs, within 8 ps | `make handoff` |
@@ -221,11 +221,8 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 `signoff/pending` lists run 32's core_clk insertion delay, a project check's limit that the layout misses. These are
 known and not closed:
 
-- The revision of run 32 has no sign-off verdict at this commit: its whole run (`signoff run
-  signoff/a818_xcvr4_eco.toml --record -j 6`) was still running, with 15 checks passed (slack 42 of 42 and frozen 5 of 5 among them) and none failed
-  (record r25). Its project checks,
-  its equivalence check and its clock report were not run. Run 31's revision had ended without a verdict for lack of
-  memory at the default job count; run 30's passed whole.
+- On the revision of run 32 the project's checks, its equivalence check and its clock report were not run; its whole
+  sign-off passed (record r25).
 - Release 2.0 is not made: the release runs (`signoff run --release`) of both four-lane levels were not run. A whole
   four-lane sign-off run takes about 1 h 13 min with the machine to itself and held up to 40.2 GB of 47 in record r23,
   so two cannot run side by side.
